@@ -1,0 +1,773 @@
+// ============================================================================
+// vtu_tb.sv: self-checking top-level testbench of the VTU
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vtu_tb;
+
+  // ------------------------------------------------------------------ limits
+  localparam int MAX_PACKETS  = 65536;
+  localparam int MAX_RESULTS  = 65536;
+  localparam int MAX_PHASES   = 4;
+  localparam int INFO_WORDS   = 1 + 5 * MAX_PHASES;
+  localparam int RESET_CYCLES = 16;
+  localparam int DRAIN_CYCLES = 64;
+  localparam int FULL_CREDITS = 8;
+  localparam int FILL_BEATS   = 18;
+
+  // The port registers see rst_n through the south-edge flop, so the outputs
+  // can still show traffic in the first two cycles of a reset. They stay
+  // quiet for six more cycles after the release while the reset drains.
+  localparam int RESET_SETTLE = 2;
+  localparam int RESET_DRAIN  = 6;
+
+  localparam logic [291:0] STIM_UNSET   = '1;
+  localparam logic [127:0] EXPECT_UNSET = {4{32'hdead_0bad}};
+  localparam logic [31:0]  INFO_UNSET   = '1;
+
+  // ------------------------------------------------------------------ ports
+  logic         clk;
+  logic         rst_n = 1'b0;
+  logic         ray_valid;
+  logic         ray_config;
+  logic [287:0] ray_data;
+  logic         ray_ready;
+  logic         req_valid;
+  logic [63:0]  req_data;
+  logic         req_ready;
+  logic         fill_valid;
+  logic [7:0]   fill_tag;
+  logic [255:0] fill_data;
+  logic         fill_credit;
+  logic         result_valid;
+  logic [127:0] result_data;
+  logic         result_ready;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  vtu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ray_valid    (ray_valid),
+    .ray_config   (ray_config),
+    .ray_data     (ray_data),
+    .ray_ready    (ray_ready),
+    .req_valid    (req_valid),
+    .req_data     (req_data),
+    .req_ready    (req_ready),
+    .fill_valid   (fill_valid),
+    .fill_tag     (fill_tag),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .result_ready (result_ready),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ------------------------------------------------------------------ L1 model
+  logic        config_valid = 1'b0;
+  int          config_epoch;
+  logic [47:0] config_base;
+  logic [17:0] config_size;
+  int          epoch_now;
+  int          epoch_oldest;
+  int          l1_outstanding;
+  int          l1_credit;
+  int          l1_requests;
+  int          l1_errors;
+  int          l1_beat;
+
+  vtu_l1_model l1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_data       (req_data),
+    .req_ready      (req_ready),
+    .fill_valid     (fill_valid),
+    .fill_tag       (fill_tag),
+    .fill_data      (fill_data),
+    .fill_credit    (fill_credit),
+    .config_valid   (config_valid),
+    .config_epoch   (config_epoch),
+    .config_base    (config_base),
+    .config_size    (config_size),
+    .oldest_epoch   (epoch_oldest),
+    .newest_epoch   (epoch_now),
+    .outstanding    (l1_outstanding),
+    .credit         (l1_credit),
+    .requests_total (l1_requests),
+    .fill_beat      (l1_beat),
+    .error_count    (l1_errors)
+  );
+
+  // ------------------------------------------------------------------ clock
+  real period_ns;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8333;
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+  longint cycle_seen = 0;
+  logic   ray_ready_seen;
+  logic   fill_valid_seen;
+  int     fill_beat_seen;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ------------------------------------------------------------------ options
+  string  case_name;
+  string  case_root;
+  string  case_dir;
+  int     seed;
+  int     stall;
+  int     reset_at;
+  int     reset_beats;
+  int     resets_applied = 0;
+  int     fill_latency;
+  int     max_errors;
+  longint watchdog_limit;
+  longint max_cycles;
+
+  // ------------------------------------------------------------------ case data
+  logic [291:0] stim        [0:MAX_PACKETS-1];
+  logic [127:0] expect_line [0:MAX_RESULTS-1];
+  logic [31:0]  info        [0:INFO_WORDS-1];
+
+  int           phases;
+  int           phase_packets  [MAX_PHASES];
+  int           phase_results  [MAX_PHASES];
+  longint       phase_steps    [MAX_PHASES];
+  bit           phase_measured [MAX_PHASES];
+  bit           phase_memory   [MAX_PHASES];
+  int           phase_start    [MAX_PHASES];
+  logic [127:0] expected       [bit [31:0]];
+
+  // ------------------------------------------------------------------ run state
+  int     in_flight [bit [31:0]];
+  bit     received  [bit [31:0]];
+  int     epoch_outstanding [0:MAX_PACKETS];
+  int     errors = 0;
+  bit     finishing = 0;
+  bit     reset_due = 0;
+  bit     reset_done = 0;
+  bit     reset_at_due = 0;
+  bit     reset_beat_due = 0;
+  bit     traffic_started = 0;
+  int     reset_count = 0;
+  int     release_count = 0;
+  longint last_progress = 0;
+  longint last_result_cycle = 0;
+  longint window_cycles = 0;
+  longint window_steps = 0;
+  logic [31:0] random_driver;
+  logic [31:0] random_monitor;
+
+  // ------------------------------------------------------------------ helpers
+  function automatic logic [31:0] xorshift(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic bit driver_chance(int percent);
+    random_driver = xorshift(random_driver);
+    return (random_driver % 100) < percent;
+  endfunction
+
+  function automatic bit monitor_chance(int percent);
+    random_monitor = xorshift(random_monitor);
+    return (random_monitor % 100) < percent;
+  endfunction
+
+  function automatic string fp32(logic [31:0] bits);
+    real magnitude;
+    int  exponent;
+    if (bits[30:23] == 8'hff)
+      return $sformatf("%h (%s)", bits, bits[22:0] != 0 ? "nan" : bits[31] ? "-inf" : "+inf");
+    magnitude = 0.0;
+    if (bits[30:23] != 8'h00) begin
+      magnitude = 1.0 + real'(bits[22:0]) / 8388608.0;
+      exponent  = int'(bits[30:23]) - 127;
+      for (int i = 0; i < exponent; i++)
+        magnitude = magnitude * 2.0;
+      for (int i = 0; i > exponent; i--)
+        magnitude = magnitude / 2.0;
+    end
+    return $sformatf("%h (%.9g)", bits, bits[31] ? -magnitude : magnitude);
+  endfunction
+
+  function automatic string describe(logic [127:0] word);
+    return $sformatf("transmittance %s, first hit %s, exit %s",
+                     fp32(word[63:32]), fp32(word[95:64]), fp32(word[127:96]));
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    if (finishing)
+      return;
+    finishing = 1;
+    total = errors + l1_errors;
+    $display("FIGURE cycles %0d", cycle);
+    if (window_cycles > 0)
+      $display("FIGURE steps_per_kcycle %0d", window_steps * 1000 / window_cycles);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in case %s", total, case_name);
+    $finish;
+
+    // The simulator ends the run only when this process suspends.
+    wait (0);
+  endtask
+
+  task automatic fail(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors + l1_errors >= max_errors)
+      finish_run();
+  endtask
+
+  task automatic case_error(string message);
+    $display("ERROR case %s: %s", case_name, message);
+    errors++;
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------ case loading
+  task automatic load_case();
+    int          total_packets;
+    int          total_results;
+    int          rays;
+    int          line;
+    logic [31:0] id;
+    int          line_phase [bit [31:0]];
+
+    foreach (stim[i])
+      stim[i] = STIM_UNSET;
+    foreach (expect_line[i])
+      expect_line[i] = EXPECT_UNSET;
+    expected.delete();
+    foreach (info[i])
+      info[i] = INFO_UNSET;
+
+    $readmemh({case_dir, "/info.hex"}, info);
+    $readmemh({case_dir, "/stim.hex"}, stim);
+    $readmemh({case_dir, "/expect.hex"}, expect_line);
+
+    if (info[0] === INFO_UNSET || info[0] < 1 || info[0] > MAX_PHASES)
+      case_error($sformatf("info.hex is missing or names %0d phases", info[0]));
+    phases = int'(info[0]);
+
+    // phase table
+    total_packets = 0;
+    total_results = 0;
+    for (int p = 0; p < phases; p++) begin
+      for (int k = 1; k <= 5; k++)
+        if (info[5*p+k] === INFO_UNSET)
+          case_error($sformatf("info.hex ends inside phase %0d", p));
+      phase_start[p]    = total_packets;
+      phase_packets[p]  = int'(info[5*p+1]);
+      phase_results[p]  = int'(info[5*p+2]);
+      phase_steps[p]    = longint'(info[5*p+3]);
+      phase_measured[p] = info[5*p+4] != 0;
+      phase_memory[p]   = info[5*p+5] != 0;
+      total_packets += phase_packets[p];
+      total_results += phase_results[p];
+    end
+    if (total_packets > MAX_PACKETS || total_results > MAX_RESULTS)
+      case_error("case is larger than the bench holds");
+    if (phase_memory[0])
+      case_error("phase 0 cannot carry a memory rewrite");
+
+    // stimulus lines
+    for (int i = 0; i < total_packets; i++)
+      if ($isunknown(stim[i]) || stim[i][291:289] != 0)
+        case_error($sformatf("stim.hex line %0d is missing or malformed", i));
+    if (total_packets < MAX_PACKETS && stim[total_packets] !== STIM_UNSET)
+      case_error($sformatf("stim.hex holds more than %0d packets", total_packets));
+
+    // expected results, phase by phase
+    line = 0;
+    for (int p = 0; p < phases; p++) begin
+      for (int r = 0; r < phase_results[p]; r++) begin
+        if (expect_line[line] === EXPECT_UNSET)
+          case_error($sformatf("expect.hex line %0d is missing", line));
+        id = expect_line[line][31:0];
+        if (expected.exists(id))
+          case_error($sformatf("ray %h appears twice in expect.hex", id));
+        expected[id]   = expect_line[line];
+        line_phase[id] = p;
+        line++;
+      end
+    end
+    if (total_results < MAX_RESULTS && expect_line[total_results] !== EXPECT_UNSET)
+      case_error($sformatf("expect.hex holds more than %0d results", total_results));
+
+    // every ray packet has its result in its own phase
+    for (int p = 0; p < phases; p++) begin
+      rays = 0;
+      for (int i = phase_start[p]; i < phase_start[p] + phase_packets[p]; i++) begin
+        if (!stim[i][288]) begin
+          id = stim[i][287:256];
+          if (!line_phase.exists(id) || line_phase[id] != p)
+            case_error($sformatf("ray %h of phase %0d has no result in that phase", id, p));
+          rays++;
+        end
+      end
+      if (rays != phase_results[p])
+        case_error($sformatf("phase %0d sends %0d rays for %0d results", p, rays, phase_results[p]));
+    end
+
+    $display("case %s: %0d phases, %0d packets, %0d results", case_name, phases, total_packets, total_results);
+  endtask
+
+  task automatic load_memory(int phase);
+    string path;
+    int    words;
+    if (phase == 0)
+      path = {case_dir, "/mem.hex"};
+    else
+      path = $sformatf("%s/mem_p%0d.hex", case_dir, phase);
+    words = l1.load_image(path, phase == 0);
+    if (words == 0)
+      case_error($sformatf("%s is missing or empty", path));
+  endtask
+
+  // ------------------------------------------------------------------ ray driver
+  // The sequence samples the ports at the clock edge and drives them a
+  // quarter period later. Verilator lets a process resumed by the edge write
+  // a signal before the design has sampled it, so driving at the edge races.
+  task automatic tick();
+    @(posedge clk);
+    ray_ready_seen  = ray_ready;
+    fill_valid_seen = fill_valid;
+    fill_beat_seen  = l1_beat;
+    cycle_seen      = cycle;
+    #(high_ns / 2.0);
+    config_valid = 1'b0;
+    if (reset_at >= 0 && !reset_done && cycle_seen >= longint'(reset_at))
+      reset_at_due = 1;
+    if (resets_applied < reset_beats && fill_valid_seen && fill_beat_seen == resets_applied % FILL_BEATS)
+      reset_beat_due = 1;
+    reset_due = reset_at_due || reset_beat_due;
+  endtask
+
+  task automatic drive_packet(int index);
+    ray_valid  = 1'b1;
+    ray_config = stim[index][288];
+    ray_data   = stim[index][287:0];
+  endtask
+
+  // Idle cycles carry junk on the ray bus under random stalls, so a packet
+  // taken without ray_valid shows up as a wrong or unknown result.
+  task automatic drive_idle();
+    ray_valid = 1'b0;
+    if (stall > 0) begin
+      for (int i = 0; i < 9; i++) begin
+        random_driver = xorshift(random_driver);
+        ray_data[32*i +: 32] = random_driver;
+      end
+      ray_config = random_driver[7];
+    end
+  endtask
+
+  task automatic advance_oldest();
+    while (epoch_oldest < epoch_now && epoch_outstanding[epoch_oldest] == 0)
+      epoch_oldest++;
+  endtask
+
+  task automatic note_accept(int index);
+    logic [287:0] data;
+    logic [31:0]  id;
+    data = stim[index][287:0];
+    last_progress = cycle_seen;
+    if (stim[index][288]) begin
+      if (data[7:0] == 8'd0) begin
+        epoch_now++;
+        config_valid = 1'b1;
+        config_epoch = epoch_now;
+        config_base  = data[143:96];
+        config_size  = data[161:144];
+      end
+    end else begin
+      id = data[287:256];
+      if (in_flight.exists(id) || received.exists(id))
+        case_error($sformatf("ray %h sent twice", id));
+      in_flight[id] = epoch_now;
+      epoch_outstanding[epoch_now]++;
+    end
+    advance_oldest();
+  endtask
+
+  task automatic send_packets(int first, int last, bit immediate, output bit interrupted,
+                              output longint first_accept);
+    int next;
+    bit holding;
+    next         = first;
+    holding      = 0;
+    interrupted  = 0;
+    first_accept = -1;
+    while (next < last) begin
+      if (!holding) begin
+        if (immediate || !driver_chance(stall)) begin
+          drive_packet(next);
+          holding = 1;
+        end else begin
+          drive_idle();
+        end
+        immediate = 0;
+      end
+      tick();
+      if (holding && rst_n && ray_ready_seen === 1'b1) begin
+        if (first_accept < 0)
+          first_accept = cycle_seen;
+        note_accept(next);
+        next++;
+        holding = 0;
+        if (next == last)
+          drive_idle();
+      end
+      if (reset_due) begin
+        interrupted = 1;
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------ phases
+  task automatic wait_results(output bit interrupted);
+    interrupted = 0;
+    while (in_flight.size() != 0) begin
+      tick();
+      if (reset_due) begin
+        interrupted = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Every fill completes before its ray can finish, so once the phase is idle
+  // no request may be outstanding and every credit must be back.
+  task automatic drain(int phase, output bit interrupted);
+    int requests;
+    requests    = l1_requests;
+    interrupted = 0;
+    repeat (DRAIN_CYCLES) begin
+      tick();
+      if (reset_due) begin
+        interrupted = 1;
+        return;
+      end
+    end
+    if (l1_requests != requests)
+      fail($sformatf("phase %0d: %0d requests after every ray finished", phase, l1_requests - requests));
+    if (l1_outstanding != 0)
+      fail($sformatf("phase %0d: %0d requests still outstanding after every ray finished", phase, l1_outstanding));
+    if (l1_credit != FULL_CREDITS)
+      fail($sformatf("phase %0d: L1 holds %0d credits when idle, not %0d", phase, l1_credit, FULL_CREDITS));
+  endtask
+
+  // A kind 0 packet is sent again after a reset when the next phase does not
+  // start with one, because the block forgets its configuration in reset.
+  function automatic int replay_source(int phase);
+    int source;
+    source = -1;
+    if (stim[phase_start[phase]][288] && stim[phase_start[phase]][7:0] == 8'd0)
+      return -1;
+    for (int i = 0; i < phase_start[phase]; i++)
+      if (stim[i][288] && stim[i][7:0] == 8'd0)
+        source = i;
+    return source;
+  endfunction
+
+  task automatic run_phase(int phase, bit after_reset, output bit interrupted);
+    longint first_accept;
+    longint replay_accept;
+    int     source;
+    int     first;
+    int     last;
+
+    if (phase_memory[phase] || phase == 0)
+      load_memory(phase);
+
+    first = phase_start[phase];
+    last  = first + phase_packets[phase];
+
+    // configuration replay
+    if (after_reset) begin
+      source = replay_source(phase);
+      if (source >= 0) begin
+        $display("cycle %0d: configuration packet %0d sent again after reset", cycle, source);
+        send_packets(source, source + 1, 1, interrupted, replay_accept);
+        if (interrupted)
+          return;
+        after_reset = 0;
+      end
+    end
+
+    // packets and results
+    send_packets(first, last, after_reset, interrupted, first_accept);
+    if (interrupted)
+      return;
+    wait_results(interrupted);
+    if (interrupted)
+      return;
+
+    $display("cycle %0d: phase %0d done, %0d packets, %0d results, %0d cycles",
+             cycle, phase, phase_packets[phase], phase_results[phase],
+             phase_results[phase] > 0 ? last_result_cycle - first_accept + 1 : 0);
+    if (phase_measured[phase] && phase_results[phase] > 0) begin
+      window_cycles += last_result_cycle - first_accept + 1;
+      window_steps  += phase_steps[phase];
+    end
+
+    drain(phase, interrupted);
+  endtask
+
+  // ------------------------------------------------------------------ reset
+  task automatic clear_tracking();
+    for (int e = 0; e <= epoch_now; e++)
+      epoch_outstanding[e] = 0;
+    in_flight.delete();
+    received.delete();
+    epoch_now    = 0;
+    epoch_oldest = 0;
+  endtask
+
+  task automatic hold_reset();
+    rst_n = 1'b0;
+    drive_idle();
+    tick();
+    clear_tracking();
+    if (reset_at_due)
+      reset_done = 1;
+    if (reset_beat_due)
+      resets_applied++;
+    reset_at_due   = 0;
+    reset_beat_due = 0;
+    reset_due      = 0;
+    repeat (RESET_CYCLES - 1)
+      tick();
+    rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------ sequence
+  task automatic run_case(bit last_case);
+    int phase;
+    bit interrupted;
+    bit after_reset;
+
+    load_case();
+    hold_reset();
+    phase       = 0;
+    after_reset = 1;
+    forever begin
+      run_phase(phase, after_reset, interrupted);
+      after_reset = 0;
+      if (interrupted) begin
+        $display("cycle %0d: reset in phase %0d%s, %0d rays in flight dropped", cycle_seen, phase,
+                 reset_beat_due ? $sformatf(" after fill beat %0d", fill_beat_seen) : "", in_flight.size());
+        hold_reset();
+        after_reset = 1;
+        if (phase + 1 < phases)
+          phase++;
+      end else if (phase + 1 < phases) begin
+        phase++;
+      end else if (last_case && reset_at >= 0 && !reset_done) begin
+        // The reset falls after the last phase, so it is applied to the idle
+        // block and the last phase is run again behind it.
+        while (!reset_due)
+          tick();
+        $display("cycle %0d: reset with the block idle", cycle_seen);
+        hold_reset();
+        after_reset = 1;
+      end else begin
+        return;
+      end
+    end
+  endtask
+
+  initial begin
+    string case_list;
+    string names [$];
+    int    mark;
+
+    ray_valid    = 1'b0;
+    ray_config   = 1'b0;
+    ray_data     = '0;
+    epoch_now    = 0;
+    epoch_oldest = 0;
+    config_epoch = 0;
+    config_base  = '0;
+    config_size  = '0;
+    foreach (epoch_outstanding[e])
+      epoch_outstanding[e] = 0;
+
+    // options
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("stall=%d", stall))
+      stall = 25;
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = -1;
+    if (!$value$plusargs("reset_beats=%d", reset_beats))
+      reset_beats = 0;
+    if (!$value$plusargs("fill_latency=%d", fill_latency))
+      fill_latency = 0;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 10;
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 400000;
+    if (!$value$plusargs("case_root=%s", case_root))
+      case_root = "tests/cases";
+    watchdog_limit = 5000 + 4 * longint'(fill_latency);
+    random_driver  = xorshift(32'h6a09_e667 ^ (seed * 32'h9e37_79b9));
+    random_monitor = xorshift(32'hbb67_ae85 ^ (seed * 32'h85eb_ca6b));
+    if (random_driver == 0)
+      random_driver = 1;
+    if (random_monitor == 0)
+      random_monitor = 1;
+
+    // case list
+    if (!$value$plusargs("case=%s", case_list)) begin
+      case_name = "(none)";
+      case_error("no +case=NAME given");
+    end
+    mark = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        if (i > mark)
+          names.push_back(case_list.substr(mark, i - 1));
+        mark = i + 1;
+      end
+    end
+    if (names.size() == 0) begin
+      case_name = case_list;
+      case_error("+case names no case");
+    end
+    $display("cases %s, seed %0d, stall %0d%%, clock period %0.4f ns", case_list, seed, stall, period_ns);
+
+    // Every case starts behind a reset of minimum length, and its first
+    // packet is offered in the first cycle after the reset.
+    traffic_started = 1;
+    foreach (names[i]) begin
+      case_name = names[i];
+      case_dir  = {case_root, "/", case_name};
+      run_case(i == names.size() - 1);
+    end
+    case_name = case_list;
+
+    if (reset_at >= 0 && !reset_done)
+      fail($sformatf("reset at cycle %0d was never applied", reset_at));
+    if (resets_applied < reset_beats)
+      fail($sformatf("only %0d of %0d resets inside a fill were applied", resets_applied, reset_beats));
+    finish_run();
+  end
+
+  // ------------------------------------------------------------------ result monitor
+  logic result_ready_q = 1'b0;
+
+  assign result_ready = result_ready_q & rst_n;
+
+  task automatic check_result(logic [127:0] word);
+    logic [31:0] id;
+    id = word[31:0];
+    last_progress     = cycle;
+    last_result_cycle = cycle;
+    if ($isunknown(id)) begin
+      fail($sformatf("result with an unknown ray ID %h", word));
+    end else if (in_flight.exists(id)) begin
+      if ($isunknown(word))
+        fail($sformatf("ray %h result has unknown bits %h", id, word));
+      else if (word !== expected[id])
+        fail($sformatf("ray %h result differs\n  expected %h: %s\n  received %h: %s",
+                       id, expected[id], describe(expected[id]), word, describe(word)));
+      epoch_outstanding[in_flight[id]]--;
+      in_flight.delete(id);
+      received[id] = 1;
+      advance_oldest();
+    end else if (received.exists(id)) begin
+      fail($sformatf("second result for ray %h: %s", id, describe(word)));
+    end else begin
+      fail($sformatf("result for unknown ray %h: %s", id, describe(word)));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (traffic_started && rst_n && result_valid === 1'b1 && result_ready)
+      check_result(result_data);
+    result_ready_q <= !monitor_chance(stall);
+  end
+
+  // ------------------------------------------------------------------ port checks
+  always @(posedge clk) begin
+    bit quiet;
+    quiet = ray_ready === 1'b0 && result_valid === 1'b0 && req_valid === 1'b0 && fill_credit === 1'b0;
+    if (!rst_n) begin
+      if (reset_count >= RESET_SETTLE && !quiet)
+        fail($sformatf("reset cycle %0d: ray_ready %b result_valid %b req_valid %b fill_credit %b",
+                       reset_count, ray_ready, result_valid, req_valid, fill_credit));
+      reset_count   <= reset_count + 1;
+      release_count <= 0;
+    end else begin
+      if (release_count <= RESET_DRAIN && reset_count >= RESET_SETTLE && !quiet)
+        fail($sformatf("cycle %0d after reset: ray_ready %b result_valid %b req_valid %b fill_credit %b",
+                       release_count, ray_ready, result_valid, req_valid, fill_credit));
+      if (release_count <= RESET_DRAIN)
+        release_count <= release_count + 1;
+      else
+        reset_count <= 0;
+      if ($isunknown({ray_ready, result_valid, req_valid, fill_credit}))
+        fail($sformatf("unknown control output: ray_ready %b result_valid %b req_valid %b fill_credit %b",
+                       ray_ready, result_valid, req_valid, fill_credit));
+      if (req_valid === 1'b1 && $isunknown(req_data))
+        fail($sformatf("request with unknown bits %h", req_data));
+    end
+  end
+
+  // ------------------------------------------------------------------ watchdog
+  always @(posedge clk) begin
+    int shown;
+    if (!rst_n || fill_valid || (req_valid === 1'b1 && req_ready))
+      last_progress = cycle;
+    if (l1_errors > 0 && errors + l1_errors >= max_errors)
+      finish_run();
+    if (cycle >= max_cycles) begin
+      fail($sformatf("run reached %0d cycles", max_cycles));
+      finish_run();
+    end
+    if ((ray_valid || in_flight.size() != 0 || l1_outstanding != 0) && cycle - last_progress > watchdog_limit) begin
+      fail($sformatf("no progress for %0d cycles: ray_valid %b ray_ready %b, %0d rays in flight, %0d requests outstanding, L1 credit %0d",
+                     watchdog_limit, ray_valid, ray_ready, in_flight.size(), l1_outstanding, l1_credit));
+      shown = 0;
+      foreach (in_flight[id]) begin
+        if (shown < 8)
+          $display("  no result yet for ray %h", id);
+        shown++;
+      end
+      finish_run();
+    end
+  end
+
+endmodule
