@@ -1,0 +1,15 @@
+// ============================================================================
+// vtu_reset_stage.sv: one register of the reset pipeline
+// ============================================================================
+
+module vtu_reset_stage (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  always_ff @(posedge clk) begin
+    rst_n_out <= rst_n_in;
+  end
+
+endmodule

@@ -1,0 +1,473 @@
+// ============================================================================
+// vtu_result_collector.sv: lane result merge and conversion to FP32
+// ============================================================================
+
+module vtu_result_collector
+  import vtu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  input  logic [LANES-1:0]             lane_res_valid,
+  input  logic [LANES-1:0][RES_W-1:0]  lane_res_data,
+  output logic [LANES-1:0]             lane_res_ready,
+
+  input  logic                         retire_valid,
+  input  logic                         retire_nan,
+  input  logic [31:0]                  retire_id,
+  output logic                         retire_ready,
+
+  output logic                         out_valid,
+  output logic [RESULT_W-1:0]          out_data,
+  input  logic                         out_ready
+);
+
+  localparam int SOURCES = LANES + 1;
+
+  // ==========================================================================
+  // Pipeline control
+  // ==========================================================================
+
+  logic       advance;
+  logic [3:0] valid;
+  logic [3:0] load_valid;
+  logic [3:0] stage_clk;
+  logic       select_valid;
+
+  assign advance    = !valid[3] || out_ready;
+  assign load_valid = {valid[2:0], select_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else if (advance) begin
+      valid <= load_valid;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_stage_gate
+    vtu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (advance && load_valid[n]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[n])
+    );
+  end
+
+  // ==========================================================================
+  // Lane result queues
+  // ==========================================================================
+
+  logic [LANES-1:0]            queue_valid;
+  logic [LANES-1:0][RES_W-1:0] queue_head;
+  logic [SOURCES-1:0]          request;
+  logic [SOURCES-1:0]          grant;
+  logic [SOURCES-1:0]          pop;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_queue
+    vtu_lane_queue #(
+      .WIDTH (RES_W)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (lane_res_valid[k]),
+      .push_data  (lane_res_data[k]),
+      .pop        (pop[k]),
+      .head_valid (queue_valid[k]),
+      .head_data  (queue_head[k]),
+      .credit     (lane_res_ready[k])
+    );
+  end
+
+  // ==========================================================================
+  // Setup retire queue
+  // ==========================================================================
+
+  logic [32:0] retire_entry [4];
+  logic [1:0]  retire_write;
+  logic [1:0]  retire_read;
+  logic [2:0]  retire_fill;
+  logic [2:0]  retire_fill_next;
+  logic        retire_push;
+  logic        retire_room_q;
+
+  assign retire_push      = retire_valid && retire_room_q;
+  assign retire_fill_next = retire_fill + 3'(retire_push) - 3'(pop[LANES]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_write  <= '0;
+      retire_read   <= '0;
+      retire_fill   <= '0;
+      retire_room_q <= 1'b0;
+    end else begin
+      if (retire_push) begin
+        retire_write <= retire_write + 2'd1;
+      end
+      if (pop[LANES]) begin
+        retire_read <= retire_read + 2'd1;
+      end
+      retire_fill   <= retire_fill_next;
+      retire_room_q <= (retire_fill_next < 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_push) begin
+      retire_entry[retire_write] <= {retire_nan, retire_id};
+    end
+  end
+
+  assign retire_ready = retire_room_q;
+
+  // ==========================================================================
+  // Stage 0: round-robin selection over the lanes and the setup
+  // ==========================================================================
+
+  assign request      = {retire_fill != '0, queue_valid};
+  assign select_valid = (request != '0);
+  assign pop          = advance ? grant : '0;
+
+  vtu_round_robin #(
+    .N (SOURCES)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (request),
+    .accept  (advance),
+    .grant   (grant)
+  );
+
+  logic [RES_W-1:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int k = 0; k < LANES; k++) begin
+      selected = selected | ({RES_W{grant[k]}} & queue_head[k]);
+    end
+  end
+
+  logic             s1_retire;
+  logic             s1_nan;
+  logic [RES_W-1:0] s1_record;
+
+  always_ff @(posedge stage_clk[0]) begin
+    s1_retire <= grant[LANES];
+    s1_nan    <= retire_entry[retire_read][32];
+    s1_record <= grant[LANES] ? {{(RES_W-32){1'b0}}, retire_entry[retire_read][31:0]} : selected;
+  end
+
+  logic [31:0]        s1_id;
+  logic [DEPTH_W-1:0] s1_depth;
+  logic               s1_hit;
+  logic [TAU_W-1:0]   s1_time [2];
+  logic [7:0]         s1_scale;
+
+  assign s1_id      = s1_record[31:0];
+  assign s1_depth   = s1_record[55:32];
+  assign s1_hit     = s1_record[56];
+  assign s1_time[0] = s1_record[96:57];
+  assign s1_time[1] = s1_record[136:97];
+  assign s1_scale   = s1_record[144:137];
+
+  // ==========================================================================
+  // Stage 1: table lookup, time magnitudes
+  // ==========================================================================
+
+  // Entry i is round(2^23 * (2^(1 - i/64) - 1)), and the step is the drop from
+  // entry i to entry i + 1 (entry 64 is zero).
+  logic [5:0]  table_index;
+  logic [23:0] exp2_base;
+  logic [17:0] exp2_step;
+
+  assign table_index = s1_depth[15:10];
+
+  always_comb begin
+    case (table_index)
+      6'd0 : exp2_base = 24'd8388608;
+      6'd1 : exp2_base = 24'd8207884;
+      6'd2 : exp2_base = 24'd8029107;
+      6'd3 : exp2_base = 24'd7852255;
+      6'd4 : exp2_base = 24'd7677309;
+      6'd5 : exp2_base = 24'd7504247;
+      6'd6 : exp2_base = 24'd7333050;
+      6'd7 : exp2_base = 24'd7163696;
+      6'd8 : exp2_base = 24'd6996167;
+      6'd9 : exp2_base = 24'd6830442;
+      6'd10: exp2_base = 24'd6666503;
+      6'd11: exp2_base = 24'd6504329;
+      6'd12: exp2_base = 24'd6343903;
+      6'd13: exp2_base = 24'd6185205;
+      6'd14: exp2_base = 24'd6028216;
+      6'd15: exp2_base = 24'd5872918;
+      6'd16: exp2_base = 24'd5719293;
+      6'd17: exp2_base = 24'd5567323;
+      6'd18: exp2_base = 24'd5416990;
+      6'd19: exp2_base = 24'd5268276;
+      6'd20: exp2_base = 24'd5121164;
+      6'd21: exp2_base = 24'd4975637;
+      6'd22: exp2_base = 24'd4831678;
+      6'd23: exp2_base = 24'd4689269;
+      6'd24: exp2_base = 24'd4548394;
+      6'd25: exp2_base = 24'd4409037;
+      6'd26: exp2_base = 24'd4271181;
+      6'd27: exp2_base = 24'd4134810;
+      6'd28: exp2_base = 24'd3999908;
+      6'd29: exp2_base = 24'd3866459;
+      6'd30: exp2_base = 24'd3734447;
+      6'd31: exp2_base = 24'd3603858;
+      6'd32: exp2_base = 24'd3474675;
+      6'd33: exp2_base = 24'd3346884;
+      6'd34: exp2_base = 24'd3220470;
+      6'd35: exp2_base = 24'd3095417;
+      6'd36: exp2_base = 24'd2971711;
+      6'd37: exp2_base = 24'd2849338;
+      6'd38: exp2_base = 24'd2728283;
+      6'd39: exp2_base = 24'd2608532;
+      6'd40: exp2_base = 24'd2490071;
+      6'd41: exp2_base = 24'd2372886;
+      6'd42: exp2_base = 24'd2256963;
+      6'd43: exp2_base = 24'd2142289;
+      6'd44: exp2_base = 24'd2028850;
+      6'd45: exp2_base = 24'd1916634;
+      6'd46: exp2_base = 24'd1805626;
+      6'd47: exp2_base = 24'd1695814;
+      6'd48: exp2_base = 24'd1587184;
+      6'd49: exp2_base = 24'd1479725;
+      6'd50: exp2_base = 24'd1373424;
+      6'd51: exp2_base = 24'd1268267;
+      6'd52: exp2_base = 24'd1164243;
+      6'd53: exp2_base = 24'd1061340;
+      6'd54: exp2_base = 24'd959546;
+      6'd55: exp2_base = 24'd858847;
+      6'd56: exp2_base = 24'd759234;
+      6'd57: exp2_base = 24'd660693;
+      6'd58: exp2_base = 24'd563215;
+      6'd59: exp2_base = 24'd466786;
+      6'd60: exp2_base = 24'd371395;
+      6'd61: exp2_base = 24'd277033;
+      6'd62: exp2_base = 24'd183687;
+      6'd63: exp2_base = 24'd91346;
+      default: exp2_base = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (table_index)
+      6'd0 : exp2_step = 18'd180724;
+      6'd1 : exp2_step = 18'd178777;
+      6'd2 : exp2_step = 18'd176852;
+      6'd3 : exp2_step = 18'd174946;
+      6'd4 : exp2_step = 18'd173062;
+      6'd5 : exp2_step = 18'd171197;
+      6'd6 : exp2_step = 18'd169354;
+      6'd7 : exp2_step = 18'd167529;
+      6'd8 : exp2_step = 18'd165725;
+      6'd9 : exp2_step = 18'd163939;
+      6'd10: exp2_step = 18'd162174;
+      6'd11: exp2_step = 18'd160426;
+      6'd12: exp2_step = 18'd158698;
+      6'd13: exp2_step = 18'd156989;
+      6'd14: exp2_step = 18'd155298;
+      6'd15: exp2_step = 18'd153625;
+      6'd16: exp2_step = 18'd151970;
+      6'd17: exp2_step = 18'd150333;
+      6'd18: exp2_step = 18'd148714;
+      6'd19: exp2_step = 18'd147112;
+      6'd20: exp2_step = 18'd145527;
+      6'd21: exp2_step = 18'd143959;
+      6'd22: exp2_step = 18'd142409;
+      6'd23: exp2_step = 18'd140875;
+      6'd24: exp2_step = 18'd139357;
+      6'd25: exp2_step = 18'd137856;
+      6'd26: exp2_step = 18'd136371;
+      6'd27: exp2_step = 18'd134902;
+      6'd28: exp2_step = 18'd133449;
+      6'd29: exp2_step = 18'd132012;
+      6'd30: exp2_step = 18'd130589;
+      6'd31: exp2_step = 18'd129183;
+      6'd32: exp2_step = 18'd127791;
+      6'd33: exp2_step = 18'd126414;
+      6'd34: exp2_step = 18'd125053;
+      6'd35: exp2_step = 18'd123706;
+      6'd36: exp2_step = 18'd122373;
+      6'd37: exp2_step = 18'd121055;
+      6'd38: exp2_step = 18'd119751;
+      6'd39: exp2_step = 18'd118461;
+      6'd40: exp2_step = 18'd117185;
+      6'd41: exp2_step = 18'd115923;
+      6'd42: exp2_step = 18'd114674;
+      6'd43: exp2_step = 18'd113439;
+      6'd44: exp2_step = 18'd112216;
+      6'd45: exp2_step = 18'd111008;
+      6'd46: exp2_step = 18'd109812;
+      6'd47: exp2_step = 18'd108630;
+      6'd48: exp2_step = 18'd107459;
+      6'd49: exp2_step = 18'd106301;
+      6'd50: exp2_step = 18'd105157;
+      6'd51: exp2_step = 18'd104024;
+      6'd52: exp2_step = 18'd102903;
+      6'd53: exp2_step = 18'd101794;
+      6'd54: exp2_step = 18'd100699;
+      6'd55: exp2_step = 18'd99613;
+      6'd56: exp2_step = 18'd98541;
+      6'd57: exp2_step = 18'd97478;
+      6'd58: exp2_step = 18'd96429;
+      6'd59: exp2_step = 18'd95391;
+      6'd60: exp2_step = 18'd94362;
+      6'd61: exp2_step = 18'd93346;
+      6'd62: exp2_step = 18'd92341;
+      6'd63: exp2_step = 18'd91346;
+      default: exp2_step = '0;
+    endcase
+  end
+
+  logic [TAU_W-1:0] time_negated [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_negate
+    assign time_negated[t] = -s1_time[t];
+  end
+
+  logic              s2_retire;
+  logic              s2_nan;
+  logic [31:0]       s2_id;
+  logic [7:0]        s2_whole;
+  logic              s2_fraction_zero;
+  logic [9:0]        s2_rest;
+  logic [23:0]       s2_base;
+  logic [17:0]       s2_step;
+  logic              s2_hit;
+  logic [1:0]        s2_sign;
+  logic [TAU_W-1:0]  s2_magnitude [2];
+  logic [7:0]        s2_scale;
+
+  always_ff @(posedge stage_clk[1]) begin
+    s2_retire        <= s1_retire;
+    s2_nan           <= s1_nan;
+    s2_id            <= s1_id;
+    s2_whole         <= s1_depth[23:16];
+    s2_fraction_zero <= (s1_depth[15:0] == '0);
+    s2_rest          <= s1_depth[9:0];
+    s2_base          <= exp2_base;
+    s2_step          <= exp2_step;
+    s2_hit           <= s1_hit;
+    s2_scale         <= s1_scale;
+    for (int t = 0; t < 2; t++) begin
+      s2_sign[t]      <= s1_time[t][TAU_W-1];
+      s2_magnitude[t] <= s1_time[t][TAU_W-1] ? time_negated[t] : s1_time[t];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: interpolation product, leading one and normalisation
+  // ==========================================================================
+
+  logic [5:0]       lead       [2];
+  logic [TAU_W-1:0] normalised [2];
+  logic [9:0]       exponent   [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_normalise
+    always_comb begin
+      lead[t] = '0;
+      for (int b = 0; b < TAU_W; b++) begin
+        if (s2_magnitude[t][b]) begin
+          lead[t] = 6'(b);
+        end
+      end
+    end
+
+    assign normalised[t] = s2_magnitude[t] << (6'd39 - lead[t]);
+    assign exponent[t]   = {4'b0, lead[t]} + 10'd242 - {2'b0, s2_scale};
+  end
+
+  logic        s3_retire;
+  logic        s3_nan;
+  logic [31:0] s3_id;
+  logic [7:0]  s3_whole;
+  logic        s3_fraction_zero;
+  logic [23:0] s3_base;
+  logic [27:0] s3_drop;
+  logic        s3_hit;
+  logic [1:0]  s3_sign;
+  logic [1:0]  s3_zero;
+  logic [9:0]  s3_exponent [2];
+  logic [22:0] s3_mantissa [2];
+
+  always_ff @(posedge stage_clk[2]) begin
+    s3_retire        <= s2_retire;
+    s3_nan           <= s2_nan;
+    s3_id            <= s2_id;
+    s3_whole         <= s2_whole;
+    s3_fraction_zero <= s2_fraction_zero;
+    s3_base          <= s2_base;
+    s3_drop          <= s2_step * s2_rest;
+    s3_hit           <= s2_hit;
+    s3_sign          <= s2_sign;
+    for (int t = 0; t < 2; t++) begin
+      s3_zero[t]     <= (s2_magnitude[t] == '0);
+      s3_exponent[t] <= exponent[t];
+      s3_mantissa[t] <= normalised[t][38:16];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: FP32 packing
+  // ==========================================================================
+
+  // transmittance 2^-depth
+  logic [23:0] mantissa;
+  logic [7:0]  power_exponent;
+  logic [7:0]  fraction_exponent;
+  logic [31:0] transmittance;
+
+  assign mantissa          = s3_base - 24'(s3_drop >> 10);
+  assign power_exponent    = 8'd127 - s3_whole;
+  assign fraction_exponent = 8'd126 - s3_whole;
+
+  always_comb begin
+    if (s3_fraction_zero || mantissa[23]) begin
+      transmittance = (s3_whole >= 8'd127) ? '0 : {1'b0, power_exponent, 23'b0};
+    end else begin
+      transmittance = (s3_whole >= 8'd126) ? '0 : {1'b0, fraction_exponent, mantissa[22:0]};
+    end
+  end
+
+  // distances
+  logic [31:0] distance [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_pack
+    always_comb begin
+      if (s3_zero[t]) begin
+        distance[t] = '0;
+      end else if (s3_exponent[t][9] || s3_exponent[t] == '0) begin
+        distance[t] = {s3_sign[t], 31'b0};
+      end else if (s3_exponent[t] >= 10'd255) begin
+        distance[t] = {s3_sign[t], F32_INF[30:0]};
+      end else begin
+        distance[t] = {s3_sign[t], s3_exponent[t][7:0], s3_mantissa[t]};
+      end
+    end
+  end
+
+  logic [RESULT_W-1:0] result;
+
+  always_comb begin
+    if (s3_retire) begin
+      result = {s3_nan ? F32_QNAN : F32_INF, F32_INF, F32_ONE, s3_id};
+    end else begin
+      result = {distance[1], s3_hit ? distance[0] : F32_INF, transmittance, s3_id};
+    end
+  end
+
+  logic [RESULT_W-1:0] out_q;
+
+  always_ff @(posedge stage_clk[3]) begin
+    out_q <= result;
+  end
+
+  assign out_valid = valid[3];
+  assign out_data  = out_q;
+
+endmodule
