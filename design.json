@@ -1,0 +1,87 @@
+{
+  "top": "vtu",
+  "files": [
+    "rtl/vtu_pkg.sv",
+    "rtl/vtu_clock_gate.sv",
+    "rtl/vtu_density_bank.sv",
+    "rtl/vtu_occupancy_ram.sv",
+    "rtl/vtu_bank_xbar.sv",
+    "rtl/vtu_step_pipe.sv",
+    "rtl/vtu_accumulator.sv",
+    "rtl/vtu_brick_store.sv",
+    "rtl/vtu_brick_entry.sv",
+    "rtl/vtu_ray_table.sv",
+    "rtl/vtu_lane.sv",
+    "rtl/vtu_skid_buffer.sv",
+    "rtl/vtu_reset_stage.sv",
+    "rtl/vtu_round_robin.sv",
+    "rtl/vtu_lane_queue.sv",
+    "rtl/vtu_ray_setup.sv",
+    "rtl/vtu_dispatch.sv",
+    "rtl/vtu_brick_fetch.sv",
+    "rtl/vtu_result_collector.sv",
+    "rtl/vtu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vtu_tb",
+    "files": [
+      "tb/vtu_l1_model.sv",
+      "tb/vtu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=random +seed=1",
+      "+case=random +seed=2",
+      "+case=config +seed=3",
+      "+case=dr2,dr9 +seed=4 +fill_latency=100",
+      "+case=dr3 +seed=5 +fill_latency=200",
+      "+case=dr4,dr7 +seed=6",
+      "+case=dr5 +stall=0",
+      "+case=dr6 +seed=7 +reset_beats=18",
+      "+case=dr6 +seed=8 +reset_at=3000",
+      "+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000",
+      "+case=dr10 +seed=10 +fill_latency=40",
+      "+case=workload +stall=0"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vtu_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "vtu_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/vtu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_steps_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,92 @@
+# ============================================================================
+# vtu.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/vtu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/pnr_top/results/asap7/vtu/base/1_synth.v"
+def   = "build/pnr_top/results/asap7/vtu/base/3_place.def"
+gds   = "build/pnr_top/results/asap7/vtu/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vtu.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vtu.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ---------------------------------------------------------------- ports
+# The locked entries cover the four channels in func; these add the rest
+
+[[timing.port]]
+name      = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name      = "ray_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name      = "fill_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "vtu_lane"
+lef  = "build/pnr_lane/results/asap7/vtu_lane/base/vtu_lane.lef"
+gds  = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.gds"
+lib  = { slow = "build/pnr_lane/views/vtu_lane_slow.lib", typical = "build/pnr_lane/views/vtu_lane_typical.lib", fast = "build/pnr_lane/views/vtu_lane_fast.lib" }
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"

@@ -1,0 +1,51 @@
+# ============================================================================
+# vtu_lane.toml: sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/vtu_lane.limits.toml"
+design  = "designs/vtu_lane.json"
+
+[files]
+synth = "build/pnr_lane/results/asap7/vtu_lane/base/1_synth.v"
+def   = "build/pnr_lane/results/asap7/vtu_lane/base/3_place.def"
+gds   = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vtu_lane.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vtu_lane.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ---------------------------------------------------------------- ports
+# Each lane port has half of the period outside the lane
+
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
