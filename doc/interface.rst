@@ -377,8 +377,8 @@ fill credit             L1 side              0         +1 per pulse, -1 per beat
 
 With the reset configuration (Nx = Ny = Nz = 1, base address 0, step and
 threshold 0) a ray is walked through one brick at address 0 and retires at its
-first occupied cell. Each slot holds the brick coordinates (18 bits), a
-lookup-valid bit, a pending bit and a reference count from 0 to 8. A slot is
+first occupied cell. Each slot holds the brick coordinates (18 bits), the
+configuration epoch (4 bits), a lookup-valid bit, a pending bit and a reference count from 0 to 8. A slot is
 busy while it is pending or referenced.
 
 =================
@@ -702,11 +702,11 @@ any order.
 |                                    | fill completes and wakes its parked rays, but its slot does not become |
 |                                    | valid for later lookups.                                               |
 +------------------------------------+------------------------------------------------------------------------+
-| A kind 0 packet that changes the   | Lookups match on brick coordinates only, so a ray ahead of the packet  |
-| base address while rays ahead of   | and a ray after it can share a slot fetched from either base address.  |
-| it are in a lane                   | The host must wait for the results of every earlier ray before it      |
-|                                    | sends such a packet, and before it rewrites brick memory that those    |
-|                                    | rays read.                                                             |
+| A kind 0 packet that changes the   | Each lane counts kind 0 packets in a 4-bit configuration epoch, and    |
+| base address while rays ahead of   | every ray and every tag carries the epoch of its configuration.        |
+| it are in a lane                   | Lookups match brick coordinates and epoch, so rays ahead of the packet |
+|                                    | and rays after it never share a slot. The epoch wraps after 16         |
+|                                    | packets, so no ray may stay in flight across 16 kind 0 packets.        |
 +------------------------------------+------------------------------------------------------------------------+
 | Requests of several lanes          | Merged round-robin. The order of requests at req_* is free.            |
 +------------------------------------+------------------------------------------------------------------------+
@@ -730,11 +730,13 @@ any order.
 | valid bricks                       | 16 slots are busy, so a free slot always exists.                       |
 +------------------------------------+------------------------------------------------------------------------+
 
-A lane serves one entry, lookup or allocation at a time, so two rays of one
-lane never allocate in the same cycle. A free slot is chosen by a
+The entry unit of a lane takes one ray per cycle into a four-stage lookup.
+At most one allocation or reference is made per cycle, and a lookup sees the
+allocation or reference made for the ray ahead of it, so two rays after the
+same missing brick give one allocation and one request. A free slot is chosen by a
 find-first-zero, first among free slots with no lookup-valid brick, then among
 all free slots, lowest index first. Allocation writes the brick coordinates
-with pending = 1, lookup-valid = 1 and one reference, and queues the request.
+and epoch with pending = 1, lookup-valid = 1 and one reference, and queues the request.
 A hit on a lookup-valid slot, pending or not, adds a reference. A ray releases
 its reference when it has left the brick and its last sample in flight has
 been tested, or when it ends or retires.
@@ -768,9 +770,9 @@ No port accepts a transfer while the logic behind it is in reset or the reset
 is draining. ``ray_ready``, ``req_valid``, ``result_valid`` and
 ``fill_credit`` are low from the rising edge after the first one that samples
 ``rst_n`` low. They stay low for at least six cycles after the first rising
-edge that samples ``rst_n`` high, because the top holds its ready low for six
-cycles after its own reset releases, and the lanes leave reset within that
-time. The
+edge that samples ``rst_n`` high, because the port registers hold the ports
+closed for seven cycles after the south reset register releases, and the lanes
+leave reset within that time. The
 8 fill credit pulses then follow (section 2.5). A ray offered in the first
 cycle after ``rst_n`` rises waits until ``ray_ready`` is high. Inside the
 block, no ray, fill beat or ready pulse reaches a lane while it is in reset.

@@ -155,16 +155,18 @@ broadcast raises all eight valids in the same cycle.
 4.2  Brick entry
 ----------------
 
-The entry unit of a lane serves one ray at a time, among the rays that wait
-for entry and have no sample in flight. It looks the ray's brick up in the 16
-tags, which hold the brick coordinates with a lookup-valid bit. On a miss it
+The entry unit of a lane takes one ray per cycle, among the rays that wait
+for entry and have no sample in flight, into a four-stage lookup (choose,
+compare, decide, slab test). It looks the ray's brick up in the 16 tags, which
+hold the brick coordinates, the configuration epoch and a lookup-valid bit. On a miss it
 chooses a free slot with a log-depth find-first-zero, writes the tag with the
 pending bit set, queues the request and parks the ray. On a hit on a pending
 slot it adds a reference and parks the ray, and the fill's last beat wakes
 every ray parked on the slot. On a hit on a resident brick it masks the coarse
 summary to the slabs at and ahead of the ray along its major axis and finds
 the first occupied slab with a log-depth find-first-set. The ray then either
-goes to a pipe or jumps over the empty slabs in one step, as the Interface
+goes to a pipe or jumps over the empty slabs in one step (in a separate jump
+engine of about ten cycles), as the Interface
 Specification, section 5.9 defines. Both priority encoders follow the
 recursive forms in *Fonctionnement d'un ordinateur*, chapter "Les opérations
 FFS, FFZ, CTO et CLO", section "Les encodeurs à priorité récursifs".
