@@ -1,0 +1,210 @@
+# ============================================================================
+# Makefile: synthesis, floorplan and placement of the lane and the top
+# ============================================================================
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ROOT)/tools/tools.mk
+
+PYTHON ?= python3
+BUILD  ?= $(ROOT)/build
+
+.PHONY: all synth floorplan place check
+all: place
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LANE_SOURCES ?= $(call design_files,$(ROOT)/designs/vtu_lane.json)
+TOP_SOURCES  ?= $(call design_files,$(ROOT)/design.json)
+LANE_SDC     ?= constraints/vtu_lane.sdc
+TOP_SDC      ?= constraints/vtu.sdc
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the key of its inputs changes: the content of its
+# files, its settings and the key of the stage before. Dates are not used,
+# because a new checkout dates every file anew.
+key = $(shell cd $(ROOT) && (cat $(1) && echo '$(2)') | sha1sum | cut -c1-16)
+
+COMMON_FLOW = flow/common/asap7.mk flow/common/scan_swap.tcl flow/common/tapcell.tcl \
+              flow/common/write_def.tcl
+SYNTH_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)
+
+LANE_SYNTH_KEY := $(call key,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+LANE_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) flow/lane/config.mk flow/lane/outline.mk \
+    flow/lane/macros.tcl flow/lane/pdn.tcl,$(LANE_SYNTH_KEY) $(PNR_DONT_USE))
+LANE_PLACE_KEY := $(call key,flow/lane/place.mk flow/lane/pins.tcl,$(LANE_FLOORPLAN_KEY))
+LANE_VIEWS_KEY := $(call key,$(LANE_SDC),$(LANE_PLACE_KEY))
+
+TOP_SYNTH_KEY := $(call key,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS) $(LANE_VIEWS_KEY))
+TOP_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) flow/top/config.mk flow/top/outline.mk \
+    flow/top/lanes.tcl flow/top/pins.tcl flow/top/south_pins.txt flow/top/pdn.tcl,$(TOP_SYNTH_KEY) $(PNR_DONT_USE))
+TOP_PLACE_KEY := $(call key,flow/top/place.mk,$(TOP_FLOORPLAN_KEY))
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+LANE         := $(BUILD)/pnr_lane
+LANE_RESULTS := $(LANE)/results/asap7/vtu_lane/base
+LANE_VIEWS   := $(LANE)/views
+LANE_NETLIST := $(LANE)/synth/vtu_lane.v
+LANE_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE) \
+                SDC_FILE=$(ROOT)/$(LANE_SDC) SYNTH_NETLIST_FILES=$(LANE_NETLIST)
+SRAM_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-outline
+lane-synth:     $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
+lane-floorplan: $(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY)
+lane-place:     $(LANE)/stamps/place.$(LANE_PLACE_KEY)
+lane-views:     $(LANE)/stamps/views.$(LANE_VIEWS_KEY)
+
+$(LANE)/stamps/synth.$(LANE_SYNTH_KEY):
+	rm -f $(LANE)/stamps/synth.*
+	$(call synthesize,vtu_lane,$(LANE_NETLIST),$(LANE)/synth,$(addprefix $(ROOT)/,$(LANE_SOURCES)),$(ROOT)/$(LANE_SDC),$(SYNTH_CELL_LIBS) $(SRAM_LIBS),)
+	$(LANE_PNR) do-yosys do-1_synth > $(LANE)/synth/flow.log 2>&1
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_synth.v
+	mkdir -p $(@D) && touch $@
+
+$(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY): | $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
+	rm -f $(LANE)/stamps/floorplan.*
+	$(LANE_PNR) do-floorplan > $(LANE)/floorplan.log 2>&1
+	$(call write_def,$(LANE_RESULTS)/2_floorplan.odb,$(LANE_RESULTS)/2_floorplan.def)
+	touch $@
+
+$(LANE)/stamps/place.$(LANE_PLACE_KEY): | $(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY)
+	rm -f $(LANE)/stamps/place.*
+	$(LANE_PNR) do-place > $(LANE)/place.log 2>&1
+	$(call write_def,$(LANE_RESULTS)/3_place.odb,$(LANE_RESULTS)/3_place.def)
+	$(LANE_PNR) run RUN_SCRIPT=$(ROOT)/flow/common/paths.tcl PATHS_STAGE=3_place \
+	    PATHS_REPORT=$(LANE)/placed_paths.rpt > $(LANE)/placed_paths.log 2>&1
+	mkdir -p $(LANE)/pictures
+	$(call picture,$(LANE_RESULTS)/3_place.def,$(SRAM_LEFS),$(LANE)/pictures/placed.png,0.1)
+	touch $@
+
+# Timing views and abstract
+# Each corner is written in a session of its own, from the placed lane and
+# the SDC read afresh without port drivers, since a driver on clk would be
+# counted into every arc. The fast and typical libraries are renamed so that
+# the top can load them beside the slow one.
+LANE_VIEW_RESULTS := $(LANE)/results/asap7/vtu_lane/views
+
+$(LANE)/stamps/views.$(LANE_VIEWS_KEY): | $(LANE)/stamps/place.$(LANE_PLACE_KEY)
+	rm -f $(LANE)/stamps/views.*
+	rm -rf $(LANE_VIEW_RESULTS) && mkdir -p $(LANE_VIEW_RESULTS) $(LANE_VIEWS)
+	cp $(LANE_RESULTS)/3_place.odb $(LANE_VIEW_RESULTS)/3_place.odb
+	cp $(ROOT)/$(LANE_SDC) $(LANE_VIEW_RESULTS)/3_place.sdc
+	for corner in slow typical fast; do \
+	    $(LANE_PNR) FLOW_VARIANT=views ABSTRACT_SOURCE=3_place CORNERS=$$corner PORT_DRIVERS=0 \
+	        do-generate_abstract > $(LANE)/views_$$corner.log 2>&1 || exit 1; \
+	    sed 's/^library (vtu_lane)/library (vtu_lane_'$$corner')/' $(LANE_VIEW_RESULTS)/vtu_lane_$$corner.lib \
+	        > $(LANE_VIEWS)/vtu_lane_$$corner.lib; \
+	done
+	sed -i 's/^library (vtu_lane_slow)/library (vtu_lane)/' $(LANE_VIEWS)/vtu_lane_slow.lib
+	cp $(LANE_VIEW_RESULTS)/vtu_lane.lef $(LANE_VIEWS)/vtu_lane.lef
+	cp $(LANE_VIEW_RESULTS)/vtu_lane.lef $(LANE_RESULTS)/vtu_lane.lef
+	touch $@
+
+# Congestion of the placed lane, from a global route that is not kept
+.PHONY: lane-congestion
+lane-congestion: lane-place
+	$(LANE_PNR) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl \
+	    TRIAL_ROUTE_REPORT=$(LANE)/trial_route.rpt > $(LANE)/trial_route.log 2>&1
+	grep -A8 '^Layer ' $(LANE)/trial_route.log
+
+# Outline from the first synthesis; the result is committed and then frozen
+lane-outline: lane-synth
+	LANE_NETLIST=$(LANE_NETLIST) LANE_OUTLINE=$(ROOT)/flow/lane/outline.mk \
+	    $(OPENROAD) -exit $(ROOT)/scripts/lane_outline.tcl | tee $(LANE)/outline.log
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP         := $(BUILD)/pnr_top
+TOP_RESULTS := $(TOP)/results/asap7/vtu/base
+TOP_NETLIST := $(TOP)/synth/vtu.v
+TOP_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP) \
+               SDC_FILE=$(ROOT)/$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-outline
+top-synth:     $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
+top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+top-place:     $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+
+$(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/views.$(LANE_VIEWS_KEY)
+	rm -f $(TOP)/stamps/synth.*
+	$(call synthesize,vtu,$(TOP_NETLIST),$(TOP)/synth,$(addprefix $(ROOT)/,$(TOP_SOURCES)),$(ROOT)/$(TOP_SDC),$(SYNTH_CELL_LIBS) $(SRAM_LIBS) $(LANE_VIEWS)/vtu_lane_slow.lib,vtu_lane)
+	$(TOP_PNR) do-yosys do-1_synth > $(TOP)/synth/flow.log 2>&1
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_synth.v
+	mkdir -p $(@D) && touch $@
+
+$(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY): | $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
+	rm -f $(TOP)/stamps/floorplan.*
+	$(TOP_PNR) do-floorplan > $(TOP)/floorplan.log 2>&1
+	$(call write_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def)
+	touch $@
+
+$(TOP)/stamps/place.$(TOP_PLACE_KEY): | $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
+	rm -f $(TOP)/stamps/place.*
+	$(TOP_PNR) do-place > $(TOP)/place.log 2>&1
+	$(call write_def,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
+	$(TOP_PNR) run RUN_SCRIPT=$(ROOT)/flow/common/paths.tcl PATHS_STAGE=3_place \
+	    PATHS_REPORT=$(TOP)/placed_paths.rpt > $(TOP)/placed_paths.log 2>&1
+	LANE_LEF=$(LANE_VIEWS)/vtu_lane.lef TOP_DEF=$(TOP_RESULTS)/3_place.def SPINE_WIRES=$(TOP)/spine_wires.txt \
+	    $(OPENROAD) -exit $(ROOT)/scripts/spine_wires.tcl > $(TOP)/spine_wires.log 2>&1
+	mkdir -p $(TOP)/pictures
+	$(call picture,$(TOP_RESULTS)/3_place.def,$(LANE_VIEWS)/vtu_lane.lef,$(TOP)/pictures/placed.png,0.5)
+	touch $@
+
+# Congestion of the placed top, from a global route that is not kept
+.PHONY: top-congestion
+top-congestion: top-place
+	$(TOP_PNR) run RUN_SCRIPT=$(ROOT)/flow/common/trial_route.tcl \
+	    TRIAL_ROUTE_REPORT=$(TOP)/trial_route.rpt > $(TOP)/trial_route.log 2>&1
+	grep -A9 '^Layer ' $(TOP)/trial_route.log
+
+# Spine, strip and trunk from the top netlist and, once placed, from the
+# nets that cross the spine; the result is committed
+top-outline: top-synth
+	LANE_LEF=$(LANE_VIEWS)/vtu_lane.lef TOP_NETLIST=$(TOP_NETLIST) TOP_OUTLINE=$(ROOT)/flow/top/outline.mk \
+	    SOUTH_PINS=$(ROOT)/flow/top/south_pins.txt SPINE_WIRES=$(TOP)/spine_wires.txt \
+	    $(OPENROAD) -exit $(ROOT)/scripts/top_outline.tcl | tee $(TOP)/outline.log
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+
+synth:     lane-synth top-synth
+floorplan: lane-floorplan top-floorplan
+place:     lane-place top-place
+
+# Floorplan and scan targets on the placed layouts, with the flow's own
+# settings as the flow resolves them
+.PHONY: check-lane check-top
+check: check-lane check-top
+
+setting = $(shell $(1) -s print-$(2) | sed -n 's/^$(2): //p')
+
+check-lane: lane-place
+	CHECK_LEVEL=lane CHECK_DEF=$(LANE_RESULTS)/3_place.def CHECK_LEFS='$(SRAM_LEFS)' \
+	CHECK_MAX_ROUTING_LAYER='$(call setting,$(LANE_PNR),MAX_ROUTING_LAYER)' \
+	CHECK_MIN_ROUTING_LAYER='$(call setting,$(LANE_PNR),MIN_ROUTING_LAYER)' \
+	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(LANE)/check.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(LANE)/check.log; exit 1; }
+	tail -1 $(LANE)/check.log
+
+check-top: top-place
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS='$(LANE_VIEWS)/vtu_lane.lef' \
+	CHECK_SOUTH_PINS=$(ROOT)/flow/top/south_pins.txt \
+	CHECK_MAX_ROUTING_LAYER='$(call setting,$(TOP_PNR),MAX_ROUTING_LAYER)' \
+	CHECK_MIN_ROUTING_LAYER='$(call setting,$(TOP_PNR),MIN_ROUTING_LAYER)' \
+	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(TOP)/check.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(TOP)/check.log; exit 1; }
+	tail -1 $(TOP)/check.log

@@ -1,0 +1,31 @@
+# ============================================================================
+# asap7.mk: kit settings shared by both levels
+# ============================================================================
+
+export PLATFORM     = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# Corners
+MACRO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS_SLOW)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS_TYPICAL)
+export ADDITIONAL_LIBS  += $(MACRO_LIBS_SLOW)
+
+# Repair margins
+# Hold repair keeps 10 ps in hand, since hold inside a lane reads a few ps
+# worse in flat timing than in the lane alone.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# Rows and taps
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL      = $(FLOW_DIR)/common/tapcell.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl

@@ -1,0 +1,13 @@
+# ============================================================================
+# tapcell.tcl: row cuts, end caps and well taps
+# ============================================================================
+
+# Row pieces under 14 um beside a macro would get no tap, so they are
+# dropped. This also empties the plain channels between lanes at the top.
+tapcell \
+    -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+    -row_min_width 14

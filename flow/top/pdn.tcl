@@ -1,0 +1,32 @@
+# ============================================================================
+# pdn.tcl: top power grid, M8 and M9 over the die
+# ============================================================================
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The top's own rows reach M8 through sparse M5 straps, which leave M2, M4
+# and M6 to the spine's wires.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.6   -pitch 43.2 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# Cut pitches keep the V8 cuts at the kit's spacing.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes
+# M7 straps over each lane join its M6 supply pins to the M8 straps. The V6
+# cuts need a pitch of 78 nm, which pdngen does not choose by itself.
+define_pdn_grid -name lanes -macro -cells {vtu_lane} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M7 M8}
