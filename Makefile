@@ -208,3 +208,26 @@ check-top: top-place
 	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(TOP)/check.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(TOP)/check.log; exit 1; }
 	tail -1 $(TOP)/check.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Sources, bench and mutants at both levels, the flow at full size as far as
+# it goes, the floorplan and scan check, and the early sign-off of each
+# placed level. Each sign-off run has its own folder, because a run empties
+# the folder it writes.
+SIGNOFF ?= signoff
+CI_OUT  := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-early
+ci: ci-function check ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/vtu_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lane_function
+	$(SIGNOFF) run signoff/vtu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/top_function
+	$(PYTHON) model/check_walk.py
+
+ci-early: place
+	$(SIGNOFF) run signoff/vtu_lane.toml --early $(LANE_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/lane_early
+	$(SIGNOFF) run signoff/vtu.toml --early $(TOP_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/top_early

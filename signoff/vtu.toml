@@ -6,7 +6,7 @@ include = "signoff/vtu.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/pnr_top/results/asap7/vtu/base/1_synth.v"
+synth = "build/pnr_top/synth/vtu.v"
 def   = "build/pnr_top/results/asap7/vtu/base/3_place.def"
 gds   = "build/pnr_top/results/asap7/vtu/base/6_final.gds"
 
@@ -79,7 +79,7 @@ model = ["sim/fakeram7_128x64.v"]
 
 [[macro]]
 name = "vtu_lane"
-lef  = "build/pnr_lane/results/asap7/vtu_lane/base/vtu_lane.lef"
+lef  = "build/pnr_lane/views/vtu_lane.lef"
 gds  = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.gds"
 lib  = { slow = "build/pnr_lane/views/vtu_lane_slow.lib", typical = "build/pnr_lane/views/vtu_lane_typical.lib", fast = "build/pnr_lane/views/vtu_lane_fast.lib" }
 

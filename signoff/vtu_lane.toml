@@ -6,7 +6,7 @@ include = "signoff/vtu_lane.limits.toml"
 design  = "designs/vtu_lane.json"
 
 [files]
-synth = "build/pnr_lane/results/asap7/vtu_lane/base/1_synth.v"
+synth = "build/pnr_lane/synth/vtu_lane.v"
 def   = "build/pnr_lane/results/asap7/vtu_lane/base/3_place.def"
 gds   = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.gds"
 
