@@ -53,7 +53,7 @@
       "+case=dr2,dr9 +seed=4 +fill_latency=100",
       "+case=dr3 +seed=5 +fill_latency=200",
       "+case=dr4,dr7 +seed=6",
-      "+case=dr5 +stall=0",
+      "+case=dr5,dr6 +stall=0 +probe=336,368,212,370",
       "+case=dr6 +seed=7 +reset_beats=18",
       "+case=dr6 +seed=8 +reset_at=3000",
       "+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000",

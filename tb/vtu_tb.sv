@@ -16,6 +16,15 @@ module vtu_tb;
   localparam int FULL_CREDITS = 8;
   localparam int FILL_BEATS   = 18;
 
+  // ------------------------------------------------------------------ rates
+  // The block loses no cycle in a burst and gives copies of one ray equal
+  // latencies in every lane, so the slack and the spread are margins over 0.
+  localparam int LANES        = 8;
+  localparam int BURST_RAYS   = 64;
+  localparam int BURST_SLACK  = 4;
+  localparam int STEP_FLOOR   = 12000;
+  localparam int PROBE_SPREAD = 4;
+
   // The port registers see rst_n through the south-edge flop, so the outputs
   // can still show traffic in the first two cycles of a reset. They stay
   // quiet for six more cycles after the release while the reset drains.
@@ -145,6 +154,7 @@ module vtu_tb;
   int     resets_applied = 0;
   int     fill_latency;
   int     max_errors;
+  int     probe_packets [$];
   longint watchdog_limit;
   longint max_cycles;
 
@@ -159,6 +169,7 @@ module vtu_tb;
   longint       phase_steps    [MAX_PHASES];
   bit           phase_measured [MAX_PHASES];
   bit           phase_memory   [MAX_PHASES];
+  bit           rate_expected = 0;
   int           phase_start    [MAX_PHASES];
   logic [127:0] expected       [bit [31:0]];
 
@@ -179,6 +190,7 @@ module vtu_tb;
   longint last_result_cycle = 0;
   longint window_cycles = 0;
   longint window_steps = 0;
+  longint result_cycle [bit [31:0]];
   logic [31:0] random_driver;
   logic [31:0] random_monitor;
 
@@ -292,6 +304,7 @@ module vtu_tb;
       phase_steps[p]    = longint'(info[5*p+3]);
       phase_measured[p] = info[5*p+4] != 0;
       phase_memory[p]   = info[5*p+5] != 0;
+      rate_expected     = rate_expected || phase_measured[p];
       total_packets += phase_packets[p];
       total_results += phase_results[p];
     end
@@ -397,9 +410,15 @@ module vtu_tb;
       epoch_oldest++;
   endtask
 
+  task automatic note_ray(logic [31:0] id);
+    if (in_flight.exists(id) || received.exists(id))
+      case_error($sformatf("ray %h sent twice", id));
+    in_flight[id] = epoch_now;
+    epoch_outstanding[epoch_now]++;
+  endtask
+
   task automatic note_accept(int index);
     logic [287:0] data;
-    logic [31:0]  id;
     data = stim[index][287:0];
     last_progress = cycle_seen;
     if (stim[index][288]) begin
@@ -411,13 +430,61 @@ module vtu_tb;
         config_size  = data[161:144];
       end
     end else begin
-      id = data[287:256];
-      if (in_flight.exists(id) || received.exists(id))
-        case_error($sformatf("ray %h sent twice", id));
-      in_flight[id] = epoch_now;
-      epoch_outstanding[epoch_now]++;
+      note_ray(data[287:256]);
     end
     advance_oldest();
+  endtask
+
+  // ------------------------------------------------------------------ burst rate
+  // With the ray channel offered back to back, an idle block takes one packet
+  // per cycle until its lanes hold 64 rays. A NaN or empty ray closes the
+  // window early, because it waits in setup's retire queue, whose depth is
+  // not given.
+  bit     burst_open = 0;
+  int     burst_rays;
+  int     burst_packets;
+  longint burst_first;
+  longint burst_last;
+
+  function automatic bit retired_in_setup(logic [127:0] word);
+    return word[63:32] == 32'h3f80_0000 && word[95:64] == 32'h7f80_0000 &&
+           (word[127:96] == 32'h7f80_0000 || word[127:96] == 32'h7fc0_0000);
+  endfunction
+
+  task automatic burst_begin();
+    burst_open    = stall == 0 && in_flight.size() == 0;
+    burst_rays    = 0;
+    burst_packets = 0;
+    burst_first   = -1;
+    burst_last    = -1;
+  endtask
+
+  task automatic burst_end();
+    longint span;
+    if (burst_open && burst_packets > 0) begin
+      span = burst_last - burst_first + 1;
+      if (span > longint'(burst_packets + BURST_SLACK))
+        fail($sformatf("idle block took %0d packets (%0d rays) in %0d cycles, not one per cycle",
+                     burst_packets, burst_rays, span));
+    end
+    burst_open = 0;
+  endtask
+
+  task automatic burst_accept(bit is_ray, logic [31:0] id);
+    if (!burst_open)
+      return;
+    if (is_ray && retired_in_setup(expected[id])) begin
+      burst_end();
+      return;
+    end
+    if (burst_first < 0)
+      burst_first = cycle_seen;
+    burst_last = cycle_seen;
+    burst_packets++;
+    if (is_ray)
+      burst_rays++;
+    if (burst_rays == BURST_RAYS)
+      burst_end();
   endtask
 
   task automatic send_packets(int first, int last, bit immediate, output bit interrupted,
@@ -428,6 +495,7 @@ module vtu_tb;
     holding      = 0;
     interrupted  = 0;
     first_accept = -1;
+    burst_begin();
     while (next < last) begin
       if (!holding) begin
         if (immediate || !driver_chance(stall)) begin
@@ -443,16 +511,19 @@ module vtu_tb;
         if (first_accept < 0)
           first_accept = cycle_seen;
         note_accept(next);
+        burst_accept(!stim[next][288], stim[next][287:256]);
         next++;
         holding = 0;
         if (next == last)
           drive_idle();
       end
       if (reset_due) begin
+        burst_open  = 0;
         interrupted = 1;
         return;
       end
     end
+    burst_end();
   endtask
 
   // ------------------------------------------------------------------ phases
@@ -469,7 +540,7 @@ module vtu_tb;
 
   // Every fill completes before its ray can finish, so once the phase is idle
   // no request may be outstanding and every credit must be back.
-  task automatic drain(int phase, output bit interrupted);
+  task automatic drain(string label, output bit interrupted);
     int requests;
     requests    = l1_requests;
     interrupted = 0;
@@ -481,11 +552,11 @@ module vtu_tb;
       end
     end
     if (l1_requests != requests)
-      fail($sformatf("phase %0d: %0d requests after every ray finished", phase, l1_requests - requests));
+      fail($sformatf("%s: %0d requests after every ray finished", label, l1_requests - requests));
     if (l1_outstanding != 0)
-      fail($sformatf("phase %0d: %0d requests still outstanding after every ray finished", phase, l1_outstanding));
+      fail($sformatf("%s: %0d requests still outstanding after every ray finished", label, l1_outstanding));
     if (l1_credit != FULL_CREDITS)
-      fail($sformatf("phase %0d: L1 holds %0d credits when idle, not %0d", phase, l1_credit, FULL_CREDITS));
+      fail($sformatf("%s: L1 holds %0d credits when idle, not %0d", label, l1_credit, FULL_CREDITS));
   endtask
 
   // A kind 0 packet is sent again after a reset when the next phase does not
@@ -542,7 +613,7 @@ module vtu_tb;
       window_steps  += phase_steps[phase];
     end
 
-    drain(phase, interrupted);
+    drain($sformatf("phase %0d", phase), interrupted);
   endtask
 
   // ------------------------------------------------------------------ reset
@@ -570,6 +641,116 @@ module vtu_tb;
     repeat (RESET_CYCLES - 1)
       tick();
     rst_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------ lane probe
+  // Copies of one ray, sent back to back into the idle block, reach lanes 0
+  // to 7 in turn. The first burst fetches the ray's bricks into every lane,
+  // and the second then walks the same cells in every lane with no fill, so
+  // the copies' latencies may differ only by the result merge.
+  logic [31:0] copy_id   [LANES];
+  longint      copy_sent [LANES];
+  logic [31:0] copy_next = 32'hc0c0_0000;
+
+  function automatic logic [31:0] fresh_id();
+    while (expected.exists(copy_next) || received.exists(copy_next) || in_flight.exists(copy_next))
+      copy_next++;
+    return copy_next++;
+  endfunction
+
+  task automatic send_copies(int index, output bit interrupted);
+    int next;
+    next        = 0;
+    interrupted = 0;
+    for (int k = 0; k < LANES; k++) begin
+      copy_id[k]           = fresh_id();
+      expected[copy_id[k]] = {expected[stim[index][287:256]][127:32], copy_id[k]};
+    end
+    burst_begin();
+    while (next < LANES) begin
+      ray_valid  = 1'b1;
+      ray_config = 1'b0;
+      ray_data   = {copy_id[next], stim[index][255:0]};
+      tick();
+      if (rst_n && ray_ready_seen === 1'b1) begin
+        last_progress   = cycle_seen;
+        copy_sent[next] = cycle_seen;
+        note_ray(copy_id[next]);
+        advance_oldest();
+        burst_accept(1, copy_id[next]);
+        next++;
+      end
+      if (reset_due) begin
+        burst_open  = 0;
+        interrupted = 1;
+        drive_idle();
+        return;
+      end
+    end
+    drive_idle();
+    burst_end();
+  endtask
+
+  task automatic run_probe(int index);
+    string  label;
+    int     source;
+    int     last_phase;
+    int     requests;
+    bit     interrupted;
+    longint replay_accept;
+    longint latency;
+    longint fastest;
+    longint slowest;
+
+    label      = $sformatf("probe of packet %0d", index);
+    last_phase = phases - 1;
+    if (index < phase_start[last_phase] || index >= phase_start[last_phase] + phase_packets[last_phase] ||
+        stim[index][288])
+      case_error($sformatf("probe packet %0d is not a ray of the last phase", index));
+    source = -1;
+    for (int i = 0; i < index; i++)
+      if (stim[i][288] && stim[i][7:0] == 8'd0)
+        source = i;
+    if (source < 0)
+      case_error($sformatf("probe packet %0d has no configuration before it", index));
+
+    // configuration, which also clears every lookup-valid slot
+    send_packets(source, source + 1, 1, interrupted, replay_accept);
+
+    // fetch burst
+    if (!interrupted)
+      send_copies(index, interrupted);
+    if (!interrupted)
+      wait_results(interrupted);
+    if (!interrupted)
+      drain(label, interrupted);
+
+    // timed burst
+    requests = l1_requests;
+    if (!interrupted)
+      send_copies(index, interrupted);
+    if (!interrupted)
+      wait_results(interrupted);
+    if (interrupted) begin
+      fail($sformatf("%s interrupted by a reset", label));
+      return;
+    end
+    fastest = -1;
+    slowest = -1;
+    for (int k = 0; k < LANES; k++) begin
+      latency = result_cycle[copy_id[k]] - copy_sent[k];
+      if (fastest < 0 || latency < fastest)
+        fastest = latency;
+      if (latency > slowest)
+        slowest = latency;
+    end
+    $display("cycle %0d: %s, copies return in %0d to %0d cycles", cycle, label, fastest, slowest);
+    if (slowest - fastest > PROBE_SPREAD)
+      fail($sformatf("%s: copies of one ray take %0d to %0d cycles in lanes of equal state",
+                     label, fastest, slowest));
+    if (l1_requests != requests)
+      fail($sformatf("%s: %0d requests for bricks that every lane holds", label, l1_requests - requests));
+    drain(label, interrupted);
   endtask
 
   // ------------------------------------------------------------------ sequence
@@ -610,6 +791,7 @@ module vtu_tb;
 
   initial begin
     string case_list;
+    string probe_list;
     string names [$];
     int    mark;
 
@@ -641,6 +823,20 @@ module vtu_tb;
       max_cycles = 400000;
     if (!$value$plusargs("case_root=%s", case_root))
       case_root = "tests/cases";
+    if ($value$plusargs("probe=%s", probe_list)) begin
+      mark = 0;
+      for (int i = 0; i <= probe_list.len(); i++) begin
+        if (i == probe_list.len() || probe_list[i] == ",") begin
+          if (i > mark)
+            probe_packets.push_back(probe_list.substr(mark, i - 1).atoi());
+          mark = i + 1;
+        end
+      end
+    end
+    if (probe_packets.size() > 0 && stall != 0) begin
+      case_name = "(probe)";
+      case_error("the lane probe needs +stall=0");
+    end
     watchdog_limit = 5000 + 4 * longint'(fill_latency);
     random_driver  = xorshift(32'h6a09_e667 ^ (seed * 32'h9e37_79b9));
     random_monitor = xorshift(32'hbb67_ae85 ^ (seed * 32'h85eb_ca6b));
@@ -676,7 +872,16 @@ module vtu_tb;
       case_dir  = {case_root, "/", case_name};
       run_case(i == names.size() - 1);
     end
+    foreach (probe_packets[i])
+      run_probe(probe_packets[i]);
     case_name = case_list;
+
+    // sustained rate of the measured phases
+    if (stall == 0 && rate_expected && window_cycles == 0)
+      fail("no measured phase completed, so the step rate is not known");
+    else if (stall == 0 && window_cycles > 0 && window_steps * 1000 / window_cycles < STEP_FLOOR)
+      fail($sformatf("%0d steps per 1000 cycles, below the required %0d",
+                     window_steps * 1000 / window_cycles, STEP_FLOOR));
 
     if (reset_at >= 0 && !reset_done)
       fail($sformatf("reset at cycle %0d was never applied", reset_at));
@@ -698,6 +903,7 @@ module vtu_tb;
     if ($isunknown(id)) begin
       fail($sformatf("result with an unknown ray ID %h", word));
     end else if (in_flight.exists(id)) begin
+      result_cycle[id] = cycle;
       if ($isunknown(word))
         fail($sformatf("ray %h result has unknown bits %h", id, word));
       else if (word !== expected[id])
