@@ -105,18 +105,22 @@ module vtu
   logic [RAY_W-1:0]    setup_data;
   logic                setup_ready;
 
+  // The setup decides on the packet kind and the configuration flag as it
+  // takes a packet, so those nine bits come from a register of the port.
   vtu_skid_buffer #(
-    .WIDTH (RAY_W + 1)
+    .WIDTH          (RAY_W + 1),
+    .INPUT_REGISTER (1'b1),
+    .HEAD_W         (9)
   ) u_ray_port (
     .clk       (clk),
     .rst_n     (rst_port_q),
     .scan_en   (scan_en),
     .enable    (drained),
     .in_valid  (ray_valid),
-    .in_data   ({ray_config, ray_data}),
+    .in_data   ({ray_data, ray_config}),
     .in_ready  (ray_ready),
     .out_valid (setup_valid),
-    .out_data  ({setup_config, setup_data}),
+    .out_data  ({setup_data, setup_config}),
     .out_ready (setup_ready)
   );
 

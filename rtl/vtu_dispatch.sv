@@ -69,23 +69,51 @@ module vtu_dispatch
   // most that of every higher lane, so ties go to the lowest index. The choice
   // is made from the next counts and registered, which keeps the compare tree
   // off the path from the setup output.
+  //
+  // The results taken in this cycle come late from the lanes, so each pair is
+  // compared on the counts after dispatch in three ways, and the results
+  // taken only pick one. A lane that returns a result holds at least one ray.
+  logic [3:0]       count_sent [LANES];
+  logic             below      [LANES][LANES];
   logic [LANES-1:0] choice;
   logic             room;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      choice[k] = 1'b1;
+      count_sent[k] = count[k] + 4'(ray_sent[k]);
+    end
+    for (int k = 0; k < LANES; k++) begin
       for (int j = 0; j < LANES; j++) begin
-        if (j < k) begin
-          choice[k] = choice[k] && (count_next[k] < count_next[j]);
-        end else if (j > k) begin
-          choice[k] = choice[k] && (count_next[k] <= count_next[j]);
+        if (j >= k) begin
+          below[k][j] = 1'b0;
+        end else if (result_taken[k] == result_taken[j]) begin
+          below[k][j] = count_sent[k] < count_sent[j];
+        end else if (result_taken[k]) begin
+          below[k][j] = count_sent[k] <= count_sent[j];
+        end else begin
+          below[k][j] = 5'(count_sent[k]) + 5'd1 < 5'(count_sent[j]);
         end
       end
     end
+    for (int k = 0; k < LANES; k++) begin
+      choice[k] = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        if (j < k) begin
+          choice[k] = choice[k] && below[k][j];
+        end else if (j > k) begin
+          choice[k] = choice[k] && !below[j][k];
+        end
+      end
+    end
+  end
+
+  // The chosen lane holds the fewest rays, so there is room when any lane
+  // holds fewer than eight. This keeps the compare tree off the path from
+  // the lanes' result valids to room_q.
+  always_comb begin
     room = 1'b0;
     for (int k = 0; k < LANES; k++) begin
-      room = room || (choice[k] && count_next[k] < 4'd8);
+      room = room || (count_next[k] < 4'd8);
     end
   end
 

@@ -30,13 +30,13 @@ module vtu_result_collector
   // ==========================================================================
 
   logic       advance;
-  logic [3:0] valid;
-  logic [3:0] load_valid;
-  logic [3:0] stage_clk;
+  logic [4:0] valid;
+  logic [4:0] load_valid;
+  logic [4:0] stage_clk;
   logic       select_valid;
 
-  assign advance    = !valid[3] || out_ready;
-  assign load_valid = {valid[2:0], select_valid};
+  assign advance    = !valid[4] || out_ready;
+  assign load_valid = {valid[3:0], select_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,7 +46,7 @@ module vtu_result_collector
     end
   end
 
-  for (genvar n = 0; n < 4; n++) begin : g_stage_gate
+  for (genvar n = 0; n < 5; n++) begin : g_stage_gate
     vtu_clock_gate u_gate (
       .clk       (clk),
       .enable    (advance && load_valid[n]),
@@ -361,7 +361,7 @@ module vtu_result_collector
   end
 
   // ==========================================================================
-  // Stage 2: interpolation product, leading one and normalisation
+  // Stage 2: interpolation partial products, leading one, normalisation
   // ==========================================================================
 
   logic [5:0]       lead       [2];
@@ -388,7 +388,8 @@ module vtu_result_collector
   logic [7:0]  s3_whole;
   logic        s3_fraction_zero;
   logic [23:0] s3_base;
-  logic [27:0] s3_drop;
+  logic [22:0] s3_drop_high;
+  logic [22:0] s3_drop_low;
   logic        s3_hit;
   logic [1:0]  s3_sign;
   logic [1:0]  s3_zero;
@@ -402,7 +403,8 @@ module vtu_result_collector
     s3_whole         <= s2_whole;
     s3_fraction_zero <= s2_fraction_zero;
     s3_base          <= s2_base;
-    s3_drop          <= s2_step * s2_rest;
+    s3_drop_high     <= s2_step * s2_rest[9:5];
+    s3_drop_low      <= s2_step * s2_rest[4:0];
     s3_hit           <= s2_hit;
     s3_sign          <= s2_sign;
     for (int t = 0; t < 2; t++) begin
@@ -413,24 +415,58 @@ module vtu_result_collector
   end
 
   // ==========================================================================
-  // Stage 3: FP32 packing
+  // Stage 3: interpolated mantissa
+  // ==========================================================================
+
+  // mantissa = base - floor(drop / 1024), taken as the top bits of
+  // base * 1024 + 1023 - drop, so that both partial products go into one sum.
+  logic [33:0] mantissa_sum;
+
+  assign mantissa_sum = {s3_base, 10'h3FF} - {6'b0, s3_drop_high, 5'b0} - {11'b0, s3_drop_low};
+
+  logic        s4_retire;
+  logic        s4_nan;
+  logic [31:0] s4_id;
+  logic [7:0]  s4_whole;
+  logic        s4_fraction_zero;
+  logic [23:0] s4_interpolated;
+  logic        s4_hit;
+  logic [1:0]  s4_sign;
+  logic [1:0]  s4_zero;
+  logic [9:0]  s4_exponent [2];
+  logic [22:0] s4_mantissa [2];
+
+  always_ff @(posedge stage_clk[3]) begin
+    s4_retire        <= s3_retire;
+    s4_nan           <= s3_nan;
+    s4_id            <= s3_id;
+    s4_whole         <= s3_whole;
+    s4_fraction_zero <= s3_fraction_zero;
+    s4_interpolated  <= mantissa_sum[33:10];
+    s4_hit           <= s3_hit;
+    s4_sign          <= s3_sign;
+    s4_zero          <= s3_zero;
+    s4_exponent      <= s3_exponent;
+    s4_mantissa      <= s3_mantissa;
+  end
+
+  // ==========================================================================
+  // Stage 4: FP32 packing
   // ==========================================================================
 
   // transmittance 2^-depth
-  logic [23:0] mantissa;
   logic [7:0]  power_exponent;
   logic [7:0]  fraction_exponent;
   logic [31:0] transmittance;
 
-  assign mantissa          = s3_base - 24'(s3_drop >> 10);
-  assign power_exponent    = 8'd127 - s3_whole;
-  assign fraction_exponent = 8'd126 - s3_whole;
+  assign power_exponent    = 8'd127 - s4_whole;
+  assign fraction_exponent = 8'd126 - s4_whole;
 
   always_comb begin
-    if (s3_fraction_zero || mantissa[23]) begin
-      transmittance = (s3_whole >= 8'd127) ? '0 : {1'b0, power_exponent, 23'b0};
+    if (s4_fraction_zero || s4_interpolated[23]) begin
+      transmittance = (s4_whole >= 8'd127) ? '0 : {1'b0, power_exponent, 23'b0};
     end else begin
-      transmittance = (s3_whole >= 8'd126) ? '0 : {1'b0, fraction_exponent, mantissa[22:0]};
+      transmittance = (s4_whole >= 8'd126) ? '0 : {1'b0, fraction_exponent, s4_interpolated[22:0]};
     end
   end
 
@@ -439,14 +475,14 @@ module vtu_result_collector
 
   for (genvar t = 0; t < 2; t++) begin : g_pack
     always_comb begin
-      if (s3_zero[t]) begin
+      if (s4_zero[t]) begin
         distance[t] = '0;
-      end else if (s3_exponent[t][9] || s3_exponent[t] == '0) begin
-        distance[t] = {s3_sign[t], 31'b0};
-      end else if (s3_exponent[t] >= 10'd255) begin
-        distance[t] = {s3_sign[t], F32_INF[30:0]};
+      end else if (s4_exponent[t][9] || s4_exponent[t] == '0) begin
+        distance[t] = {s4_sign[t], 31'b0};
+      end else if (s4_exponent[t] >= 10'd255) begin
+        distance[t] = {s4_sign[t], F32_INF[30:0]};
       end else begin
-        distance[t] = {s3_sign[t], s3_exponent[t][7:0], s3_mantissa[t]};
+        distance[t] = {s4_sign[t], s4_exponent[t][7:0], s4_mantissa[t]};
       end
     end
   end
@@ -454,20 +490,20 @@ module vtu_result_collector
   logic [RESULT_W-1:0] result;
 
   always_comb begin
-    if (s3_retire) begin
-      result = {s3_nan ? F32_QNAN : F32_INF, F32_INF, F32_ONE, s3_id};
+    if (s4_retire) begin
+      result = {s4_nan ? F32_QNAN : F32_INF, F32_INF, F32_ONE, s4_id};
     end else begin
-      result = {distance[1], s3_hit ? distance[0] : F32_INF, transmittance, s3_id};
+      result = {distance[1], s4_hit ? distance[0] : F32_INF, transmittance, s4_id};
     end
   end
 
   logic [RESULT_W-1:0] out_q;
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage_clk[4]) begin
     out_q <= result;
   end
 
-  assign out_valid = valid[3];
+  assign out_valid = valid[4];
   assign out_data  = out_q;
 
 endmodule
