@@ -51,14 +51,14 @@
       "+case=random +seed=2",
       "+case=config +seed=3",
       "+case=dr2,dr9 +seed=4 +fill_latency=100",
-      "+case=dr3 +seed=5 +fill_latency=200",
-      "+case=dr4,dr7 +seed=6",
+      "+case=dr3,slots +seed=5 +fill_latency=200",
+      "+case=dr4,dr7,ties +seed=6",
       "+case=dr5,dr6 +stall=0 +probe=336,368,212,370",
       "+case=dr6 +seed=7 +reset_beats=18",
       "+case=dr6 +seed=8 +reset_at=3000",
       "+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000",
       "+case=dr10 +seed=10 +fill_latency=40",
-      "+case=workload +stall=0"
+      "+case=evict,workload +stall=0"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane_0"

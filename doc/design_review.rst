@@ -40,24 +40,26 @@ RTL. The walk check model/check_walk.py runs on the model alone, in CI.
 
 The runs are listed below.
 
-===  ================================================  ======  ==================================
-Run  Plusargs                                          Stalls  Other conditions
-===  ================================================  ======  ==================================
-1    ``+case=random +seed=1``                          25%
-2    ``+case=random +seed=2``                          25%
-3    ``+case=config +seed=3``                          25%
-4    ``+case=dr2,dr9 +seed=4 +fill_latency=100``       25%
-5    ``+case=dr3 +seed=5 +fill_latency=200``           25%
-6    ``+case=dr4,dr7 +seed=6``                         25%
-7    ``+case=dr5 +stall=0``                            none    back-to-back fills
-8    ``+case=dr6 +seed=7 +reset_beats=18``             25%     a reset after each of the 18 beats
-                                                               of a fill, in turn
-9    ``+case=dr6 +seed=8 +reset_at=3000``              25%     a reset in mid-traffic
-10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000``  25%     a gap after every fill beat, and a
-                                                               reset
-11   ``+case=dr10 +seed=10 +fill_latency=40``          25%
-12   ``+case=workload +stall=0``                       none
-===  ================================================  ======  ==================================
+===  =================================================  ======  ====================================
+Run  Plusargs                                           Stalls  Other conditions
+===  =================================================  ======  ====================================
+1    ``+case=random +seed=1``                           25%
+2    ``+case=random +seed=2``                           25%
+3    ``+case=config +seed=3``                           25%
+4    ``+case=dr2,dr9 +seed=4 +fill_latency=100``        25%
+5    ``+case=dr3,slots +seed=5 +fill_latency=200``      25%
+6    ``+case=dr4,dr7,ties +seed=6``                     25%
+7    ``+case=dr5,dr6 +stall=0 +probe=336,368,212,370``  none    back-to-back fills, probe rays
+                                                                replayed into every lane
+8    ``+case=dr6 +seed=7 +reset_beats=18``              25%     a reset after each of the 18 beats
+                                                                of a fill, in turn
+9    ``+case=dr6 +seed=8 +reset_at=3000``               25%     a reset in mid-traffic
+10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000``   25%     a gap after every fill beat, and a
+                                                                reset
+11   ``+case=dr10 +seed=10 +fill_latency=40``           25%
+12   ``+case=evict,workload +stall=0``                  none    eviction pressure in lane 0, then
+                                                                the sustained workload
+===  =================================================  ======  ====================================
 
 The findings are listed below.
 

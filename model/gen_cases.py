@@ -722,6 +722,133 @@ def case_workload():
     return case
 
 
+def one_slab_brick(rng, axis, slab):
+    """Every cell of one slab occupied and dense, the rest empty."""
+    occupancy = 0
+    values = [0] * 512
+    for x, y, z in cells():
+        if (x, y, z)[axis] >> 1 == slab:
+            index = vm.cell_index(x, y, z)
+            occupancy |= 1 << index
+            values[index] = rng.randint(1, 255)
+    return vm.Brick(occupancy, values)
+
+
+def case_ties():
+    case = Case("ties", 113, 0x0D)
+    rng = case.rng
+    size = (2, 2, 2)
+
+    # diagonal rays from cell corners, so that two or three axes cross their
+    # planes at the same time at the end of an entry jump
+    volumes = [
+        (0x30000, 0, [(1, 1, 0), (1, 0, 1), (1, 1, 1)]),
+        (0x38000, 1, [(0, 1, 1), (1, 1, 1)]),
+    ]
+    for base, axis, patterns in volumes:
+        case.volume(base, size, lambda coord: one_slab_brick(rng, axis, rng.randint(1, 3)))
+        case.config(0.002, 100.0, base, size)
+        for _ in range(160):
+            pattern = rng.choice(patterns)
+            direction = [float(p) * rng.choice((1.0, -1.0)) if p else rng.choice((0.0, -0.0))
+                         for p in pattern]
+            origin = [float(rng.randint(0, 16)) for _ in range(3)]
+            for a in range(3):
+                if not pattern[a]:
+                    origin[a] = rng.randint(0, 15) + 0.5
+            case.ray(origin, direction)
+
+    # rays that leave through the z face before reaching the occupied x slab,
+    # with x crossing at the same time, into a fully occupied brick above
+    base = 0x28000
+    case.volume(base, size, lambda coord: one_slab_brick(rng, 0, 3) if coord[2] == 0
+                else random_brick(rng, 1.0, 1, 255))
+    case.config(0.002, 100.0, base, size)
+    for _ in range(80):
+        bx, by = rng.randrange(2), rng.randrange(2)
+        origin = [8 * bx + rng.randint(0, 3), 8 * by + rng.randint(0, 7) + 0.5, float(rng.randint(3, 7))]
+        direction = [1.0, rng.choice((0.0, 1.0, -1.0)), 1.0]
+        if direction[1]:
+            origin[1] = float(round(origin[1]))
+        case.ray(origin, direction)
+
+    # The same through empty bricks, which the jump crosses to the far x
+    # face, so x ties with z at its seventh plane
+    base = 0x20000
+    case.volume(base, size, lambda coord: vm.Brick(0, [0] * 512) if coord[2] == 0
+                else random_brick(rng, 1.0, 1, 255))
+    case.config(0.002, 100.0, base, size)
+    for _ in range(80):
+        bx, by = rng.randrange(2), rng.randrange(2)
+        offset = rng.choice((0.0, 0.25, 0.5, 0.75))
+        sign = rng.choice((1.0, -1.0))
+        x = 8 * bx + offset if sign > 0 else 8 * bx + 8 - offset
+        origin = [x, 8 * by + rng.uniform(0.2, 7.8), 1.0 + offset]
+        direction = [sign, rng.choice((0.0, 0.0, 0.3, -0.3)), 1.0]
+        case.ray(origin, direction)
+    return case
+
+
+def case_evict():
+    case = Case("evict", 114, 0x0E)
+    rng = case.rng
+    size = (6, 6, 6)
+    case.volume(0x40000, size, lambda coord: random_brick(rng, 1.0, 1, 60))
+    case.config(0.0005, 1000.0, 0x40000, size)
+
+    def along_row():
+        case.ray([-1.0, rng.uniform(0.2, 7.8), rng.uniform(0.2, 7.8)], [1.0, 0.0, 0.0])
+
+    # every lane loads the row of bricks at y = z = 0
+    for _ in range(64):
+        along_row()
+
+    # Each later phase starts idle, so rays 0, 8, 16 and so on reach lane 0.
+    # These cross the volume on eight separate diagonals and keep eight slots
+    # busy while lane 0 allocates far more than its 16 slots. The other lanes
+    # walk the row they hold and fetch nothing, so lane 0's fills come fast.
+    for _ in range(3):
+        case.phase()
+        for index in range(64):
+            if index % 8 == 0:
+                corner = [rng.choice((0.0, 48.0)) for _ in range(3)]
+                target = [48.0 - c for c in corner]
+                origin = [c + rng.uniform(-6.0, 6.0) for c in corner]
+                aim = [t + rng.uniform(-6.0, 6.0) for t in target]
+                case.ray(origin, [aim[a] - origin[a] for a in range(3)])
+            else:
+                along_row()
+    return case
+
+
+def case_slots():
+    case = Case("slots", 115, 0x0F)
+    rng = case.rng
+    size = (4, 2, 1)
+    case.volume(0x50000, size, lambda coord: random_brick(rng, 0.7, 1, 90))
+    fresh = [(1, 0), (2, 0), (3, 0), (0, 1), (1, 1), (2, 1), (3, 1)]
+
+    # Lane 0 gets short rays in brick (0, 0, 0) and the other lanes long rays
+    # along the row, so lane 0 empties first and takes the rest back to back.
+    # There a hit on its one resident brick comes just before its second
+    # allocation, which must still take slot 1.
+    for phase in range(4):
+        if phase:
+            case.phase()
+        case.config(0.01, 50.0, 0x50000, size)
+        for index in range(64):
+            y, z = rng.uniform(0.2, 7.8), rng.uniform(0.2, 7.8)
+            if index % 8 == 0:
+                case.ray([0.5, y, z], [1.0, 0.0, 0.0], 0.0, 2.0)
+            else:
+                case.ray([0.5, y, z], [1.0, 0.0, 0.0])
+        for bx, by in fresh:
+            y, z = rng.uniform(0.2, 7.8), rng.uniform(0.2, 7.8)
+            case.ray([1.5, y, z], [1.0, 0.0, 0.0], 0.0, 2.0)
+            case.ray([8 * bx + 1.5, 8 * by + y, z], [1.0, 0.0, 0.0], 0.0, 2.0)
+    return case
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -739,6 +866,9 @@ CASES = {
     "dr9":      case_dr9,
     "dr10":     case_dr10,
     "workload": case_workload,
+    "ties":     case_ties,
+    "evict":    case_evict,
+    "slots":    case_slots,
 }
 
 

@@ -15,6 +15,7 @@ module vtu_tb;
   localparam int DRAIN_CYCLES = 64;
   localparam int FULL_CREDITS = 8;
   localparam int FILL_BEATS   = 18;
+  localparam int LANE_SLOTS   = 16;
 
   // ------------------------------------------------------------------ rates
   // The block loses no cycle in a burst and gives copies of one ray equal
@@ -193,6 +194,10 @@ module vtu_tb;
   longint result_cycle [bit [31:0]];
   logic [31:0] random_driver;
   logic [31:0] random_monitor;
+
+  // allocation order
+  bit     order_tracked = 0;
+  int     slots_allocated [LANES];
 
   // ------------------------------------------------------------------ helpers
   function automatic logic [31:0] xorshift(logic [31:0] state);
@@ -410,6 +415,16 @@ module vtu_tb;
       epoch_oldest++;
   endtask
 
+  // A reset, or a kind 0 packet taken while no ray is in flight, leaves
+  // every slot free and none lookup-valid, so each lane must then fill its
+  // slots in index order. A kind 0 packet taken with rays in flight stops
+  // the check, because it may pass slots that are still busy.
+  task automatic restart_order(bit idle);
+    order_tracked = idle;
+    foreach (slots_allocated[lane])
+      slots_allocated[lane] = 0;
+  endtask
+
   task automatic note_ray(logic [31:0] id);
     if (in_flight.exists(id) || received.exists(id))
       case_error($sformatf("ray %h sent twice", id));
@@ -421,6 +436,8 @@ module vtu_tb;
     logic [287:0] data;
     data = stim[index][287:0];
     last_progress = cycle_seen;
+    if (stim[index][288] && data[7:0] == 8'd0)
+      restart_order(in_flight.size() == 0);
     if (stim[index][288]) begin
       if (data[7:0] == 8'd0) begin
         epoch_now++;
@@ -638,6 +655,7 @@ module vtu_tb;
     reset_at_due   = 0;
     reset_beat_due = 0;
     reset_due      = 0;
+    restart_order(1);
     repeat (RESET_CYCLES - 1)
       tick();
     rst_n = 1'b1;
@@ -949,6 +967,22 @@ module vtu_tb;
                        ray_ready, result_valid, req_valid, fill_credit));
       if (req_valid === 1'b1 && $isunknown(req_data))
         fail($sformatf("request with unknown bits %h", req_data));
+    end
+  end
+
+  // ------------------------------------------------------------------ allocation order
+  always @(posedge clk) begin
+    int lane;
+    int slot;
+    if (traffic_started && rst_n && order_tracked && req_valid === 1'b1 && req_ready && !$isunknown(req_data)) begin
+      lane = int'(req_data[54:52]);
+      slot = int'(req_data[51:48]);
+      if (slots_allocated[lane] < LANE_SLOTS) begin
+        if (slot != slots_allocated[lane])
+          fail($sformatf("lane %0d request %0d since the lane was idle names slot %0d, not slot %0d, the lowest that has held no brick",
+                         lane, slots_allocated[lane], slot, slots_allocated[lane]));
+        slots_allocated[lane]++;
+      end
     end
   end
 
