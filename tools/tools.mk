@@ -55,9 +55,15 @@ endef
 # RVT and SLVT scan flops too, or the repairs swap the LVT flops for leakage.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFHQN* DFFASRHQN* \
                SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+
+# Clock tree options
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it. A
+# bound of 20 ps keeps the registers on port paths near the mean arrival,
+# which sign-off checks.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SIGNOFF_MODE=func \
-      DONT_USE_CELLS='$(PNR_DONT_USE)'
+      DONT_USE_CELLS='$(PNR_DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)'
 
 # write_def: database, DEF
 define write_def
@@ -69,3 +75,10 @@ define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(1)' PICTURE_LEFS='$(2)' PICTURE_PNG='$(3)' \
 	PICTURE_RESOLUTION='$(4)' $(OPENROAD) -exit $(ROOT)/flow/common/picture.tcl > $(3).log 2>&1
 endef
+
+# grt_overflow: global route log
+# Shell text giving the gcell edges short of tracks after the router's last
+# word on congestion. It counts overflow against the layers' adjusted
+# capacity, and says "all have free tracks" when none is short of real ones.
+grt_overflow = "$$(grep -E 'Overflow: [0-9]+ tracks on [0-9]+ gcell edges, [0-9]+ edges short|GRT-9010\].*all have free tracks' $(1) \
+    | tail -1 | sed -E 's/.*, ([0-9]+) edges short.*/\1/; s/.*all have free tracks.*/0/')"
