@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile: synthesis, floorplan and placement of the lane and the top
+# Makefile: the lane and the top from synthesis to GDS
 # ============================================================================
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -7,6 +7,12 @@ include $(ROOT)/tools/tools.mk
 
 PYTHON ?= python3
 BUILD  ?= $(ROOT)/build
+
+# timed: level folder, stage, command
+timed = start=$$(date +%s) && $(3) && echo "$(2) $$(( $$(date +%s) - start )) s" >> $(1)/stage_times.txt
+
+# figures: level folder, stage, metrics file of the flow, other options
+figures = $(PYTHON) $(ROOT)/scripts/stage_figures.py --stage $(2) $(3) $(4) >> $(1)/figures.txt
 
 .PHONY: all synth floorplan place check
 all: place
@@ -33,18 +39,39 @@ key = $(shell cd $(ROOT) && (cat $(1) && echo '$(2)') | sha1sum | cut -c1-16)
 
 COMMON_FLOW = flow/common/asap7.mk flow/common/scan_swap.tcl flow/common/tapcell.tcl \
               flow/common/write_def.tcl
+PLACE_FLOW  = flow/common/scan_stitch.tcl
+CTS_FLOW    = flow/common/cts_pre.tcl flow/common/cts_post.tcl
+ROUTE_FLOW  = scripts/stage_figures.py
+
+# Global route passes on to detailed routing only with no overflow and a
+# slow-corner WNS no worse than this, in ps
+GRT_LIMITS ?= -25
+
 SYNTH_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)
 
 LANE_SYNTH_KEY := $(call key,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
 LANE_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) flow/lane/config.mk flow/lane/outline.mk \
     flow/lane/macros.tcl flow/lane/pdn.tcl,$(LANE_SYNTH_KEY) $(PNR_DONT_USE))
-LANE_PLACE_KEY := $(call key,flow/lane/place.mk flow/lane/pins.tcl,$(LANE_FLOORPLAN_KEY))
+LANE_PLACE_KEY := $(call key,$(PLACE_FLOW) flow/lane/place.mk flow/lane/pins.tcl,$(LANE_FLOORPLAN_KEY))
 LANE_VIEWS_KEY := $(call key,$(LANE_SDC),$(LANE_PLACE_KEY))
+LANE_CTS_KEY   := $(call key,$(CTS_FLOW),$(LANE_PLACE_KEY))
+LANE_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(LANE_CTS_KEY))
+LANE_ROUTE_KEY := $(call key,$(ROUTE_FLOW),$(LANE_GRT_KEY) $(GRT_LIMITS))
+LANE_FINAL_KEY := $(call key,$(LANE_SDC),$(LANE_ROUTE_KEY))
 
-TOP_SYNTH_KEY := $(call key,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS) $(LANE_VIEWS_KEY))
+# The top reads the placed lane's views, or the routed lane's with
+# LANE_ABSTRACT = 6_final
+LANE_ABSTRACT ?= 3_place
+TOP_LANE_KEY  := $(if $(filter 6_final,$(LANE_ABSTRACT)),$(LANE_FINAL_KEY),$(LANE_VIEWS_KEY))
+
+TOP_SYNTH_KEY := $(call key,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS) $(TOP_LANE_KEY))
 TOP_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) flow/top/config.mk flow/top/outline.mk \
     flow/top/lanes.tcl flow/top/pins.tcl flow/top/south_pins.txt flow/top/pdn.tcl,$(TOP_SYNTH_KEY) $(PNR_DONT_USE))
-TOP_PLACE_KEY := $(call key,flow/top/place.mk,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call key,$(PLACE_FLOW) flow/top/place.mk,$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY   := $(call key,$(CTS_FLOW),$(TOP_PLACE_KEY))
+TOP_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call key,$(ROUTE_FLOW),$(TOP_GRT_KEY) $(GRT_LIMITS))
+TOP_FINAL_KEY := $(call key,flow/top/final_rc.tcl,$(TOP_ROUTE_KEY))
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -54,16 +81,22 @@ LANE         := $(BUILD)/pnr_lane
 LANE_RESULTS := $(LANE)/results/asap7/vtu_lane/base
 LANE_VIEWS   := $(LANE)/views
 LANE_NETLIST := $(LANE)/synth/vtu_lane.v
+LANE_LOGS    := $(LANE)/logs/asap7/vtu_lane/base
 LANE_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE) \
                 SDC_FILE=$(ROOT)/$(LANE_SDC) SYNTH_NETLIST_FILES=$(LANE_NETLIST)
 SRAM_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-outline
+.PHONY: lane-cts lane-grt lane-route lane-final
 lane-synth:     $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
 lane-floorplan: $(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY)
 lane-place:     $(LANE)/stamps/place.$(LANE_PLACE_KEY)
 lane-views:     $(LANE)/stamps/views.$(LANE_VIEWS_KEY)
+lane-cts:       $(LANE)/stamps/cts.$(LANE_CTS_KEY)
+lane-grt:       $(LANE)/stamps/grt.$(LANE_GRT_KEY)
+lane-route:     $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
+lane-final:     $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 
 $(LANE)/stamps/synth.$(LANE_SYNTH_KEY):
 	rm -f $(LANE)/stamps/synth.*
@@ -111,6 +144,56 @@ $(LANE)/stamps/views.$(LANE_VIEWS_KEY): | $(LANE)/stamps/place.$(LANE_PLACE_KEY)
 	cp $(LANE_VIEW_RESULTS)/vtu_lane.lef $(LANE_RESULTS)/vtu_lane.lef
 	touch $@
 
+# Clock tree, routing and final stage
+# Each stage's seconds are added to stage_times.txt, and its figures from the
+# flow's metrics to figures.txt.
+$(LANE)/stamps/cts.$(LANE_CTS_KEY): | $(LANE)/stamps/place.$(LANE_PLACE_KEY)
+	rm -f $(LANE)/stamps/cts.*
+	$(call timed,$(LANE),cts,$(LANE_PNR) do-cts > $(LANE)/cts.log 2>&1)
+	$(call write_def,$(LANE_RESULTS)/4_cts.odb,$(LANE_RESULTS)/4_cts.def)
+	$(call figures,$(LANE),cts,$(LANE_LOGS)/4_1_cts.json)
+	mkdir -p $(@D) && touch $@
+
+$(LANE)/stamps/grt.$(LANE_GRT_KEY): | $(LANE)/stamps/cts.$(LANE_CTS_KEY)
+	rm -f $(LANE)/stamps/grt.*
+	$(call timed,$(LANE),grt,$(LANE_PNR) do-5_1_grt > $(LANE)/grt.log 2>&1)
+	$(call figures,$(LANE),grt,$(LANE_LOGS)/5_1_grt.json,--overflow $(call grt_overflow,$(LANE_LOGS)/5_1_grt.log))
+	touch $@
+
+$(LANE)/stamps/route.$(LANE_ROUTE_KEY): | $(LANE)/stamps/grt.$(LANE_GRT_KEY)
+	rm -f $(LANE)/stamps/route.*
+	$(PYTHON) $(ROOT)/scripts/stage_figures.py --judge $(GRT_LIMITS) $(LANE_LOGS)/5_1_grt.json \
+	    --overflow $(call grt_overflow,$(LANE_LOGS)/5_1_grt.log)
+	$(call timed,$(LANE),route,$(LANE_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    > $(LANE)/route.log 2>&1)
+	$(call figures,$(LANE),route,$(LANE_LOGS)/5_2_route.json)
+	touch $@
+
+# The final views are written from the routed lane with its extracted
+# parasitics, each corner in a session of its own, as the placed views are.
+LANE_FINAL_VIEWS := $(LANE)/views_final
+LANE_FINAL_VIEW_RESULTS := $(LANE)/results/asap7/vtu_lane/final_views
+
+$(LANE)/stamps/final.$(LANE_FINAL_KEY): | $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
+	rm -f $(LANE)/stamps/final.*
+	$(call timed,$(LANE),final,$(LANE_PNR) do-finish > $(LANE)/final.log 2>&1)
+	$(call timed,$(LANE),gds,$(LANE_PNR) do-gds > $(LANE)/gds.log 2>&1)
+	$(call figures,$(LANE),final,$(LANE_LOGS)/6_report.json)
+	rm -rf $(LANE_FINAL_VIEW_RESULTS) && mkdir -p $(LANE_FINAL_VIEW_RESULTS) $(LANE_FINAL_VIEWS)
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_FINAL_VIEW_RESULTS)/
+	cp $(ROOT)/$(LANE_SDC) $(LANE_FINAL_VIEW_RESULTS)/6_final.sdc
+	for corner in slow typical fast; do \
+	    $(LANE_PNR) FLOW_VARIANT=final_views ABSTRACT_SOURCE=6_final CORNERS=$$corner PORT_DRIVERS=0 \
+	        do-generate_abstract > $(LANE)/final_views_$$corner.log 2>&1 || exit 1; \
+	    sed 's/^library (vtu_lane)/library (vtu_lane_'$$corner')/' $(LANE_FINAL_VIEW_RESULTS)/vtu_lane_$$corner.lib \
+	        > $(LANE_FINAL_VIEWS)/vtu_lane_$$corner.lib; \
+	done
+	sed -i 's/^library (vtu_lane_slow)/library (vtu_lane)/' $(LANE_FINAL_VIEWS)/vtu_lane_slow.lib
+	cp $(LANE_FINAL_VIEW_RESULTS)/vtu_lane.lef $(LANE_FINAL_VIEWS)/vtu_lane.lef
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_VIEWS)/vtu_lane.gds
+	$(call picture,$(LANE_RESULTS)/6_final.def,$(SRAM_LEFS),$(LANE)/pictures/final.png,0.1)
+	touch $@
+
 # Congestion of the placed lane, from a global route that is not kept
 .PHONY: lane-congestion
 lane-congestion: lane-place
@@ -130,17 +213,25 @@ lane-outline: lane-synth
 TOP         := $(BUILD)/pnr_top
 TOP_RESULTS := $(TOP)/results/asap7/vtu/base
 TOP_NETLIST := $(TOP)/synth/vtu.v
+TOP_LOGS    := $(TOP)/logs/asap7/vtu/base
+TOP_LANE_VIEWS := $(if $(filter 6_final,$(LANE_ABSTRACT)),$(LANE_FINAL_VIEWS),$(LANE_VIEWS))
+TOP_LANE_STAMP := $(if $(filter 6_final,$(LANE_ABSTRACT)),$(LANE)/stamps/final.$(LANE_FINAL_KEY),$(LANE)/stamps/views.$(LANE_VIEWS_KEY))
 TOP_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP) \
-               SDC_FILE=$(ROOT)/$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS)
+               SDC_FILE=$(ROOT)/$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-outline
+.PHONY: top-cts top-grt top-route top-final
 top-synth:     $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+top-cts:       $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+top-grt:       $(TOP)/stamps/grt.$(TOP_GRT_KEY)
+top-route:     $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+top-final:     $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
-$(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(LANE)/stamps/views.$(LANE_VIEWS_KEY)
+$(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(TOP_LANE_STAMP)
 	rm -f $(TOP)/stamps/synth.*
-	$(call synthesize,vtu,$(TOP_NETLIST),$(TOP)/synth,$(addprefix $(ROOT)/,$(TOP_SOURCES)),$(ROOT)/$(TOP_SDC),$(SYNTH_CELL_LIBS) $(SRAM_LIBS) $(LANE_VIEWS)/vtu_lane_slow.lib,vtu_lane)
+	$(call synthesize,vtu,$(TOP_NETLIST),$(TOP)/synth,$(addprefix $(ROOT)/,$(TOP_SOURCES)),$(ROOT)/$(TOP_SDC),$(SYNTH_CELL_LIBS) $(SRAM_LIBS) $(TOP_LANE_VIEWS)/vtu_lane_slow.lib,vtu_lane)
 	$(TOP_PNR) do-yosys do-1_synth > $(TOP)/synth/flow.log 2>&1
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_synth.v
 	mkdir -p $(@D) && touch $@
@@ -157,10 +248,44 @@ $(TOP)/stamps/place.$(TOP_PLACE_KEY): | $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
 	$(TOP_PNR) run RUN_SCRIPT=$(ROOT)/flow/common/paths.tcl PATHS_STAGE=3_place \
 	    PATHS_REPORT=$(TOP)/placed_paths.rpt > $(TOP)/placed_paths.log 2>&1
-	LANE_LEF=$(LANE_VIEWS)/vtu_lane.lef TOP_DEF=$(TOP_RESULTS)/3_place.def SPINE_WIRES=$(TOP)/spine_wires.txt \
+	LANE_LEF=$(TOP_LANE_VIEWS)/vtu_lane.lef TOP_DEF=$(TOP_RESULTS)/3_place.def SPINE_WIRES=$(TOP)/spine_wires.txt \
 	    $(OPENROAD) -exit $(ROOT)/scripts/spine_wires.tcl > $(TOP)/spine_wires.log 2>&1
 	mkdir -p $(TOP)/pictures
-	$(call picture,$(TOP_RESULTS)/3_place.def,$(LANE_VIEWS)/vtu_lane.lef,$(TOP)/pictures/placed.png,0.5)
+	$(call picture,$(TOP_RESULTS)/3_place.def,$(TOP_LANE_VIEWS)/vtu_lane.lef,$(TOP)/pictures/placed.png,0.5)
+	touch $@
+
+# Clock tree, routing and final stage
+# The top is routed against the routed lane (LANE_ABSTRACT = 6_final), whose
+# GDS the final stage merges.
+$(TOP)/stamps/cts.$(TOP_CTS_KEY): | $(TOP)/stamps/place.$(TOP_PLACE_KEY)
+	rm -f $(TOP)/stamps/cts.*
+	$(call timed,$(TOP),cts,$(TOP_PNR) do-cts > $(TOP)/cts.log 2>&1)
+	$(call write_def,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts.def)
+	$(call figures,$(TOP),cts,$(TOP_LOGS)/4_1_cts.json)
+	mkdir -p $(@D) && touch $@
+
+$(TOP)/stamps/grt.$(TOP_GRT_KEY): | $(TOP)/stamps/cts.$(TOP_CTS_KEY)
+	rm -f $(TOP)/stamps/grt.*
+	$(call timed,$(TOP),grt,$(TOP_PNR) do-5_1_grt > $(TOP)/grt.log 2>&1)
+	$(call figures,$(TOP),grt,$(TOP_LOGS)/5_1_grt.json,--overflow $(call grt_overflow,$(TOP_LOGS)/5_1_grt.log))
+	touch $@
+
+$(TOP)/stamps/route.$(TOP_ROUTE_KEY): | $(TOP)/stamps/grt.$(TOP_GRT_KEY)
+	rm -f $(TOP)/stamps/route.*
+	$(PYTHON) $(ROOT)/scripts/stage_figures.py --judge $(GRT_LIMITS) $(TOP_LOGS)/5_1_grt.json \
+	    --overflow $(call grt_overflow,$(TOP_LOGS)/5_1_grt.log)
+	$(call timed,$(TOP),route,$(TOP_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    > $(TOP)/route.log 2>&1)
+	$(call figures,$(TOP),route,$(TOP_LOGS)/5_2_route.json)
+	touch $@
+
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+	test -f $(TOP_LANE_VIEWS)/vtu_lane.gds || { echo "top-final needs the routed lane: LANE_ABSTRACT=6_final"; exit 1; }
+	rm -f $(TOP)/stamps/final.*
+	$(call timed,$(TOP),final,$(TOP_PNR) do-finish > $(TOP)/final.log 2>&1)
+	$(call timed,$(TOP),gds,$(TOP_PNR) do-gds > $(TOP)/gds.log 2>&1)
+	$(call figures,$(TOP),final,$(TOP_LOGS)/6_report.json)
+	$(call picture,$(TOP_RESULTS)/6_final.def,$(TOP_LANE_VIEWS)/vtu_lane.lef,$(TOP)/pictures/final.png,0.5)
 	touch $@
 
 # Congestion of the placed top, from a global route that is not kept
@@ -173,7 +298,7 @@ top-congestion: top-place
 # Spine, strip and trunk from the top netlist and, once placed, from the
 # nets that cross the spine; the result is committed
 top-outline: top-synth
-	LANE_LEF=$(LANE_VIEWS)/vtu_lane.lef TOP_NETLIST=$(TOP_NETLIST) TOP_OUTLINE=$(ROOT)/flow/top/outline.mk \
+	LANE_LEF=$(TOP_LANE_VIEWS)/vtu_lane.lef TOP_NETLIST=$(TOP_NETLIST) TOP_OUTLINE=$(ROOT)/flow/top/outline.mk \
 	    SOUTH_PINS=$(ROOT)/flow/top/south_pins.txt SPINE_WIRES=$(TOP)/spine_wires.txt \
 	    $(OPENROAD) -exit $(ROOT)/scripts/top_outline.tcl | tee $(TOP)/outline.log
 
@@ -194,6 +319,7 @@ setting = $(shell $(1) -s print-$(2) | sed -n 's/^$(2): //p')
 
 check-lane: lane-place
 	CHECK_LEVEL=lane CHECK_DEF=$(LANE_RESULTS)/3_place.def CHECK_LEFS='$(SRAM_LEFS)' \
+	CHECK_SCAN_CHAINS='$(call setting,$(LANE_PNR),SCAN_CHAINS)' \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(LANE_PNR),MAX_ROUTING_LAYER)' \
 	CHECK_MIN_ROUTING_LAYER='$(call setting,$(LANE_PNR),MIN_ROUTING_LAYER)' \
 	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(LANE)/check.log 2>&1 \
@@ -201,7 +327,8 @@ check-lane: lane-place
 	tail -1 $(LANE)/check.log
 
 check-top: top-place
-	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS='$(LANE_VIEWS)/vtu_lane.lef' \
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS='$(TOP_LANE_VIEWS)/vtu_lane.lef' \
+	CHECK_SCAN_CHAINS='$(call setting,$(TOP_PNR),SCAN_CHAINS)' \
 	CHECK_SOUTH_PINS=$(ROOT)/flow/top/south_pins.txt \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(TOP_PNR),MAX_ROUTING_LAYER)' \
 	CHECK_MIN_ROUTING_LAYER='$(call setting,$(TOP_PNR),MIN_ROUTING_LAYER)' \

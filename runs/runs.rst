@@ -2,12 +2,13 @@ Runs
 ====
 
 Each run of the flow that is recorded is listed below, with the figures that
-the flow's own reports gave after detailed placement. Setup figures are at
-the slow corner and hold figures at the fast corner, both with ideal clocks,
-the SDC's uncertainty and 5% derates, and before any hold repair. Overflow is
-that of a global route that is not kept (``make lane-congestion`` or
-``make top-congestion``). No run has reached routing, so there is no DRC
-count yet.
+the flow's own reports gave at the end of each stage. Setup figures are at
+the slow corner and hold figures at the fast corner, with the SDC's
+uncertainty and 5% derates. At placement the clocks are ideal and no hold
+repair has run. Overflow at placement is that of a global route that is not
+kept (``make lane-congestion`` or ``make top-congestion``), and at global
+route the count of gcell edges short of tracks. DRC is the detailed router's
+count of violations.
 
 =====  =====  ===========  ========  ===========  =========  ========  =====  ===============  ==============================
 Run    Level  Stage        WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC    Cells, util.     Change
@@ -20,15 +21,31 @@ T1     top    placement    -199.90   -52,104.81   -0.89      10,548    --     73
 T2     top    placement    -416.98   -7,787.82    -1.22      58        --     74,305, 80%      spine 56.16 um
 T3     top    placement    -243.02   -13,499.79   +1.98      not run   --     73,104, 80%      lane L3, halos in the DEF
 T4     top    placement    -144.75   -20,011.35   -1.75      106       --     73,248, 80%      lane L4
+L5     lane   placement    -33.86    -70.26       +2.01      not run   --     59,812, 60.0%    scan chains stitched
+L5     lane   clock tree   +1.71     0            +10.02     --        --     72,708, 65.4%    tree, then repair
+L5     lane   global rt.   +10.36    0            +10.01     0         --     73,169, 65.7%    repairs at global route
+L5     lane   detail rt.   --        --           --         --        4      73,169, 65.7%    fill cells
+L5     lane   final        +15.10    0            +7.53      --        4      73,169, 65.7%    extracted, GDS and views
+T5     top    placement    -74.52    -817.40      +2.49      not run   --     77,511, 80.3%    lane L5 routed views
+T5     top    clock tree   -0.28     -0.28        +10.02     --        --     82,380, 80.6%    tree, then repair
+T5     top    global rt.   -93.98    -25,863.70   +0.91      0         --     107,863, 81.4%   stopped before detail route
 =====  =====  ===========  ========  ===========  =========  ========  =====  ===============  ==============================
 
 Cells are the placed instances without taps and fill. The top's utilization
 counts the eight lanes as macros, and was not kept for T1. The records
 ``lane_placed.rst`` and ``top_spine.rst`` give the cause and the fix of each
-change, and ``check.rst`` the floorplan check.
+change. ``lane_routed.rst`` follows the lane from scan stitching to GDS and
+gives the time of each stage. ``top_routed.rst`` tells why the top stopped
+at global route, and ``check.rst`` covers the floorplan check.
 
 After the last edits, which changed comments only, ``make place`` ran both
 levels again from synthesis and gave the figures of L4 and T4 to the last
 digit. ``signoff run --early`` on the placed DEFs of L4 and T4 passed lock,
 placement (taps), exceptions, constrained and sdc at both levels, with the
 verdict SIGNOFF PARTIAL, as an early run gives at best.
+
+With the chains stitched at both levels, ``make check`` passed on the lane
+of L5 and on a top placed afterwards against the lane's placed views, from
+the RTL of the working tree at that time (21,481 of the top's own scan flops
+on chains 32 to 35). That ``make check`` took 700 s, the top's synthesis and
+placement included.

@@ -125,6 +125,212 @@ expect {$unlinked == 0} "every scan flop has SE and SI connected ($unlinked pins
 expect {$flavours == 0} "every scan flop is LVT ($flavours are not)"
 
 # ----------------------------------------------------------------------------
+# Scan chains and scan enable
+# ----------------------------------------------------------------------------
+
+# Nets are followed through buffers and inverters, which repair may have put
+# on a chain or on the enable. A step returns the pins and ports reached,
+# each with the count of inverters on the way.
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc reach {net {inversions 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            set turn [expr {$inversions + [string match INV* [[$inst getMaster] getName]]}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[reach [$output getNet] $turn]
+                }
+            }
+        } else {
+            lappend found [list iterm $iterm $inversions]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list bterm $bterm $inversions]
+        }
+    }
+    return $found
+}
+proc scan_inputs {found} {
+    set pins {}
+    foreach item $found {
+        lassign $item kind object
+        if {$kind eq "iterm" && [[$object getMTerm] getName] eq "SI" &&
+            [regexp {^SDF} [[[$object getInst] getMaster] getName]]} {
+            lappend pins $object
+        }
+    }
+    return $pins
+}
+proc reaches_port {found name} {
+    foreach item $found {
+        lassign $item kind object
+        if {$kind eq "bterm" && [$object getName] eq $name} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A flop whose D is fed by an input port through repeaters alone may be a
+# synchronizer's first stage.
+proc fed_by_port {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal]} {
+                        set next [$input getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+# Each chain of the level's own flops, from its scan_in to its scan_out
+set on_chain [dict create]
+set lengths {}
+set broken {}
+set synchronizer_ends {}
+foreach chain $::env(CHECK_SCAN_CHAINS) {
+    set port [$block findBTerm scan_in\[$chain\]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend broken "$chain (no scan_in)"
+        continue
+    }
+    set net  [$port getNet]
+    set length 0
+    set tail NULL
+    while 1 {
+        set found [reach $net]
+        set pins  [scan_inputs $found]
+        if {[llength $pins] == 0} {
+            if {![reaches_port $found scan_out\[$chain\]]} {
+                lappend broken "$chain (ends after $length flops off scan_out)"
+            }
+            break
+        }
+        if {[llength $pins] > 1} {
+            lappend broken "$chain (forks after $length flops)"
+            break
+        }
+        set inst [[lindex $pins 0] getInst]
+        dict incr on_chain [$inst getName]
+        if {[dict get $on_chain [$inst getName]] > 1} {
+            lappend broken "$chain (loops at [$inst getName])"
+            break
+        }
+        incr length
+        set tail $inst
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend broken "$chain (open at [$inst getName])"
+            break
+        }
+    }
+    lappend lengths $length
+    if {$tail ne "NULL" && [fed_by_port $tail]} {
+        lappend synchronizer_ends $chain
+    }
+}
+set doubled 0
+dict for {name count} $on_chain {
+    if {$count > 1} {
+        incr doubled
+    }
+}
+expect {[llength $broken] == 0} "scan chains $::env(CHECK_SCAN_CHAINS) run from scan_in to scan_out (broken: [lrange $broken 0 3])"
+expect {[dict size $on_chain] == $scan && $doubled == 0} \
+    "every scan flop on exactly one chain ([dict size $on_chain] of $scan, $doubled twice)"
+set lengths [lsort -integer $lengths]
+expect {[llength $lengths] > 0 && [lindex $lengths end] - [lindex $lengths 0] <= 1} \
+    "chain lengths balanced ($lengths)"
+expect {[llength $synchronizer_ends] == 0} \
+    "no chain ends on a flop fed by an input port (chains: $synchronizer_ends)"
+
+# Chains through the lanes: chain 4k+j of the top is lane k's chain j
+if {$level eq "top"} {
+    set through {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "vtu_lane" || ![regexp {([0-9]+)$} [$inst getName] -> index]} {
+            continue
+        }
+        foreach j {0 1 2 3} {
+            set chain [expr {4 * $index + $j}]
+            set entry [[$block findBTerm scan_in\[$chain\]] getNet]
+            set lane_in [$inst findITerm scan_in\[$j\]]
+            set reached 0
+            foreach item [reach $entry] {
+                lassign $item kind object
+                if {$kind eq "iterm" && $object eq $lane_in} {
+                    set reached 1
+                }
+            }
+            set exit [[$inst findITerm scan_out\[$j\]] getNet]
+            if {!$reached || $exit eq "NULL" || ![reaches_port [reach $exit] scan_out\[$chain\]]} {
+                lappend through $chain
+            }
+        }
+    }
+    expect {[llength $through] == 0} "chains 0 to 31 pass through their lanes (broken: [lrange $through 0 3])"
+}
+
+# Scan enable: a buffer tree, true polarity at every scan flop
+set enables 0
+set inverted 0
+set port_fanout 0
+set enable [$block findBTerm scan_en]
+if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    set port_fanout [llength [[$enable getNet] getITerms]]
+    foreach item [reach [$enable getNet]] {
+        lassign $item kind object inversions
+        if {$kind eq "iterm" && [[$object getMTerm] getName] eq "SE"} {
+            incr enables
+            if {$inversions % 2} {
+                incr inverted
+            }
+        }
+    }
+}
+set widest 0
+foreach net [$block getNets] {
+    set loads 0
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr fanout
+            if {[[$iterm getMTerm] getName] eq "SE"} {
+                incr loads
+            }
+        }
+    }
+    if {$loads > 0 && $fanout > $widest} {
+        set widest $fanout
+    }
+}
+expect {$enables >= $scan && $inverted == 0} "scan_en reaches $enables scan enables, $inverted inverted"
+expect {$port_fanout <= 64 && $widest <= 64} \
+    "scan_en buffered as a tree (port drives $port_fanout, widest net $widest loads)"
+
+# ----------------------------------------------------------------------------
 # Signal pins
 # ----------------------------------------------------------------------------
 

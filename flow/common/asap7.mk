@@ -28,4 +28,18 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL      = $(FLOW_DIR)/common/tapcell.tcl
 
 # Scan
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+# Flops are swapped after the floorplan and stitched after the first global
+# placement. Each level names the chains that run over its own flops.
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_BAND                     = 2.16
+
+# Clock tree
+# The tree is built without repair. The post-tree hook reads the SDC again
+# with the tree built, so that port budgets count from the mean register
+# arrival, and repairs then. SDC_FILE is unset by that step, hence the copy.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
+export CTS_SDC_FILE           = $(SDC_FILE)
+export CTS_GATE_BUFFER        = BUFx4_ASAP7_75t_L

@@ -16,6 +16,9 @@ export ADDITIONAL_LEFS += $(MACRO_LEF_DIR)/fakeram_256x64.lef $(MACRO_LEF_DIR)/f
 
 include $(FLOW_DIR)/common/asap7.mk
 
+# Scan chains over the level's own flops
+export SCAN_CHAINS = 0 1 2 3
+
 # Floorplan
 include $(FLOW_DIR)/lane/outline.mk
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/lane/macros.tcl

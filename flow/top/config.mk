@@ -18,6 +18,9 @@ export ADDITIONAL_LEFS += $(LANE_VIEWS)/vtu_lane.lef
 
 include $(FLOW_DIR)/common/asap7.mk
 
+# Scan chains over the level's own flops
+export SCAN_CHAINS = 32 33 34 35
+
 # Floorplan
 include $(FLOW_DIR)/top/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/top/lanes.tcl
@@ -33,3 +36,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 include $(FLOW_DIR)/top/place.mk
+
+# Final stage
+# The routed lane's GDS is merged into the top's. The SRAMs inside it have
+# none, which the platform allows (GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS       += $(wildcard $(LANE_VIEWS)/vtu_lane.gds)
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/top/final_rc.tcl

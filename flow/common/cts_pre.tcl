@@ -1,0 +1,25 @@
+# ============================================================================
+# cts_pre.tcl: clock wires on M5, SRAM clock pins set aside
+# ============================================================================
+
+# The platform estimates clock wires at 51 ohm/um, where the tree runs on M5
+# at 19.
+set_wire_rc -clock -layer M5
+
+# The tree builder would put the SRAMs on a tree of their own and clock them
+# far ahead of the flops. Their clock pins are taken off before the tree and
+# hung on the register tree after it (cts_post.tcl). Lanes at the top stay
+# on the tree, which balances them by the latency of their views.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    set net   [$iterm getNet]
+    if {$net ne "NULL"} {
+        lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $::sram_clock_pins] SRAM clock pins set aside"

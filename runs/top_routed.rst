@@ -1,0 +1,67 @@
+Top against the routed lane: stopped at global route
+=====================================================
+
+Run T5 took the top from synthesis through placement, clock tree and global
+route against the routed lane's views of L5, with ``make top-place
+top-route LANE_ABSTRACT=6_final`` on 8 threads. The RTL was that of the
+working tree at the time, which held uncommitted changes to the top.
+
+Detailed routing did not start. The global route ended at a WNS of -93.98
+ps, below the limit of -25 ps, and ``top-route`` stopped with::
+
+    global route not ready for detailed routing: WNS -93.9806 ps below -25.0 ps
+
+1. Scan chains and clock tree
+-----------------------------
+
+The top's own 19,698 scan flops were stitched into chains 32 to 35 of 4,924
+and 4,925 flops. Chains 0 to 31 pass through the lanes. ``check_floorplan.tcl``
+passed all targets on the top placed with the stitched chains, and failed on
+a copy of that DEF in which ``u_lane_0/scan_in[0]`` had been cut off its net::
+
+    FAIL  chains 0 to 31 pass through their lanes (broken: 0)
+
+The tree has 1,378 buffers for 19,706 sinks, the lanes included. The register
+arrivals at the slow corner lie between 617.5 and 636.2 ps (mean 624.8 ps),
+and at the fast corner between 383.4 and 412.2 ps. After the tree and its
+repair the top met setup to 0.28 ps and hold with 10.02 ps to spare.
+
+2. Cause of the stop
+--------------------
+
+At global route the repair inserted 5,315 buffers and 11,914 hold buffers,
+and the top's cell area grew by 14% over the stage. The worst path runs from
+``scan_in[16]``, at the foot of the trunk, to ``u_lane_4`` in row 1, across
+the spine through five slew buffers, into a setup time of 187 ps from the
+lane's view::
+
+    845.70 ^ input external delay
+    1345.84   data arrival time
+    1251.86   data required time
+    -93.98    slack (VIOLATED)
+
+The input delay counts from the register that was nearest the mean arrival
+when the SDC was read after the tree. At global route that register, behind a
+clock gate in ``u_collector``, is clocked at 762 ps against a mean of about
+625 ps, so every port path lost some 140 ps of its budget. Global routing
+itself left no gcell edge short of tracks.
+
+3. Results
+----------
+
+=========  ========  ===========  =========  ========  ============  =====
+Stage      WNS (ps)  TNS (ps)     Hold (ps)  Overflow  Cells         Util.
+=========  ========  ===========  =========  ========  ============  =====
+placement  -74.52    -817.40      +2.49      not run   77,511        80.3%
+cts        -0.28     -0.28        +10.02     --        82,380        80.6%
+grt        -93.98    -25,863.70   +0.91      0         107,863       81.4%
+=========  ========  ===========  =========  ========  ============  =====
+
+Synthesis to placement took 67 s, the clock tree 66 s and global route 41 s.
+
+4. Not done
+-----------
+
+The top was not routed in detail, and has no GDS. Reading the SDC again
+after global route, so that the reference register follows the routed clock,
+was not tried. Shift-mode timing of the scan ports was not reported.
