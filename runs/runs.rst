@@ -10,33 +10,36 @@ kept (``make lane-congestion`` or ``make top-congestion``), and at global
 route the count of gcell edges short of tracks. DRC is the detailed router's
 count of violations.
 
-=====  =====  ===========  ========  ===========  =========  ========  =====  ===============  ==============================
-Run    Level  Stage        WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC    Cells, util.     Change
-=====  =====  ===========  ========  ===========  =========  ========  =====  ===============  ==============================
-L1     lane   placement    -34.87    -2,476.36    +3.58      not run   --     59,019, 59%      first RTL, 53,656 cells
-L2     lane   placement    -8.45     -12.29       +2.19      not run   --     58,940, 59%      RVT and SLVT scan flops barred
-L3     lane   placement    -12.98    -13.91       +0.95      not run   --     58,836, 59.7%    new RTL, halos in the DEF
-L4     lane   placement    -13.42    -86.77       +2.02      0         --     59,485, 59.9%    new RTL, LVT scan twin always
-T1     top    placement    -199.90   -52,104.81   -0.89      10,548    --     73,008, n/a     spine 46.44 um
-T2     top    placement    -416.98   -7,787.82    -1.22      58        --     74,305, 80%      spine 56.16 um
-T3     top    placement    -243.02   -13,499.79   +1.98      not run   --     73,104, 80%      lane L3, halos in the DEF
-T4     top    placement    -144.75   -20,011.35   -1.75      106       --     73,248, 80%      lane L4
-L5     lane   placement    -33.86    -70.26       +2.01      not run   --     59,812, 60.0%    scan chains stitched
-L5     lane   clock tree   +1.71     0            +10.02     --        --     72,708, 65.4%    tree, then repair
-L5     lane   global rt.   +10.36    0            +10.01     0         --     73,169, 65.7%    repairs at global route
-L5     lane   detail rt.   --        --           --         --        4      73,169, 65.7%    fill cells
-L5     lane   final        +15.10    0            +7.53      --        4      73,169, 65.7%    extracted, GDS and views
-T5     top    placement    -74.52    -817.40      +2.49      not run   --     77,511, 80.3%    lane L5 routed views
-T5     top    clock tree   -0.28     -0.28        +10.02     --        --     82,380, 80.6%    tree, then repair
-T5     top    global rt.   -93.98    -25,863.70   +0.91      0         --     107,863, 81.4%   stopped before detail route
-=====  =====  ===========  ========  ===========  =========  ========  =====  ===============  ==============================
+===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
+Run  Level  Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Cells, util.    Change
+===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
+L1   lane   placement   -34.87    -2,476.36   +3.58      not run   --   59,019, 59%     first RTL, 53,656 cells
+L2   lane   placement   -8.45     -12.29      +2.19      not run   --   58,940, 59%     RVT and SLVT scan flops barred
+L3   lane   placement   -12.98    -13.91      +0.95      not run   --   58,836, 59.7%   new RTL, halos in the DEF
+L4   lane   placement   -13.42    -86.77      +2.02      0         --   59,485, 59.9%   new RTL, LVT scan twin always
+T1   top    placement   -199.90   -52,104.81  -0.89      10,548    --   73,008, n/a     spine 46.44 um
+T2   top    placement   -416.98   -7,787.82   -1.22      58        --   74,305, 80%     spine 56.16 um
+T3   top    placement   -243.02   -13,499.79  +1.98      not run   --   73,104, 80%     lane L3, halos in the DEF
+T4   top    placement   -144.75   -20,011.35  -1.75      106       --   73,248, 80%     lane L4
+L5   lane   placement   -33.86    -70.26      +2.01      not run   --   59,812, 60.0%   scan chains stitched
+L5   lane   clock tree  +1.71     0           +10.02     --        --   72,708, 65.4%   tree, then repair
+L5   lane   global rt.  +10.36    0           +10.01     0         --   73,169, 65.7%   repairs at global route
+L5   lane   detail rt.  --        --          --         --        4    73,169, 65.7%   fill cells
+L5   lane   final       +15.10    0           +7.53      --        4    73,169, 65.7%   extracted, GDS and views
+T5   top    placement   -74.52    -817.40     +2.49      not run   --   77,511, 80.3%   lane L5 routed views
+T5   top    clock tree  -0.28     -0.28       +10.02     --        --   82,380, 80.6%   tree, then repair
+T5   top    global rt.  -93.98    -25,863.70  +0.91      0         --   107,863, 81.4%  stopped before detail route
+T6   top    placement   -94.78    -6,593.79   not read   not run   --   not read        CI clone of 97cbf04, placed lane
+===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
 counts the eight lanes as macros, and was not kept for T1. The records
 ``lane_placed.rst`` and ``top_spine.rst`` give the cause and the fix of each
 change. ``lane_routed.rst`` follows the lane from scan stitching to GDS and
 gives the time of each stage. ``top_routed.rst`` tells why the top stopped
-at global route, and ``check.rst`` covers the floorplan check.
+at global route, and ``check.rst`` covers the floorplan check. T6 is the
+placement that ``make ci`` made on a clean clone, with the lane's views from
+its placement; T5 read the routed lane's views.
 
 After the last edits, which changed comments only, ``make place`` ran both
 levels again from synthesis and gave the figures of L4 and T4 to the last
