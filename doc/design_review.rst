@@ -158,10 +158,11 @@ The findings are listed below.
 |       | valid, unreferenced bricks of the first A,   |          | Referenced slots stay busy until released,   | bricks, and a frame at A again after A has been          |
 |       | and a ray of the third frame hits them after |          | and a fill requested before the packet does  | rewritten. Run 3 runs case config, which sends the same  |
 |       | A has been rewritten.                        |          | not become valid for lookups after it. Each  | rays before and after each kind 0 packet, two kind 0     |
-|       |                                              |          | tag also carries a 4-bit configuration       | packets back to back, and settings alternated per ray.   |
-|       |                                              |          | epoch, so rays of two configurations never   | Both runs cover the configuration epoch and compare      |
-|       |                                              |          | share a slot (Interface Specification,       | every result bit for bit with the model.                 |
-|       |                                              |          | section 6).                                  |                                                          |
+|       |                                              |          | tag is the full brick address, formed from   | packets back to back, and settings alternated per ray.   |
+|       |                                              |          | the base address in the ray's own            | Its 32 kind 0 packets lie among the rays of one phase.   |
+|       |                                              |          | configuration, so rays of two configurations | Both runs compare every result bit for bit with the      |
+|       |                                              |          | share a slot only for the same address       | model.                                                   |
+|       |                                              |          | (Interface Specification, section 6).        |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | R2-1  | Fill beats arrive with gaps. The writer      | high     | Words 0 to 3 are written after beat 0 is     | Run 10 has a gap after every fill beat, and run 7 has    |
 |       | starts the occupancy words after beat 0 and  |          | captured, and words 4 to 7 after beat 1 is   | back-to-back fills. The brick store asserts that a new   |

@@ -145,8 +145,8 @@ Bits          Field     Value
 ============  ========  ===========================================
 
 Each lane requests a brick only for a ray whose walk visits a cell of it, and
-only when none of its slots holds that brick as lookup-valid. Every requested
-address lies inside the volume.
+only when none of its slots holds that address as a lookup-valid tag. Every
+requested address lies inside the volume of the ray's configuration.
 
 2.5  Brick fill and credits
 ---------------------------
@@ -378,9 +378,19 @@ fill credit             L1 side              0         +1 per pulse, -1 per beat
 
 With the reset configuration (Nx = Ny = Nz = 1, base address 0, step and
 threshold 0) a ray is walked through one brick at address 0 and retires at its
-first occupied cell. Each slot holds the brick coordinates (18 bits), the
-configuration epoch (4 bits), a lookup-valid bit, a pending bit and a reference count from 0 to 8. A slot is
-busy while it is pending or referenced.
+first occupied cell.
+
+Each of the 16 slots of a lane holds the fields below. A slot is busy while it
+is pending or referenced.
+
+============  =====  ======  =====================================================
+Field         Width  Reset   Function
+============  =====  ======  =====================================================
+tag           48     (none)  byte address of the brick, as requested (section 2.4)
+lookup-valid  1      0       set at allocation, cleared by every kind 0 packet
+pending       1      0       set at allocation, cleared by the last fill beat
+references    4      0       rays that hold the slot, 0 to 8
+============  =====  ======  =====================================================
 
 =================
 5  Numerics
@@ -703,11 +713,10 @@ any order.
 |                                    | fill completes and wakes its parked rays, but its slot does not become |
 |                                    | valid for later lookups.                                               |
 +------------------------------------+------------------------------------------------------------------------+
-| A kind 0 packet that changes the   | Each lane counts kind 0 packets in a 4-bit configuration epoch, and    |
-| base address while rays ahead of   | every ray and every tag carries the epoch of its configuration.        |
-| it are in a lane                   | Lookups match brick coordinates and epoch, so rays ahead of the packet |
-|                                    | and rays after it never share a slot. The epoch wraps after 16         |
-|                                    | packets, so no ray may stay in flight across 16 kind 0 packets.        |
+| A kind 0 packet that changes the   | A tag is the brick address formed from the base address in the ray's   |
+| base address while rays ahead of   | own copy of the configuration. Rays ahead of the packet and rays after |
+| it are in a lane                   | it share a slot only when they need the same address. Any number of    |
+|                                    | kind 0 packets may pass while a ray is in flight.                      |
 +------------------------------------+------------------------------------------------------------------------+
 | Requests of several lanes          | Merged round-robin. The order of requests at req_* is free.            |
 +------------------------------------+------------------------------------------------------------------------+
@@ -731,13 +740,14 @@ any order.
 | valid bricks                       | 16 slots are busy, so a free slot always exists.                       |
 +------------------------------------+------------------------------------------------------------------------+
 
-The entry unit of a lane takes one ray per cycle into a four-stage lookup.
+The entry unit of a lane takes one ray per cycle into a five-stage lookup.
 At most one allocation or reference is made per cycle, and a lookup sees the
 allocation or reference made for the ray ahead of it, so two rays after the
 same missing brick give one allocation and one request. A free slot is chosen by a
 find-first-zero, first among free slots with no lookup-valid brick, then among
-all free slots, lowest index first. Allocation writes the brick coordinates
-and epoch with pending = 1, lookup-valid = 1 and one reference, and queues the request.
+all free slots, lowest index first. Allocation writes the brick address as the
+tag, with pending = 1, lookup-valid = 1 and one reference, and queues the
+request for that address.
 A hit on a lookup-valid slot, pending or not, adds a reference. A ray releases
 its reference when it has left the brick and its last sample in flight has
 been tested, or when it ends or retires.

@@ -156,11 +156,14 @@ broadcast raises all eight valids in the same cycle.
 ----------------
 
 The entry unit of a lane takes one ray per cycle, among the rays that wait
-for entry and have no sample in flight, into a four-stage lookup (choose,
-compare, decide, slab test). It looks the ray's brick up in the 16 tags, which
-hold the brick coordinates, the configuration epoch and a lookup-valid bit. On a miss it
-chooses a free slot with a log-depth find-first-zero, writes the tag with the
-pending bit set, queues the request and parks the ray. On a hit on a pending
+for entry and have no sample in flight, into a five-stage lookup (choose,
+address, compare, decide, slab test). It forms the brick's 48-bit byte address
+from the base address in the ray's own copy of the configuration, and looks
+that address up in the 16 tags, each of which holds a brick address and a
+lookup-valid bit. The address sum has a stage of its own, ahead of the 48-bit
+tag compares. On a miss it chooses a free slot with a log-depth
+find-first-zero, writes the address as the tag with the pending bit set,
+queues the request for that address and parks the ray. On a hit on a pending
 slot it adds a reference and parks the ray, and the fill's last beat wakes
 every ray parked on the slot. On a hit on a resident brick it masks the coarse
 summary to the slabs at and ahead of the ray along its major axis and finds
@@ -243,7 +246,9 @@ the occupancy words into every copy one per cycle, words 0 to 3 after beat 0
 is captured and words 4 to 7 after beat 1. It forms the coarse summary from the
 staged beats. Each density beat writes all four banks in one cycle. Fill
 writes take priority over pipe reads on every macro, and a read that meets a
-write waits. A kind 0 broadcast clears every lookup-valid bit.
+write waits. A kind 0 broadcast clears every lookup-valid bit. Lookup-valid is
+set only at allocation, so a fill that completes after a kind 0 broadcast
+still wakes its parked rays but is not found by later lookups.
 
 The bank crossbar connects the pipes' density reads and the fill write to the
 four banks. It grants one pipe per bank per cycle, round-robin on a conflict,

@@ -22,7 +22,6 @@ module vtu_brick_entry
   input  logic [1:0]                           ray_major,
   input  logic [3*BRICK_W-1:0]                 ray_size,
   input  logic [ADDR_W-1:0]                    ray_base,
-  input  logic [EPOCH_W-1:0]                   ray_epoch,
   input  logic [SLOT_W-1:0]                    ray_slot,
   input  logic                                 ray_held,
   input  logic                                 ray_resume,
@@ -184,66 +183,101 @@ module vtu_brick_entry
   end
 
   // ==========================================================================
-  // Check stage: tag compares, free slot and request address
+  // Locate stage: brick coordinates and brick address
   // ==========================================================================
 
+  logic                   locate_valid;
+  logic [RAY_INDEX_W-1:0] locate_ray;
+  logic [CELL_W-1:0]      locate_cell [3];
+  logic [2:0]             locate_neg;
+  logic [1:0]             locate_major;
+  logic [BRICK_W-1:0]     locate_size [3];
+  logic [ADDR_W-1:0]      locate_base;
+  logic [SLOT_W-1:0]      locate_slot;
+  logic                   locate_held;
+  logic                   locate_resume;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      locate_valid <= 1'b0;
+    else
+      locate_valid <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      locate_ray <= pick_q;
+      for (int a = 0; a < 3; a++) begin
+        locate_cell[a] <= ray_cell[CELL_W*a +: CELL_W];
+        locate_size[a] <= ray_size[BRICK_W*a +: BRICK_W];
+      end
+      locate_neg    <= ray_neg;
+      locate_major  <= ray_major;
+      locate_base   <= ray_base;
+      locate_slot   <= ray_slot;
+      locate_held   <= ray_held;
+      locate_resume <= ray_resume;
+    end
+  end
+
+  logic [BRICK_W-1:0]     locate_brick [3];
+  logic                   locate_in_volume;
+  logic [17:0]            morton;
+  logic [ADDR_W-1:0]      brick_addr;
+
+  always_comb begin
+    locate_in_volume = 1'b1;
+    for (int a = 0; a < 3; a++) begin
+      locate_brick[a] = locate_cell[a][CELL_W-1:3];
+      if (locate_brick[a] > locate_size[a])
+        locate_in_volume = 1'b0;
+    end
+    for (int b = 0; b < BRICK_W; b++) begin
+      morton[3*b]     = locate_brick[0][b];
+      morton[3*b + 1] = locate_brick[1][b];
+      morton[3*b + 2] = locate_brick[2][b];
+    end
+    // brick bytes 576 = 512 + 64
+    brick_addr = locate_base + {{(ADDR_W - 27){1'b0}}, morton, 9'd0} + {{(ADDR_W - 24){1'b0}}, morton, 6'd0};
+  end
+
+  // ==========================================================================
+  // Check stage: tag compares and free slot
+  // ==========================================================================
+
+  // The tag is the brick address itself, so a brick fetched for one
+  // configuration is shared with another only when both name the same bytes.
   logic                   check_valid;
   logic [RAY_INDEX_W-1:0] check_ray;
-  logic [CELL_W-1:0]      check_cell [3];
+  logic [2:0]             check_local [3];
   logic [2:0]             check_neg;
   logic [1:0]             check_major;
-  logic [BRICK_W-1:0]     check_size [3];
-  logic [ADDR_W-1:0]      check_base;
-  logic [EPOCH_W-1:0]     check_epoch;
   logic [SLOT_W-1:0]      check_slot;
   logic                   check_held;
   logic                   check_resume;
+  logic                   check_in_volume;
+  logic [TAG_W-1:0]       lookup_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       check_valid <= 1'b0;
     else
-      check_valid <= take;
+      check_valid <= locate_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      check_ray <= pick_q;
-      for (int a = 0; a < 3; a++) begin
-        check_cell[a] <= ray_cell[CELL_W*a +: CELL_W];
-        check_size[a] <= ray_size[BRICK_W*a +: BRICK_W];
-      end
-      check_neg     <= ray_neg;
-      check_major   <= ray_major;
-      check_base    <= ray_base;
-      check_epoch   <= ray_epoch;
-      check_slot    <= ray_slot;
-      check_held    <= ray_held;
-      check_resume  <= ray_resume;
+    if (locate_valid) begin
+      check_ray <= locate_ray;
+      for (int a = 0; a < 3; a++)
+        check_local[a] <= locate_cell[a][2:0];
+      check_neg       <= locate_neg;
+      check_major     <= locate_major;
+      check_slot      <= locate_slot;
+      check_held      <= locate_held;
+      check_resume    <= locate_resume;
+      check_in_volume <= locate_in_volume;
+      lookup_tag      <= brick_addr;
     end
-  end
-
-  logic [BRICK_W-1:0]     check_brick [3];
-  logic                   check_in_volume;
-  logic [TAG_W-1:0]       lookup_tag;
-  logic [17:0]            morton;
-  logic [ADDR_W-1:0]      brick_addr;
-
-  always_comb begin
-    check_in_volume = 1'b1;
-    for (int a = 0; a < 3; a++) begin
-      check_brick[a] = check_cell[a][CELL_W-1:3];
-      if (check_brick[a] > check_size[a])
-        check_in_volume = 1'b0;
-    end
-    lookup_tag = {check_epoch, check_brick[2], check_brick[1], check_brick[0]};
-    for (int b = 0; b < BRICK_W; b++) begin
-      morton[3*b]     = check_brick[0][b];
-      morton[3*b + 1] = check_brick[1][b];
-      morton[3*b + 2] = check_brick[2][b];
-    end
-    // brick bytes 576 = 512 + 64
-    brick_addr = check_base + {{(ADDR_W - 27){1'b0}}, morton, 9'd0} + {{(ADDR_W - 24){1'b0}}, morton, 6'd0};
   end
 
   // The decide stage acts on the store in this cycle, and its allocation or
@@ -299,7 +333,6 @@ module vtu_brick_entry
   logic [SLOT_W-1:0]      decide_hit_slot;
   logic [SLOT_W-1:0]      decide_free_slot;
   logic [TAG_W-1:0]       decide_tag;
-  logic [ADDR_W-1:0]      decide_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -312,7 +345,7 @@ module vtu_brick_entry
     if (check_valid) begin
       decide_ray <= check_ray;
       for (int a = 0; a < 3; a++)
-        decide_local[a] <= check_cell[a][2:0];
+        decide_local[a] <= check_local[a];
       decide_neg       <= check_neg;
       decide_major     <= check_major;
       decide_slot      <= check_slot;
@@ -323,7 +356,6 @@ module vtu_brick_entry
       decide_hit_slot  <= encode_16(hit_next);
       decide_free_slot <= free_slot_next;
       decide_tag       <= lookup_tag;
-      decide_addr      <= brick_addr;
     end
   end
 
@@ -349,7 +381,7 @@ module vtu_brick_entry
   assign ref_add_slot  = decide_hit_slot;
 
   assign request_valid = alloc_valid;
-  assign request_addr  = decide_addr;
+  assign request_addr  = decide_tag;
   assign request_slot  = decide_free_slot;
 
   // ==========================================================================
@@ -724,8 +756,8 @@ module vtu_brick_entry
         else $error("entry unit took retired ray context %0d", pick_q);
       assert (!check_valid || ($countones(hit_next) <= 1))
         else $error("brick found in more than one slot");
-      assert (!(take && check_valid && (pick_q == check_ray)) && !(take && decide_valid && (pick_q == decide_ray))
-              && !(take && slab_valid && (pick_q == slab_ray)))
+      assert (!(take && locate_valid && (pick_q == locate_ray)) && !(take && check_valid && (pick_q == check_ray))
+              && !(take && decide_valid && (pick_q == decide_ray)) && !(take && slab_valid && (pick_q == slab_ray)))
         else $error("ray context %0d taken twice by the entry unit", pick_q);
       assert (!take || wait_rays[pick_q])
         else $error("ray context %0d taken while not waiting", pick_q);

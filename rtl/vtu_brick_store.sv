@@ -291,7 +291,7 @@ module vtu_brick_store
       for (int s = 0; s < SLOTS; s++) begin
         for (int t = s + 1; t < SLOTS; t++) begin
           assert (!(lookup_valid[s] && lookup_valid[t] && (tag[s] == tag[t])))
-            else $error("slots %0d and %0d hold the same brick", s, t);
+            else $error("slots %0d and %0d hold the same brick address", s, t);
         end
         assert (references[s] <= 4'(RAYS))
           else $error("slot %0d holds more references than rays", s);

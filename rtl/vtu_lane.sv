@@ -76,7 +76,6 @@ module vtu_lane
   logic [DEPTH_W-1:0]     cfg_threshold;
   logic [ADDR_W-1:0]      cfg_base;
   logic [3*BRICK_W-1:0]   cfg_size;
-  logic [EPOCH_W-1:0]     cfg_epoch;
 
   vtu_clock_gate u_config_gate (
     .clk       (clk),
@@ -99,15 +98,6 @@ module vtu_lane
     end
   end
 
-  // The epoch is part of every tag, so a ray taken before a configuration
-  // never hits a brick fetched for a ray after it.
-  always_ff @(posedge clk) begin
-    if (!rst_n_q)
-      cfg_epoch <= '0;
-    else if (config_accept)
-      cfg_epoch <= cfg_epoch + 1'b1;
-  end
-
   // ==========================================================================
   // Internal buses
   // ==========================================================================
@@ -126,7 +116,6 @@ module vtu_lane
   logic [1:0]                           entry_major;
   logic [3*BRICK_W-1:0]                 entry_size;
   logic [ADDR_W-1:0]                    entry_base;
-  logic [EPOCH_W-1:0]                   entry_epoch;
   logic [SLOT_W-1:0]                    entry_slot;
   logic                                 entry_held;
   logic                                 entry_resume;
@@ -247,7 +236,6 @@ module vtu_lane
     .cfg_threshold    (cfg_threshold),
     .cfg_base         (cfg_base),
     .cfg_size         (cfg_size),
-    .cfg_epoch        (cfg_epoch),
     .entry_wait       (entry_wait),
     .entry_take       (entry_take),
     .entry_take_ray   (entry_take_ray),
@@ -261,7 +249,6 @@ module vtu_lane
     .entry_major      (entry_major),
     .entry_size       (entry_size),
     .entry_base       (entry_base),
-    .entry_epoch      (entry_epoch),
     .entry_slot       (entry_slot),
     .entry_held       (entry_held),
     .entry_resume     (entry_resume),
@@ -344,7 +331,6 @@ module vtu_lane
     .ray_major      (entry_major),
     .ray_size       (entry_size),
     .ray_base       (entry_base),
-    .ray_epoch      (entry_epoch),
     .ray_slot       (entry_slot),
     .ray_held       (entry_held),
     .ray_resume     (entry_resume),

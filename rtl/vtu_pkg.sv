@@ -42,8 +42,7 @@ package vtu_pkg;
   // ------------------------------------------------------------------ lane internals
   localparam int RAY_INDEX_W = 3;
   localparam int SLOT_W      = 4;
-  localparam int EPOCH_W     = 4;
-  localparam int TAG_W       = EPOCH_W + 3 * BRICK_W;
+  localparam int TAG_W       = ADDR_W;
   localparam int SUMMARY_W   = 64;
   localparam int REQ_QUEUE   = 8;
   localparam int RES_QUEUE   = 8;

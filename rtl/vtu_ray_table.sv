@@ -18,7 +18,6 @@ module vtu_ray_table
   input  logic [DEPTH_W-1:0]                   cfg_threshold,
   input  logic [ADDR_W-1:0]                    cfg_base,
   input  logic [3*BRICK_W-1:0]                 cfg_size,
-  input  logic [EPOCH_W-1:0]                   cfg_epoch,
 
   // entry unit
   output logic [RAYS-1:0]                      entry_wait,
@@ -34,7 +33,6 @@ module vtu_ray_table
   output logic [1:0]                           entry_major,
   output logic [3*BRICK_W-1:0]                 entry_size,
   output logic [ADDR_W-1:0]                    entry_base,
-  output logic [EPOCH_W-1:0]                   entry_epoch,
   output logic [SLOT_W-1:0]                    entry_slot,
   output logic                                 entry_held,
   output logic                                 entry_resume,
@@ -142,7 +140,6 @@ module vtu_ray_table
   logic [DEPTH_W-1:0]       threshold [RAYS];
   logic [ADDR_W-1:0]        base      [RAYS];
   logic [3*BRICK_W-1:0]     size      [RAYS];
-  logic [EPOCH_W-1:0]       epoch     [RAYS];
 
   // walk state
   logic [3*CELL_W-1:0]      walk_cell [RAYS];
@@ -385,7 +382,6 @@ module vtu_ray_table
     logic [DEPTH_W-1:0]       threshold_q;
     logic [ADDR_W-1:0]        base_q;
     logic [3*BRICK_W-1:0]     size_q;
-    logic [EPOCH_W-1:0]       epoch_q;
     logic [3*CELL_W-1:0]      walk_cell_q;
     logic [3*TIME_W-1:0]      tnext_q;
     logic [TIME_W-1:0]        tcur_q;
@@ -407,7 +403,6 @@ module vtu_ray_table
       threshold_q <= cfg_threshold;
       base_q      <= cfg_base;
       size_q      <= cfg_size;
-      epoch_q     <= cfg_epoch;
     end
 
     // walk state
@@ -464,7 +459,6 @@ module vtu_ray_table
     assign threshold[i] = threshold_q;
     assign base[i]      = base_q;
     assign size[i]      = size_q;
-    assign epoch[i]     = epoch_q;
     assign walk_cell[i] = walk_cell_q;
     assign tnext[i]     = tnext_q;
     assign tcur[i]      = tcur_q;
@@ -493,7 +487,6 @@ module vtu_ray_table
   assign entry_major   = major[entry_ray];
   assign entry_size    = size[entry_ray];
   assign entry_base    = base[entry_ray];
-  assign entry_epoch   = epoch[entry_ray];
   assign entry_slot    = slot[entry_ray];
   assign entry_held    = held[entry_ray];
   assign entry_resume  = resume[entry_ray];
