@@ -41,7 +41,7 @@ COMMON_FLOW = flow/common/asap7.mk flow/common/scan_swap.tcl flow/common/tapcell
               flow/common/write_def.tcl
 PLACE_FLOW  = flow/common/scan_stitch.tcl
 CTS_FLOW    = flow/common/cts_pre.tcl flow/common/cts_post.tcl
-ROUTE_FLOW  = scripts/stage_figures.py
+ROUTE_FLOW  = scripts/stage_figures.py flow/common/grt_pre.tcl
 
 # Global route passes on to detailed routing only with no overflow and a
 # slow-corner WNS no worse than this, in ps
@@ -357,4 +357,4 @@ ci-function:
 
 ci-early: place
 	$(SIGNOFF) run signoff/vtu_lane.toml --early $(LANE_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/lane_early
-	$(SIGNOFF) run signoff/vtu.toml --early $(TOP_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/vtu.toml --early $(TOP_RESULTS)/3_place.def -D lane_views=$(notdir $(TOP_LANE_VIEWS)) -j $(THREADS) --out $(CI_OUT)/top_early

@@ -5,9 +5,13 @@
 include = "signoff/vtu.limits.toml"
 design  = "design.json"
 
+# The lane's views: views_final from the routed lane, views from the placed one
+[vars]
+lane_views = "views_final"
+
 [files]
 synth = "build/pnr_top/synth/vtu.v"
-def   = "build/pnr_top/results/asap7/vtu/base/3_place.def"
+def   = "build/pnr_top/results/asap7/vtu/base/6_final.def"
 gds   = "build/pnr_top/results/asap7/vtu/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
@@ -79,9 +83,9 @@ model = ["sim/fakeram7_128x64.v"]
 
 [[macro]]
 name = "vtu_lane"
-lef  = "build/pnr_lane/views/vtu_lane.lef"
-gds  = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.gds"
-lib  = { slow = "build/pnr_lane/views/vtu_lane_slow.lib", typical = "build/pnr_lane/views/vtu_lane_typical.lib", fast = "build/pnr_lane/views/vtu_lane_fast.lib" }
+lef  = "build/pnr_lane/$lane_views/vtu_lane.lef"
+gds  = "build/pnr_lane/$lane_views/vtu_lane.gds"
+lib  = { slow = "build/pnr_lane/$lane_views/vtu_lane_slow.lib", typical = "build/pnr_lane/$lane_views/vtu_lane_typical.lib", fast = "build/pnr_lane/$lane_views/vtu_lane_fast.lib" }
 
 # ---------------------------------------------------------------- scan
 

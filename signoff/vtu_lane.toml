@@ -7,7 +7,7 @@ design  = "designs/vtu_lane.json"
 
 [files]
 synth = "build/pnr_lane/synth/vtu_lane.v"
-def   = "build/pnr_lane/results/asap7/vtu_lane/base/3_place.def"
+def   = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.def"
 gds   = "build/pnr_lane/results/asap7/vtu_lane/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
@@ -49,3 +49,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["disp_data[315]"]
+reason = "reserved bit of the dispatch word, which the top drives to 0 in both revisions"

@@ -43,3 +43,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
 export CTS_SDC_FILE           = $(SDC_FILE)
 export CTS_GATE_BUFFER        = BUFx4_ASAP7_75t_L
+
+# Global route
+# The SDC is read again on the parasitics of a first global route.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_pre.tcl
