@@ -43,14 +43,19 @@ set columns [list \
     [list $west_x MY [lindex $copies 0] [lindex $banks 0] [lindex $banks 1]] \
     [list $east_x R0 [lindex $copies 1] [lindex $banks 2] [lindex $banks 3]]]
 
+# Macros of a column stand 2.16 um apart. Abutted, the lowest output pin
+# of each upper macro could be reached on M4 only within spacing of the
+# obstruction of the macro below. The gap keeps the pins on the rows' and
+# the M4 tracks' grid (8 rows, 45 tracks).
+set gap 2.16
 foreach column $columns {
     lassign $column x orient copy lower upper
     if {$copy ne ""} {
         place_macro -macro_name $copy -location [list $x $core_bottom] -orientation $orient
     }
-    set y [expr {$core_bottom + $copy_height}]
+    set y [expr {$core_bottom + $copy_height + $gap}]
     place_macro -macro_name $lower -location [list $x $y] -orientation $orient
-    set y [expr {$y + $bank_height}]
+    set y [expr {$y + $bank_height + $gap}]
     place_macro -macro_name $upper -location [list $x $y] -orientation $orient
 }
 
