@@ -358,3 +358,10 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run signoff/vtu_lane.toml --early $(LANE_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/lane_early
 	$(SIGNOFF) run signoff/vtu.toml --early $(TOP_RESULTS)/3_place.def -D lane_views=$(notdir $(TOP_LANE_VIEWS)) -j $(THREADS) --out $(CI_OUT)/top_early
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+# Scan shift and four-state simulation
+include $(ROOT)/tools/sim.mk
