@@ -3,6 +3,7 @@
   "files": [
     "rtl/vtu_pkg.sv",
     "rtl/vtu_clock_gate.sv",
+    "rtl/vtu_check_start.sv",
     "rtl/vtu_density_bank.sv",
     "rtl/vtu_occupancy_ram.sv",
     "rtl/vtu_bank_xbar.sv",

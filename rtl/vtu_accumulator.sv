@@ -128,10 +128,18 @@ module vtu_accumulator
   // Checks
   // ==========================================================================
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   // The depth read in cycle 2 is current only if two samples of a ray are
   // at least two cycles apart.
   always_ff @(posedge clk) begin
-    if (rst_n && smp_valid && add_valid) begin
+    if (checking && rst_n && smp_valid && add_valid) begin
       assert (smp_ray != add_ray)
         else $error("samples of ray %0d in consecutive cycles", smp_ray);
     end

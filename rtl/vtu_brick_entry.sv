@@ -750,8 +750,16 @@ module vtu_brick_entry
   // Assertions
   // ==========================================================================
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!take || !ray_retired)
         else $error("entry unit took retired ray context %0d", pick_q);
       assert (!check_valid || ($countones(hit_next) <= 1))

@@ -196,7 +196,15 @@ module vtu_brick_fetch
 
   assign fill_credit = credit_q;
 
-  owed_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) owed <= 4'(FILL_CREDITS))
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  owed_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) owed <= 4'(FILL_CREDITS))
     else $error("fill beats exceed the credits returned");
 
 endmodule

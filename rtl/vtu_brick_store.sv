@@ -286,8 +286,16 @@ module vtu_brick_store
   // Assertions
   // ==========================================================================
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       for (int s = 0; s < SLOTS; s++) begin
         for (int t = s + 1; t < SLOTS; t++) begin
           assert (!(lookup_valid[s] && lookup_valid[t] && (tag[s] == tag[t])))

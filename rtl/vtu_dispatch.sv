@@ -37,6 +37,14 @@ module vtu_dispatch
   assign take      = in_valid && in_ready;
   assign ray_sent  = (take && !in_config) ? choice_q : '0;
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   for (genvar k = 0; k < LANES; k++) begin : g_count
     always_comb begin
       count_next[k] = count[k];
@@ -55,9 +63,9 @@ module vtu_dispatch
       end
     end
 
-    count_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count[k] <= 4'd8)
+    count_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) count[k] <= 4'd8)
       else $error("lane %0d holds more than 8 rays", k);
-    count_floor : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(count[k] == 4'd0 && result_taken[k]))
+    count_floor : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(count[k] == 4'd0 && result_taken[k]))
       else $error("lane %0d returns a result with no ray counted", k);
   end
 

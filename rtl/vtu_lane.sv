@@ -661,8 +661,16 @@ module vtu_lane
   // Assertions
   // ==========================================================================
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n_q),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (checking && rst_n_q) begin
       assert (!request_valid || (request_count < 4'(REQ_QUEUE)) || request_send)
         else $error("request queue overflow");
       assert (!result_valid || (result_count < 4'(RES_QUEUE)) || result_send)

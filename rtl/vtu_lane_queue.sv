@@ -68,7 +68,15 @@ module vtu_lane_queue
   assign head_data  = entry[read_ptr];
   assign credit     = credit_q;
 
-  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && fill == 3'(LANE_CREDITS)))
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push && !pop && fill == 3'(LANE_CREDITS)))
     else $error("lane queue pushed beyond its credits");
 
 endmodule

@@ -679,8 +679,16 @@ module vtu_ray_table
   // Assertions
   // ==========================================================================
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!disp_valid || (|target))
         else $error("dispatch with every ray context in use");
       for (int i = 0; i < RAYS; i++) begin

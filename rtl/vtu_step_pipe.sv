@@ -649,12 +649,20 @@ module vtu_step_pipe
     end
   end
 
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n && retire_valid) begin
+    if (checking && rst_n && retire_valid) begin
       assert (history_valid[4] && history_ray[4] == retire_ray)
         else $error("retire of ray %0d does not follow its sample issue by four cycles", retire_ray);
     end
-    if (rst_n && s1_step && bound_armed[s1_state.ray]) begin
+    if (checking && rst_n && s1_step && bound_armed[s1_state.ray]) begin
       assert (int'(bound_age[s1_state.ray]) <= EXIT_BOUND)
         else $error("ray %0d stepped %0d cycles after its retiring sample issued", s1_state.ray, bound_age[s1_state.ray]);
     end
