@@ -162,11 +162,11 @@ $(LANE)/stamps/grt.$(LANE_GRT_KEY): | $(LANE)/stamps/cts.$(LANE_CTS_KEY)
 
 $(LANE)/stamps/route.$(LANE_ROUTE_KEY): | $(LANE)/stamps/grt.$(LANE_GRT_KEY)
 	rm -f $(LANE)/stamps/route.*
-	$(PYTHON) $(ROOT)/scripts/stage_figures.py --judge $(GRT_LIMITS) $(LANE_LOGS)/5_1_grt.json \
+	$(PYTHON) $(ROOT)/scripts/stage_figures.py --judge=$(GRT_LIMITS) $(LANE_LOGS)/5_1_grt.json \
 	    --overflow $(call grt_overflow,$(LANE_LOGS)/5_1_grt.log)
 	$(call timed,$(LANE),route,$(LANE_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    > $(LANE)/route.log 2>&1)
-	$(call figures,$(LANE),route,$(LANE_LOGS)/5_2_route.json)
+	$(call figures,$(LANE),route,$(LANE_LOGS)/5_2_route.json,--routed vtu_lane_router_drc)
 	touch $@
 
 # The final views are written from the routed lane with its extracted
@@ -272,11 +272,11 @@ $(TOP)/stamps/grt.$(TOP_GRT_KEY): | $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 
 $(TOP)/stamps/route.$(TOP_ROUTE_KEY): | $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 	rm -f $(TOP)/stamps/route.*
-	$(PYTHON) $(ROOT)/scripts/stage_figures.py --judge $(GRT_LIMITS) $(TOP_LOGS)/5_1_grt.json \
+	$(PYTHON) $(ROOT)/scripts/stage_figures.py --judge=$(GRT_LIMITS) $(TOP_LOGS)/5_1_grt.json \
 	    --overflow $(call grt_overflow,$(TOP_LOGS)/5_1_grt.log)
 	$(call timed,$(TOP),route,$(TOP_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    > $(TOP)/route.log 2>&1)
-	$(call figures,$(TOP),route,$(TOP_LOGS)/5_2_route.json)
+	$(call figures,$(TOP),route,$(TOP_LOGS)/5_2_route.json,--routed vtu_router_drc)
 	touch $@
 
 $(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
@@ -317,38 +317,53 @@ check: check-lane check-top
 
 setting = $(shell $(1) -s print-$(2) | sed -n 's/^$(2): //p')
 
+# The check reads the placed DEFs, or the routed ones with CHECK_STAGE = 6_final
+CHECK_STAGE ?= 3_place
+
+.PHONY: check-routed
+check-routed:
+	$(MAKE) --no-print-directory check CHECK_STAGE=6_final LANE_ABSTRACT=6_final
+
 check-lane: lane-place
-	CHECK_LEVEL=lane CHECK_DEF=$(LANE_RESULTS)/3_place.def CHECK_LEFS='$(SRAM_LEFS)' \
+	CHECK_LEVEL=lane CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(LANE_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(SRAM_LEFS)' \
 	CHECK_SCAN_CHAINS='$(call setting,$(LANE_PNR),SCAN_CHAINS)' \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(LANE_PNR),MAX_ROUTING_LAYER)' \
 	CHECK_MIN_ROUTING_LAYER='$(call setting,$(LANE_PNR),MIN_ROUTING_LAYER)' \
-	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(LANE)/check.log 2>&1 \
-	    || { grep -E '^(FAIL|Error)' $(LANE)/check.log; exit 1; }
-	tail -1 $(LANE)/check.log
+	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(LANE)/check_$(CHECK_STAGE).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(LANE)/check_$(CHECK_STAGE).log; exit 1; }
+	tail -1 $(LANE)/check_$(CHECK_STAGE).log
 
 check-top: top-place
-	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS='$(TOP_LANE_VIEWS)/vtu_lane.lef' \
+	CHECK_LEVEL=top CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(TOP_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(TOP_LANE_VIEWS)/vtu_lane.lef' \
 	CHECK_SCAN_CHAINS='$(call setting,$(TOP_PNR),SCAN_CHAINS)' \
 	CHECK_SOUTH_PINS=$(ROOT)/flow/top/south_pins.txt \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(TOP_PNR),MAX_ROUTING_LAYER)' \
 	CHECK_MIN_ROUTING_LAYER='$(call setting,$(TOP_PNR),MIN_ROUTING_LAYER)' \
-	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(TOP)/check.log 2>&1 \
-	    || { grep -E '^(FAIL|Error)' $(TOP)/check.log; exit 1; }
-	tail -1 $(TOP)/check.log
+	    $(OPENROAD) -exit $(ROOT)/scripts/check_floorplan.tcl > $(TOP)/check_$(CHECK_STAGE).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(TOP)/check_$(CHECK_STAGE).log; exit 1; }
+	tail -1 $(TOP)/check_$(CHECK_STAGE).log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Sources, bench and mutants at both levels, the flow at full size as far as
-# it goes, the floorplan and scan check, and the early sign-off of each
-# placed level. Each sign-off run has its own folder, because a run empties
-# the folder it writes.
+# Sources, bench and mutants at both levels, the flow at full size through
+# detailed routing, the floorplan and scan check, the early sign-off of each
+# placed level and the routed checks. Each sign-off run has its own folder,
+# because a run empties the folder it writes.
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early
-ci: ci-function check ci-early
+# CI routes whatever the slack at global route, because the routed checks
+# judge slack against signoff/pending.
+CI_GRT_LIMITS = -833.3
+
+# Checks of a routed level that CI runs: legal placement and macros, the
+# supply nets, routing, the constraints and slack
+ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
+
+.PHONY: ci ci-function ci-early ci-routed
+ci: ci-function check ci-early ci-routed
 
 ci-function:
 	$(SIGNOFF) run signoff/vtu_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lane_function
@@ -358,6 +373,45 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run signoff/vtu_lane.toml --early $(LANE_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/lane_early
 	$(SIGNOFF) run signoff/vtu.toml --early $(TOP_RESULTS)/3_place.def -D lane_views=$(notdir $(TOP_LANE_VIEWS)) -j $(THREADS) --out $(CI_OUT)/top_early
+
+ci-routed:
+	$(MAKE) --no-print-directory route GRT_LIMITS=$(CI_GRT_LIMITS)
+	$(SIGNOFF) run signoff/vtu_lane.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane_routed
+	$(SIGNOFF) run signoff/vtu.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out $(CI_OUT)/top_routed
+
+# ----------------------------------------------------------------------------
+# Routed levels and sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the top against the routed lane's views
+.PHONY: route signoff signoff-lane signoff-top
+route:
+	$(MAKE) --no-print-directory lane-final top-final LANE_ABSTRACT=6_final
+
+# Whole sign-off runs, the lane first, since the top's run reads the lane's.
+# Each writes to build/signoff/NAME. Memory allows one run at a time.
+SIGNOFF_THREADS ?= 4
+
+signoff-lane:
+	$(SIGNOFF) run signoff/vtu_lane.toml -j $(SIGNOFF_THREADS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/vtu.toml -j $(SIGNOFF_THREADS)
+
+# Every level from its sources to GDS, then the sign-off runs and the
+# project's own checks. Each step runs whatever the others give, and the
+# steps that failed are listed at the end.
+SIGNOFF_STEPS = signoff-lane signoff-top check-routed scan-shift-lane scan-shift-top \
+                fourstate fourstate-random
+
+signoff:
+	$(MAKE) --no-print-directory route
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step LANE_ABSTRACT=6_final || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ----------------------------------------------------------------------------
 # Project checks

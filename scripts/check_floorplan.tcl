@@ -310,25 +310,23 @@ if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
         }
     }
 }
+# The widest net counts the scan enables that it drives. Repair after the
+# tree may hang the next buffers of the tree beside a leaf's enables.
 set widest 0
 foreach net [$block getNets] {
     set loads 0
-    set fanout 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr fanout
-            if {[[$iterm getMTerm] getName] eq "SE"} {
-                incr loads
-            }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+            incr loads
         }
     }
-    if {$loads > 0 && $fanout > $widest} {
-        set widest $fanout
+    if {$loads > $widest} {
+        set widest $loads
     }
 }
 expect {$enables >= $scan && $inverted == 0} "scan_en reaches $enables scan enables, $inverted inverted"
 expect {$port_fanout <= 64 && $widest <= 64} \
-    "scan_en buffered as a tree (port drives $port_fanout, widest net $widest loads)"
+    "scan_en buffered as a tree (port drives $port_fanout, widest net $widest enables)"
 
 # ----------------------------------------------------------------------------
 # Signal pins
@@ -475,8 +473,14 @@ if {$level eq "lane"} {
         }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
+    # The 58% holds for the placed lane. Clock tree, repair and hold buffers
+    # add to it later, so a routed lane's figure is only reported.
     set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-    expect {abs($utilization - 58.0) <= 3.0} [format "utilization %.1f%% within 3 points of 58%%" $utilization]
+    if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "3_place"} {
+        puts [format "INFO  utilization %.1f%% at %s" $utilization $::env(CHECK_STAGE)]
+    } else {
+        expect {abs($utilization - 58.0) <= 3.0} [format "utilization %.1f%% within 3 points of 58%%" $utilization]
+    }
 
     # Columns: banks 0 and 1 west (MY), 2 and 3 east (R0), copies below
     set banks  [macros_of fakeram_256x64]

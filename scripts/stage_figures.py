@@ -30,6 +30,9 @@ parser.add_argument("--stage", default="")
 parser.add_argument("--overflow", help="gcell edges short of tracks after global route")
 parser.add_argument("--judge", type=float, metavar="WNS_PS",
                     help="fail on overflow or a setup WNS below this")
+parser.add_argument("--routed", metavar="KEY",
+                    help="fail on router violations unless signoff/pending has a row KEY")
+parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 
 try:
@@ -56,3 +59,16 @@ if args.judge is not None:
     if faults:
         sys.exit("global route not ready for detailed routing: " + ", ".join(faults))
     print("global route ready for detailed routing")
+
+if args.routed is not None:
+    if values["drc"] is None:
+        sys.exit("routed stage: no count of router violations in the metrics")
+    if values["drc"] > 0:
+        try:
+            with open(args.pending) as stream:
+                rows = [line.split()[0] for line in stream if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            sys.exit(f"routed stage: cannot read {args.pending}: {error}")
+        if args.routed not in rows:
+            sys.exit(f"routed stage: {values['drc']} router violations, and {args.pending} has no row {args.routed}")
+        print(f"routed stage: {values['drc']} router violations, listed as {args.routed}")

@@ -22,6 +22,11 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
+# Slew and load are repaired with 20% in hand, since the extracted wires of
+# the routed lane gave slews up to 5% over the limit that repair had met.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Rows and taps
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
