@@ -59,8 +59,9 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFHQN* DFFAS
 # Clock tree options
 # laypnr's tree builder spends skew on setup unless -max_skew bounds it. A
 # bound of 20 ps keeps the registers on port paths near the mean arrival,
-# which sign-off checks.
-PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+# which sign-off checks. Sink slew is held to 70 ps at the slow corner, so
+# that it stays below sign-off's 60 ps at the typical one.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 70
 PNR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SIGNOFF_MODE=func \
       DONT_USE_CELLS='$(PNR_DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)'
