@@ -47,7 +47,12 @@ if {[llength $gates] > 0} {
     set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages for the equivalence checker
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 # Results
 write_netlist $netlist

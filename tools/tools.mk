@@ -45,6 +45,7 @@ define synthesize
 	SYNTH_SDC='$(5)' SYNTH_LIBS='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_INCLUDE='$(ROOT)/rtl' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(THREADS)' \
 	SYNTH_KEEP_MODULES='$(SYNTH_KEEP_MODULES)' SYNTH_SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
+	SYNTH_STAGES='$(3)/stages' \
 	$(GATESYN) --run-record $(3)/run.json $(ROOT)/tools/synth.tcl > $(3)/synth.log 2>&1
 endef
 
