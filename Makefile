@@ -419,3 +419,6 @@ signoff:
 
 # Scan shift and four-state simulation
 include $(ROOT)/tools/sim.mk
+
+# Equivalence of the last netlists with the RTL
+include $(ROOT)/tools/equivalence.mk
