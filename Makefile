@@ -378,6 +378,7 @@ ci-routed:
 	$(MAKE) --no-print-directory route GRT_LIMITS=$(CI_GRT_LIMITS)
 	$(SIGNOFF) run signoff/vtu_lane.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane_routed
 	$(SIGNOFF) run signoff/vtu.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out $(CI_OUT)/top_routed
+	$(MAKE) --no-print-directory equiv-lane equiv-top LANE_ABSTRACT=6_final
 
 # ----------------------------------------------------------------------------
 # Routed levels and sign-off
@@ -401,7 +402,8 @@ signoff-top:
 # Every level from its sources to GDS, then the sign-off runs and the
 # project's own checks. Each step runs whatever the others give, and the
 # steps that failed are listed at the end.
-SIGNOFF_STEPS = signoff-lane signoff-top check-routed scan-shift-lane scan-shift-top \
+SIGNOFF_STEPS = signoff-lane signoff-top check-routed equiv-lane equiv-top flat-timing \
+                clock-figures vt-share ir-sum scan-shift-lane scan-shift-top \
                 fourstate fourstate-random
 
 signoff:
@@ -422,3 +424,6 @@ include $(ROOT)/tools/sim.mk
 
 # Equivalence of the last netlists with the RTL
 include $(ROOT)/tools/equivalence.mk
+
+# Threshold mix and IR-drop sum
+include $(ROOT)/mk/checks.mk
