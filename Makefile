@@ -427,3 +427,6 @@ include $(ROOT)/tools/equivalence.mk
 
 # Threshold mix and IR-drop sum
 include $(ROOT)/mk/checks.mk
+
+# Flat timing and clock figures
+include $(ROOT)/tools/timing.mk
