@@ -41,7 +41,7 @@ COMMON_FLOW = flow/common/asap7.mk flow/common/scan_swap.tcl flow/common/tapcell
               flow/common/write_def.tcl
 PLACE_FLOW  = flow/common/scan_stitch.tcl
 CTS_FLOW    = flow/common/cts_pre.tcl flow/common/cts_post.tcl
-ROUTE_FLOW  = scripts/stage_figures.py flow/common/grt_pre.tcl
+ROUTE_FLOW  = scripts/stage_figures.py flow/common/grt_pre.tcl flow/common/grt_post.tcl
 
 # Global route passes on to detailed routing only with no overflow and a
 # slow-corner WNS no worse than this, in ps

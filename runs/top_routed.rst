@@ -59,9 +59,50 @@ grt        -93.98    -25,863.70   +0.91      0         107,863       81.4%
 
 Synthesis to placement took 67 s, the clock tree 66 s and global route 41 s.
 
-4. Not done
+4. Global route with the SDC read again (T7)
+--------------------------------------------
+
+Run T7 restarted the top of T5 from its clock tree database, with the SDC
+read again on the parasitics of a first global route (the hook
+``flow/common/grt_pre.tcl``, since committed), and went on through detailed
+routing, the final report and the GDS merge on 8 threads. The RTL was again
+that of T5.
+
+On one and the same database the register arrivals at the slow corner were
+read with the three parasitic estimates below. The global route's estimate
+of the clock wires is slower than the extracted wires by about 110 ps and
+spreads the arrivals by 100 ps, where the extracted tree spreads them by 44.
+
+===============================  ============  ============  =========
+Clock parasitics                 Earliest (ps) Latest (ps)   Spread
+===============================  ============  ============  =========
+placement estimate (tree stage)  617.9         637.1         19.2
+global route estimate            709.9         811.2         101.3
+extracted after routing (T7)     580.5         624.3         43.8
+===============================  ============  ============  =========
+
+With the port budgets measured from the register nearest the mean of the
+global route's arrivals, the global route ended at WNS -3.45 ps and TNS
+-47.6 ps, against -93.98 ps in T5. Detailed routing took 34 s and left no
+violation, and the GDS was merged with the lane's.
+
+=========  ========  ===========  =========  ========  =======  ============
+Stage      WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Instances
+=========  ========  ===========  =========  ========  =======  ============
+grt        -3.45     -47.56       -19.85     0         --       110,728
+route      --        --           --         --        0        --
+final      -33.17    -7,713.27    -9.17      --        0        --
+=========  ========  ===========  =========  ========  =======  ============
+
+The repairs at global route inserted 13,297 hold buffers, most of them for
+the spread that only the global route's estimate shows, since register to
+register paths on the spine have no logic between them. The final figures
+are the flow's own, with the SDC of global route. T7 was a trial on the RTL
+of T5 and was not signed off.
+
+5. Not done
 -----------
 
-The top was not routed in detail, and has no GDS. Reading the SDC again
-after global route, so that the reference register follows the routed clock,
-was not tried. Shift-mode timing of the scan ports was not reported.
+Shift-mode timing of the scan ports was not reported in the flow. The hold
+buffers that the global route's clock estimate calls for were not removed
+after routing.

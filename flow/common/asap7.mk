@@ -50,5 +50,7 @@ export CTS_SDC_FILE           = $(SDC_FILE)
 export CTS_GATE_BUFFER        = BUFx4_ASAP7_75t_L
 
 # Global route
-# The SDC is read again on the parasitics of a first global route.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_pre.tcl
+# The SDC is read again on the parasitics of a first global route, and slew
+# and load are repaired once more after the timing repairs.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl
