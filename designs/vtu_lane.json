@@ -51,14 +51,14 @@
       "+case=random +seed=1",
       "+case=random +seed=2",
       "+case=config +seed=3",
-      "+case=dr2,dr9 +seed=4 +fill_latency=100",
+      "+case=dr2,dr9,pending +seed=4 +fill_latency=100",
       "+case=dr3,slots +seed=5 +fill_latency=200",
-      "+case=dr4,dr7,ties +seed=6",
-      "+case=dr5,dr6 +stall=0 +probe=336,368,212,370",
+      "+case=dr4,dr7,limits,ties +seed=6",
+      "+case=dr5,sizes,lanes,dr6 +stall=0 +probe=336,368,212,370,lanes:1x4,lanes:2x4,lanes:3x4,lanes:4x4,lanes:3x8",
       "+case=dr6 +seed=7 +reset_beats=18",
       "+case=dr6 +seed=8 +reset_at=3000",
       "+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000",
-      "+case=dr10 +seed=10 +fill_latency=40",
+      "+case=dr10,leaks +seed=10 +fill_latency=40",
       "+case=evict,workload +stall=0"
     ],
     "timescale": "1ns/1ps",

@@ -35,6 +35,8 @@ module vtu_tb;
   localparam logic [291:0] STIM_UNSET   = '1;
   localparam logic [127:0] EXPECT_UNSET = {4{32'hdead_0bad}};
   localparam logic [31:0]  INFO_UNSET   = '1;
+  localparam logic [32:0]  BOUND_UNSET  = {1'b1, 32'd0};
+  localparam logic [31:0]  UNBOUNDED    = '1;
 
   // ------------------------------------------------------------------ ports
   logic         clk;
@@ -155,7 +157,9 @@ module vtu_tb;
   int     resets_applied = 0;
   int     fill_latency;
   int     max_errors;
-  int     probe_packets [$];
+  string  probe_case [$];
+  int     probe_packet [$];
+  int     probe_rounds [$];
   longint watchdog_limit;
   longint max_cycles;
 
@@ -163,6 +167,7 @@ module vtu_tb;
   logic [291:0] stim        [0:MAX_PACKETS-1];
   logic [127:0] expect_line [0:MAX_RESULTS-1];
   logic [31:0]  info        [0:INFO_WORDS-1];
+  logic [32:0]  bounds      [0:MAX_PHASES];
 
   int           phases;
   int           phase_packets  [MAX_PHASES];
@@ -170,6 +175,7 @@ module vtu_tb;
   longint       phase_steps    [MAX_PHASES];
   bit           phase_measured [MAX_PHASES];
   bit           phase_memory   [MAX_PHASES];
+  longint       phase_requests [MAX_PHASES];
   bit           rate_expected = 0;
   int           phase_start    [MAX_PHASES];
   logic [127:0] expected       [bit [31:0]];
@@ -287,8 +293,11 @@ module vtu_tb;
     expected.delete();
     foreach (info[i])
       info[i] = INFO_UNSET;
+    foreach (bounds[i])
+      bounds[i] = BOUND_UNSET;
 
     $readmemh({case_dir, "/info.hex"}, info);
+    $readmemh({case_dir, "/requests.hex"}, bounds);
     $readmemh({case_dir, "/stim.hex"}, stim);
     $readmemh({case_dir, "/expect.hex"}, expect_line);
 
@@ -317,6 +326,15 @@ module vtu_tb;
       case_error("case is larger than the bench holds");
     if (phase_memory[0])
       case_error("phase 0 cannot carry a memory rewrite");
+
+    // request bounds, all ones where the case gives none
+    for (int p = 0; p < phases; p++) begin
+      if (bounds[p] === BOUND_UNSET)
+        case_error($sformatf("requests.hex is missing or ends before phase %0d", p));
+      phase_requests[p] = bounds[p][31:0] == UNBOUNDED ? -1 : longint'(bounds[p][31:0]);
+    end
+    if (bounds[phases] !== BOUND_UNSET)
+      case_error($sformatf("requests.hex holds more than %0d phases", phases));
 
     // stimulus lines
     for (int i = 0; i < total_packets; i++)
@@ -595,6 +613,7 @@ module vtu_tb;
     int     source;
     int     first;
     int     last;
+    int     requests;
 
     if (phase_memory[phase] || phase == 0)
       load_memory(phase);
@@ -615,6 +634,7 @@ module vtu_tb;
     end
 
     // packets and results
+    requests = l1_requests;
     send_packets(first, last, after_reset, interrupted, first_accept);
     if (interrupted)
       return;
@@ -631,6 +651,13 @@ module vtu_tb;
     end
 
     drain($sformatf("phase %0d", phase), interrupted);
+
+    // Each lane asks once for each brick and epoch that its rays need when
+    // it gives up no lookup-valid brick, even when a kind 0 packet passes a
+    // pending fill.
+    if (!interrupted && phase_requests[phase] >= 0 && l1_requests - requests > phase_requests[phase])
+      fail($sformatf("phase %0d made %0d requests, more than the %0d of one for each lane, brick and epoch",
+                     phase, l1_requests - requests, phase_requests[phase]));
   endtask
 
   // ------------------------------------------------------------------ reset
@@ -665,9 +692,15 @@ module vtu_tb;
   // Copies of one ray, sent back to back into the idle block, reach lanes 0
   // to 7 in turn. The first burst fetches the ray's bricks into every lane,
   // and the second then walks the same cells in every lane with no fill, so
-  // the copies' latencies may differ only by the result merge.
-  logic [31:0] copy_id   [LANES];
-  longint      copy_sent [LANES];
+  // the copies' latencies may differ only by the result merge. A probe of
+  // several rounds sends copy 8r + k to lane k. While a lane holds no more
+  // copies than its pipes hold rays, two pipes that meet on a density bank
+  // are granted in turn, so no copy may fall behind the others.
+  localparam int MAX_ROUNDS = 8;
+  localparam int PIPE_RAYS  = 2 * vtu_pkg::PIPES;
+
+  logic [31:0] copy_id   [LANES*MAX_ROUNDS];
+  longint      copy_sent [LANES*MAX_ROUNDS];
   logic [31:0] copy_next = 32'hc0c0_0000;
 
   function automatic logic [31:0] fresh_id();
@@ -676,16 +709,16 @@ module vtu_tb;
     return copy_next++;
   endfunction
 
-  task automatic send_copies(int index, output bit interrupted);
+  task automatic send_copies(int index, int copies, output bit interrupted);
     int next;
     next        = 0;
     interrupted = 0;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < copies; k++) begin
       copy_id[k]           = fresh_id();
       expected[copy_id[k]] = {expected[stim[index][287:256]][127:32], copy_id[k]};
     end
     burst_begin();
-    while (next < LANES) begin
+    while (next < copies) begin
       ray_valid  = 1'b1;
       ray_config = 1'b0;
       ray_data   = {copy_id[next], stim[index][255:0]};
@@ -709,18 +742,22 @@ module vtu_tb;
     burst_end();
   endtask
 
-  task automatic run_probe(int index);
+  task automatic run_probe(int index, int rounds);
     string  label;
     int     source;
     int     last_phase;
     int     requests;
+    int     copies;
     bit     interrupted;
     longint replay_accept;
     longint latency;
     longint fastest;
     longint slowest;
+    longint quickest;
+    longint longest;
 
-    label      = $sformatf("probe of packet %0d", index);
+    label      = $sformatf("probe of %s packet %0d", case_name, index);
+    copies     = LANES * rounds;
     last_phase = phases - 1;
     if (index < phase_start[last_phase] || index >= phase_start[last_phase] + phase_packets[last_phase] ||
         stim[index][288])
@@ -737,7 +774,7 @@ module vtu_tb;
 
     // fetch burst
     if (!interrupted)
-      send_copies(index, interrupted);
+      send_copies(index, LANES, interrupted);
     if (!interrupted)
       wait_results(interrupted);
     if (!interrupted)
@@ -746,29 +783,69 @@ module vtu_tb;
     // timed burst
     requests = l1_requests;
     if (!interrupted)
-      send_copies(index, interrupted);
+      send_copies(index, copies, interrupted);
     if (!interrupted)
       wait_results(interrupted);
     if (interrupted) begin
       fail($sformatf("%s interrupted by a reset", label));
       return;
     end
-    fastest = -1;
-    slowest = -1;
-    for (int k = 0; k < LANES; k++) begin
-      latency = result_cycle[copy_id[k]] - copy_sent[k];
-      if (fastest < 0 || latency < fastest)
-        fastest = latency;
-      if (latency > slowest)
-        slowest = latency;
+
+    // every round across the lanes
+    for (int r = 0; r < rounds; r++) begin
+      fastest = -1;
+      slowest = -1;
+      for (int k = LANES * r; k < LANES * (r + 1); k++) begin
+        latency = result_cycle[copy_id[k]] - copy_sent[k];
+        if (fastest < 0 || latency < fastest)
+          fastest = latency;
+        if (latency > slowest)
+          slowest = latency;
+      end
+      $display("cycle %0d: %s, round %0d returns in %0d to %0d cycles", cycle, label, r, fastest, slowest);
+      if (slowest - fastest > PROBE_SPREAD)
+        fail($sformatf("%s, round %0d: copies of one ray take %0d to %0d cycles in lanes of equal state",
+                       label, r, fastest, slowest));
+      if (r == 0 || fastest < quickest)
+        quickest = fastest;
+      if (r == 0 || slowest > longest)
+        longest = slowest;
     end
-    $display("cycle %0d: %s, copies return in %0d to %0d cycles", cycle, label, fastest, slowest);
-    if (slowest - fastest > PROBE_SPREAD)
-      fail($sformatf("%s: copies of one ray take %0d to %0d cycles in lanes of equal state",
-                     label, fastest, slowest));
+
+    // all rounds while every copy has a place in a pipe
+    if (rounds > 1 && rounds <= PIPE_RAYS && longest - quickest > PROBE_SPREAD)
+      fail($sformatf("%s: %0d copies in each lane take %0d to %0d cycles, so one pipe fell behind the other",
+                     label, rounds, quickest, longest));
     if (l1_requests != requests)
       fail($sformatf("%s: %0d requests for bricks that every lane holds", label, l1_requests - requests));
     drain(label, interrupted);
+  endtask
+
+  task automatic add_probe(string entry);
+    string name;
+    int    colon;
+    int    times;
+    colon = -1;
+    times = -1;
+    for (int i = 0; i < entry.len(); i++) begin
+      if (entry[i] == ":")
+        colon = i;
+      if (entry[i] == "x")
+        times = i;
+    end
+    name = colon > 0 ? entry.substr(0, colon - 1) : "";
+    probe_case.push_back(name);
+    if (times > colon) begin
+      probe_packet.push_back(entry.substr(colon + 1, times - 1).atoi());
+      probe_rounds.push_back(entry.substr(times + 1, entry.len() - 1).atoi());
+    end else begin
+      probe_packet.push_back(entry.substr(colon + 1, entry.len() - 1).atoi());
+      probe_rounds.push_back(1);
+    end
+    if (probe_rounds[$] < 1 || probe_rounds[$] > MAX_ROUNDS) begin
+      case_name = "(probe)";
+      case_error($sformatf("probe %s asks for %0d rounds, not 1 to %0d", entry, probe_rounds[$], MAX_ROUNDS));
+    end
   endtask
 
   // ------------------------------------------------------------------ sequence
@@ -841,17 +918,19 @@ module vtu_tb;
       max_cycles = 400000;
     if (!$value$plusargs("case_root=%s", case_root))
       case_root = "tests/cases";
+    // A probe is PACKET, CASE:PACKET or either followed by xROUNDS, and
+    // names the last case when no case is given.
     if ($value$plusargs("probe=%s", probe_list)) begin
       mark = 0;
       for (int i = 0; i <= probe_list.len(); i++) begin
         if (i == probe_list.len() || probe_list[i] == ",") begin
           if (i > mark)
-            probe_packets.push_back(probe_list.substr(mark, i - 1).atoi());
+            add_probe(probe_list.substr(mark, i - 1));
           mark = i + 1;
         end
       end
     end
-    if (probe_packets.size() > 0 && stall != 0) begin
+    if (probe_packet.size() > 0 && stall != 0) begin
       case_name = "(probe)";
       case_error("the lane probe needs +stall=0");
     end
@@ -885,13 +964,26 @@ module vtu_tb;
     // Every case starts behind a reset of minimum length, and its first
     // packet is offered in the first cycle after the reset.
     traffic_started = 1;
+    foreach (probe_case[k]) begin
+      bit found;
+      if (probe_case[k] == "")
+        probe_case[k] = names[names.size() - 1];
+      found = 0;
+      foreach (names[i])
+        found = found || names[i] == probe_case[k];
+      if (!found) begin
+        case_name = "(probe)";
+        case_error($sformatf("probe names case %s, which is not run", probe_case[k]));
+      end
+    end
     foreach (names[i]) begin
       case_name = names[i];
       case_dir  = {case_root, "/", case_name};
       run_case(i == names.size() - 1);
+      foreach (probe_case[k])
+        if (probe_case[k] == case_name)
+          run_probe(probe_packet[k], probe_rounds[k]);
     end
-    foreach (probe_packets[i])
-      run_probe(probe_packets[i]);
     case_name = case_list;
 
     // sustained rate of the measured phases
