@@ -147,10 +147,13 @@ base revision.
 Dispatch keeps a count of the rays held by each lane (one added at dispatch,
 one removed when the lane's result reaches the merge stage). It sends each ray
 to the lane with the fewest rays, lowest index first, and never to a lane that
-holds eight. When every lane holds eight, setup stalls and ``ray_ready``
-falls. The context travels through three spine register stages, on one
-320-bit bus per side of the trunk with one valid per lane. A configuration
-broadcast raises all eight valids in the same cycle.
+holds eight. The choice is registered and sees a result one cycle after the
+count does, so for that cycle it may pass over the lane that returned it.
+When every lane holds eight, setup stalls and ``ray_ready`` falls. The
+context travels through three spine register stages (trunk, spine centre and
+one per column of lanes), on one 320-bit bus per column with one valid per
+lane. Column c holds lanes c and c + 4. A configuration broadcast raises all
+eight valids in the same cycle.
 
 4.2  Brick entry
 ----------------
@@ -258,22 +261,52 @@ and registers each pipe's read word.
 ----------------
 
 Each lane sends its requests over a credited channel into a four-entry queue
-in the spine's merge stage. The merge stages pair the two lanes that face each
-other across the spine, then join the two pairs of a side, so each side of the
-trunk carries one request stream. Brick fetch merges the two sides
-round-robin and forms ``req_data`` from the lane index, the slot and the
-address. Each fill beat is routed to the lane named by its tag through the
-spine stages. The fill path never stalls, so the block returns the credit of
-each beat as it is taken.
+of the merge stage. A request is first taken into a register, which may lie
+near the lane, and is written into the queue a cycle later. Brick fetch picks
+one queue round-robin, with the grant chosen a cycle ahead from the queues as
+they will stand, and registers the request with the lane index, the slot and
+the address as ``req_data``. Each fill beat is routed to the lane named by its
+tag through the same three spine stages as dispatch. The fill path never
+stalls, so the block returns the credit of each beat as it is taken.
 
 4.7  Result collector
 ---------------------
 
-Results reach the trunk in the same way as requests, one stream per side. The
-collector merges the two sides and the setup's retire queue round-robin,
-converts depth and times to FP32 (a leading-one search and the 65-entry
-power-of-two table) and sends the result through a two-entry skid buffer.
-Results leave in completion order.
+Results enter their queues in the same way as requests. The collector picks
+one of the eight queues or the setup's retire queue round-robin, with the
+grant chosen a cycle ahead, takes the record through a register per column of
+lanes, converts depth and times to FP32 (a leading-one search and the 65-entry
+power-of-two table) and sends the result to the result port. Setup sends a
+retire only against a credit of the four-entry retire queue, so no ready
+crosses the trunk. Results leave in completion order.
+
+4.8  Top pipeline
+-----------------
+
+The pipelines of the top's own logic are listed below. Each stage is one
+register, and every figure is the depth without stalls.
+
+=====================  ======  ==========================================================
+Unit                   Stages  Content
+=====================  ======  ==========================================================
+ray port               2       pin registers with no logic before them, then one of three
+                               entries
+ray setup              22      capture, decode, reciprocals, products, clipping, entry
+                               cell, boundary times
+dispatch               3       trunk, spine centre, column of lanes
+merge queue            2       push register, then one of four entries
+brick fetch            1       merged request
+result collector       6       column of lanes, record, table and magnitudes, leading one
+                               and interpolation products, normalisation, FP32 packing
+request, result port   1       output register, with two spares behind it
+=====================  ======  ==========================================================
+
+The request and result ports hold three transfers. Brick fetch and the
+collector keep three credits for them, and a register at the port returns one
+for each transfer, so the port's ready reaches only the registers at the pins.
+The three credits keep one transfer a cycle over their round trip of three
+cycles. The ray port's ready counts the transfer in its pin registers and one
+more as taken, which keeps one transfer a cycle with three entries.
 
 =================
 5  Floorplan

@@ -105,12 +105,9 @@ module vtu
   logic [RAY_W-1:0]    setup_data;
   logic                setup_ready;
 
-  // The setup decides on the packet kind and the configuration flag as it
-  // takes a packet, so those nine bits come from a register of the port.
   vtu_skid_buffer #(
     .WIDTH          (RAY_W + 1),
-    .INPUT_REGISTER (1'b1),
-    .HEAD_W         (9)
+    .INPUT_REGISTER (1'b1)
   ) u_ray_port (
     .clk       (clk),
     .rst_n     (rst_port_q),
@@ -186,34 +183,38 @@ module vtu
   // Ray setup and dispatch
   // ==========================================================================
 
+  // The collector's retire queue, whose entries setup counts
+  localparam int RETIRE_DEPTH = 4;
+
   logic                disp_valid;
   logic [DISP_W-1:0]   disp_data;
   logic                disp_ready;
   logic                retire_valid;
   logic                retire_nan;
   logic [31:0]         retire_id;
-  logic                retire_ready;
+  logic                retire_credit;
 
-  vtu_ray_setup u_setup (
-    .clk          (clk),
-    .rst_n        (rst_trunk_q),
-    .scan_en      (scan_en),
-    .in_valid     (setup_valid),
-    .in_config    (setup_config),
-    .in_data      (setup_data),
-    .in_ready     (setup_ready),
-    .disp_valid   (disp_valid),
-    .disp_data    (disp_data),
-    .disp_ready   (disp_ready),
-    .retire_valid (retire_valid),
-    .retire_nan   (retire_nan),
-    .retire_id    (retire_id),
-    .retire_ready (retire_ready)
+  vtu_ray_setup #(
+    .RETIRE_DEPTH (RETIRE_DEPTH)
+  ) u_setup (
+    .clk           (clk),
+    .rst_n         (rst_trunk_q),
+    .scan_en       (scan_en),
+    .in_valid      (setup_valid),
+    .in_config     (setup_config),
+    .in_data       (setup_data),
+    .in_ready      (setup_ready),
+    .disp_valid    (disp_valid),
+    .disp_data     (disp_data),
+    .disp_ready    (disp_ready),
+    .retire_valid  (retire_valid),
+    .retire_nan    (retire_nan),
+    .retire_id     (retire_id),
+    .retire_credit (retire_credit)
   );
 
   logic [LANES-1:0]               lane_disp_valid;
-  logic [DISP_W-1:0]              west_disp_data;
-  logic [DISP_W-1:0]              east_disp_data;
+  logic [DISP_W-1:0]              column_disp_data [4];
   logic [LANES-1:0]               lane_res_valid;
   logic [LANES-1:0][RES_W-1:0]    lane_res_data;
   logic [LANES-1:0]               lane_res_ready;
@@ -227,8 +228,7 @@ module vtu
     .in_ready     (disp_ready),
     .result_taken (lane_res_valid),
     .lane_valid   (lane_disp_valid),
-    .west_data    (west_disp_data),
-    .east_data    (east_disp_data)
+    .column_data  (column_disp_data)
   );
 
   // ==========================================================================
@@ -240,39 +240,37 @@ module vtu
   logic [LANES-1:0][SLOT_W-1:0]   lane_req_slot;
   logic [LANES-1:0]               lane_req_ready;
   logic [LANES-1:0]               lane_fill_valid;
-  logic [SLOT_W-1:0]              west_fill_slot;
-  logic [FILL_W-1:0]              west_fill_data;
-  logic [SLOT_W-1:0]              east_fill_slot;
-  logic [FILL_W-1:0]              east_fill_data;
+  logic [SLOT_W-1:0]              column_fill_slot [4];
+  logic [FILL_W-1:0]              column_fill_data [4];
 
   vtu_brick_fetch u_fetch (
-    .clk             (clk),
-    .rst_n           (rst_trunk_q),
-    .scan_en         (scan_en),
-    .drained         (credits_open),
-    .lane_req_valid  (lane_req_valid),
-    .lane_req_addr   (lane_req_addr),
-    .lane_req_slot   (lane_req_slot),
-    .lane_req_ready  (lane_req_ready),
-    .req_valid       (fetch_valid),
-    .req_data        (fetch_data),
-    .req_ready       (fetch_ready),
-    .fill_valid      (fill_valid_q),
-    .fill_tag        (fill_tag_q),
-    .fill_data       (fill_data_q),
-    .fill_credit     (fill_credit),
-    .lane_fill_valid (lane_fill_valid),
-    .west_fill_slot  (west_fill_slot),
-    .west_fill_data  (west_fill_data),
-    .east_fill_slot  (east_fill_slot),
-    .east_fill_data  (east_fill_data)
+    .clk              (clk),
+    .rst_n            (rst_trunk_q),
+    .scan_en          (scan_en),
+    .drained          (credits_open),
+    .lane_req_valid   (lane_req_valid),
+    .lane_req_addr    (lane_req_addr),
+    .lane_req_slot    (lane_req_slot),
+    .lane_req_ready   (lane_req_ready),
+    .req_valid        (fetch_valid),
+    .req_data         (fetch_data),
+    .req_ready        (fetch_ready),
+    .fill_valid       (fill_valid_q),
+    .fill_tag         (fill_tag_q),
+    .fill_data        (fill_data_q),
+    .fill_credit      (fill_credit),
+    .lane_fill_valid  (lane_fill_valid),
+    .column_fill_slot (column_fill_slot),
+    .column_fill_data (column_fill_data)
   );
 
   // ==========================================================================
   // Result collector
   // ==========================================================================
 
-  vtu_result_collector u_collector (
+  vtu_result_collector #(
+    .RETIRE_DEPTH (RETIRE_DEPTH)
+  ) u_collector (
     .clk            (clk),
     .rst_n          (rst_trunk_q),
     .scan_en        (scan_en),
@@ -282,7 +280,7 @@ module vtu
     .retire_valid   (retire_valid),
     .retire_nan     (retire_nan),
     .retire_id      (retire_id),
-    .retire_ready   (retire_ready),
+    .retire_credit  (retire_credit),
     .out_valid      (collect_valid),
     .out_data       (collect_data),
     .out_ready      (collect_ready)
@@ -299,14 +297,14 @@ module vtu
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0]),
     .disp_valid (lane_disp_valid[0]),
-    .disp_data  (west_disp_data),
+    .disp_data  (column_disp_data[0]),
     .req_valid  (lane_req_valid[0]),
     .req_addr   (lane_req_addr[0]),
     .req_slot   (lane_req_slot[0]),
     .req_ready  (lane_req_ready[0]),
     .fill_valid (lane_fill_valid[0]),
-    .fill_slot  (west_fill_slot),
-    .fill_data  (west_fill_data),
+    .fill_slot  (column_fill_slot[0]),
+    .fill_data  (column_fill_data[0]),
     .res_valid  (lane_res_valid[0]),
     .res_data   (lane_res_data[0]),
     .res_ready  (lane_res_ready[0])
@@ -319,14 +317,14 @@ module vtu
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
     .disp_valid (lane_disp_valid[1]),
-    .disp_data  (west_disp_data),
+    .disp_data  (column_disp_data[1]),
     .req_valid  (lane_req_valid[1]),
     .req_addr   (lane_req_addr[1]),
     .req_slot   (lane_req_slot[1]),
     .req_ready  (lane_req_ready[1]),
     .fill_valid (lane_fill_valid[1]),
-    .fill_slot  (west_fill_slot),
-    .fill_data  (west_fill_data),
+    .fill_slot  (column_fill_slot[1]),
+    .fill_data  (column_fill_data[1]),
     .res_valid  (lane_res_valid[1]),
     .res_data   (lane_res_data[1]),
     .res_ready  (lane_res_ready[1])
@@ -339,14 +337,14 @@ module vtu
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
     .disp_valid (lane_disp_valid[2]),
-    .disp_data  (east_disp_data),
+    .disp_data  (column_disp_data[2]),
     .req_valid  (lane_req_valid[2]),
     .req_addr   (lane_req_addr[2]),
     .req_slot   (lane_req_slot[2]),
     .req_ready  (lane_req_ready[2]),
     .fill_valid (lane_fill_valid[2]),
-    .fill_slot  (east_fill_slot),
-    .fill_data  (east_fill_data),
+    .fill_slot  (column_fill_slot[2]),
+    .fill_data  (column_fill_data[2]),
     .res_valid  (lane_res_valid[2]),
     .res_data   (lane_res_data[2]),
     .res_ready  (lane_res_ready[2])
@@ -359,14 +357,14 @@ module vtu
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
     .disp_valid (lane_disp_valid[3]),
-    .disp_data  (east_disp_data),
+    .disp_data  (column_disp_data[3]),
     .req_valid  (lane_req_valid[3]),
     .req_addr   (lane_req_addr[3]),
     .req_slot   (lane_req_slot[3]),
     .req_ready  (lane_req_ready[3]),
     .fill_valid (lane_fill_valid[3]),
-    .fill_slot  (east_fill_slot),
-    .fill_data  (east_fill_data),
+    .fill_slot  (column_fill_slot[3]),
+    .fill_data  (column_fill_data[3]),
     .res_valid  (lane_res_valid[3]),
     .res_data   (lane_res_data[3]),
     .res_ready  (lane_res_ready[3])
@@ -379,14 +377,14 @@ module vtu
     .scan_in    (scan_in[19:16]),
     .scan_out   (scan_out[19:16]),
     .disp_valid (lane_disp_valid[4]),
-    .disp_data  (west_disp_data),
+    .disp_data  (column_disp_data[0]),
     .req_valid  (lane_req_valid[4]),
     .req_addr   (lane_req_addr[4]),
     .req_slot   (lane_req_slot[4]),
     .req_ready  (lane_req_ready[4]),
     .fill_valid (lane_fill_valid[4]),
-    .fill_slot  (west_fill_slot),
-    .fill_data  (west_fill_data),
+    .fill_slot  (column_fill_slot[0]),
+    .fill_data  (column_fill_data[0]),
     .res_valid  (lane_res_valid[4]),
     .res_data   (lane_res_data[4]),
     .res_ready  (lane_res_ready[4])
@@ -399,14 +397,14 @@ module vtu
     .scan_in    (scan_in[23:20]),
     .scan_out   (scan_out[23:20]),
     .disp_valid (lane_disp_valid[5]),
-    .disp_data  (west_disp_data),
+    .disp_data  (column_disp_data[1]),
     .req_valid  (lane_req_valid[5]),
     .req_addr   (lane_req_addr[5]),
     .req_slot   (lane_req_slot[5]),
     .req_ready  (lane_req_ready[5]),
     .fill_valid (lane_fill_valid[5]),
-    .fill_slot  (west_fill_slot),
-    .fill_data  (west_fill_data),
+    .fill_slot  (column_fill_slot[1]),
+    .fill_data  (column_fill_data[1]),
     .res_valid  (lane_res_valid[5]),
     .res_data   (lane_res_data[5]),
     .res_ready  (lane_res_ready[5])
@@ -419,14 +417,14 @@ module vtu
     .scan_in    (scan_in[27:24]),
     .scan_out   (scan_out[27:24]),
     .disp_valid (lane_disp_valid[6]),
-    .disp_data  (east_disp_data),
+    .disp_data  (column_disp_data[2]),
     .req_valid  (lane_req_valid[6]),
     .req_addr   (lane_req_addr[6]),
     .req_slot   (lane_req_slot[6]),
     .req_ready  (lane_req_ready[6]),
     .fill_valid (lane_fill_valid[6]),
-    .fill_slot  (east_fill_slot),
-    .fill_data  (east_fill_data),
+    .fill_slot  (column_fill_slot[2]),
+    .fill_data  (column_fill_data[2]),
     .res_valid  (lane_res_valid[6]),
     .res_data   (lane_res_data[6]),
     .res_ready  (lane_res_ready[6])
@@ -439,14 +437,14 @@ module vtu
     .scan_in    (scan_in[31:28]),
     .scan_out   (scan_out[31:28]),
     .disp_valid (lane_disp_valid[7]),
-    .disp_data  (east_disp_data),
+    .disp_data  (column_disp_data[3]),
     .req_valid  (lane_req_valid[7]),
     .req_addr   (lane_req_addr[7]),
     .req_slot   (lane_req_slot[7]),
     .req_ready  (lane_req_ready[7]),
     .fill_valid (lane_fill_valid[7]),
-    .fill_slot  (east_fill_slot),
-    .fill_data  (east_fill_data),
+    .fill_slot  (column_fill_slot[3]),
+    .fill_data  (column_fill_data[3]),
     .res_valid  (lane_res_valid[7]),
     .res_data   (lane_res_data[7]),
     .res_ready  (lane_res_ready[7])

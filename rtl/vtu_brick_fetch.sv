@@ -25,10 +25,8 @@ module vtu_brick_fetch
   output logic                           fill_credit,
 
   output logic [LANES-1:0]               lane_fill_valid,
-  output logic [SLOT_W-1:0]              west_fill_slot,
-  output logic [FILL_W-1:0]              west_fill_data,
-  output logic [SLOT_W-1:0]              east_fill_slot,
-  output logic [FILL_W-1:0]              east_fill_data
+  output logic [SLOT_W-1:0]              column_fill_slot [4],
+  output logic [FILL_W-1:0]              column_fill_data [4]
 );
 
   localparam int ENTRY_W = ADDR_W + SLOT_W;
@@ -37,7 +35,7 @@ module vtu_brick_fetch
   // Request queues and merge
   // ==========================================================================
 
-  logic [LANES-1:0]              queue_valid;
+  logic [LANES-1:0]              queue_valid_next;
   logic [LANES-1:0][ENTRY_W-1:0] queue_head;
   logic [LANES-1:0]              grant;
   logic [LANES-1:0]              pop;
@@ -48,29 +46,27 @@ module vtu_brick_fetch
     vtu_lane_queue #(
       .WIDTH (ENTRY_W)
     ) u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .push       (lane_req_valid[k]),
-      .push_data  ({lane_req_slot[k], lane_req_addr[k]}),
-      .pop        (pop[k]),
-      .head_valid (queue_valid[k]),
-      .head_data  (queue_head[k]),
-      .credit     (lane_req_ready[k])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .push            (lane_req_valid[k]),
+      .push_data       ({lane_req_slot[k], lane_req_addr[k]}),
+      .pop             (pop[k]),
+      .head_valid_next (queue_valid_next[k]),
+      .head_data       (queue_head[k]),
+      .credit          (lane_req_ready[k])
     );
   end
 
   vtu_round_robin #(
     .N (LANES)
   ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (queue_valid),
-    .accept  (req_ready),
-    .grant   (grant)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request_next (queue_valid_next),
+    .accept       (merge_load),
+    .grant        (grant)
   );
-
-  assign pop = req_ready ? grant : '0;
 
   always_comb begin
     merged      = '0;
@@ -81,13 +77,43 @@ module vtu_brick_fetch
     end
   end
 
-  assign req_valid = (queue_valid != '0);
-  assign req_data  = {{(REQ_W-ADDR_W-SLOT_W-3){1'b0}}, merged_lane, merged};
+  // The merged request is registered beside the queues, and the port's
+  // registers take it from there.
+  logic               merge_valid_q;
+  logic [REQ_W-1:0]   merge_data_q;
+  logic               merge_load;
+  logic               merge_clk;
+
+  assign merge_load = !merge_valid_q || req_ready;
+  assign pop        = merge_load ? grant : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid_q <= 1'b0;
+    end else if (merge_load) begin
+      merge_valid_q <= (grant != '0);
+    end
+  end
+
+  vtu_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_load && grant != '0),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_data_q <= {{(REQ_W-ADDR_W-SLOT_W-3){1'b0}}, merged_lane, merged};
+  end
+
+  assign req_valid = merge_valid_q;
+  assign req_data  = merge_data_q;
 
   // ==========================================================================
-  // Fill spine: trunk, spine centre, one stage per side
+  // Fill spine: trunk, spine centre, one stage per column of lanes
   // ==========================================================================
 
+  // Column c holds lanes c and c + 4, as in dispatch
   logic [LANES-1:0]  trunk_valid;
   logic [SLOT_W-1:0] trunk_slot;
   logic [FILL_W-1:0] trunk_data;
@@ -95,15 +121,8 @@ module vtu_brick_fetch
   logic [SLOT_W-1:0] centre_slot;
   logic [FILL_W-1:0] centre_data;
   logic [LANES-1:0]  side_valid;
-  logic [SLOT_W-1:0] west_slot_q;
-  logic [FILL_W-1:0] west_data_q;
-  logic [SLOT_W-1:0] east_slot_q;
-  logic [FILL_W-1:0] east_data_q;
-
-  logic trunk_clk;
-  logic centre_clk;
-  logic west_clk;
-  logic east_clk;
+  logic              trunk_clk;
+  logic              centre_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,21 +150,6 @@ module vtu_brick_fetch
     .gated_clk (centre_clk)
   );
 
-  // lanes 0, 1, 4 and 5 lie west of the trunk
-  vtu_clock_gate u_west_gate (
-    .clk       (clk),
-    .enable    (centre_valid[0] || centre_valid[1] || centre_valid[4] || centre_valid[5]),
-    .scan_en   (scan_en),
-    .gated_clk (west_clk)
-  );
-
-  vtu_clock_gate u_east_gate (
-    .clk       (clk),
-    .enable    (centre_valid[2] || centre_valid[3] || centre_valid[6] || centre_valid[7]),
-    .scan_en   (scan_en),
-    .gated_clk (east_clk)
-  );
-
   always_ff @(posedge trunk_clk) begin
     trunk_slot <= fill_tag[3:0];
     trunk_data <= fill_data;
@@ -156,21 +160,28 @@ module vtu_brick_fetch
     centre_data <= trunk_data;
   end
 
-  always_ff @(posedge west_clk) begin
-    west_slot_q <= centre_slot;
-    west_data_q <= centre_data;
-  end
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic              column_clk;
+    logic [SLOT_W-1:0] slot_q;
+    logic [FILL_W-1:0] data_q;
 
-  always_ff @(posedge east_clk) begin
-    east_slot_q <= centre_slot;
-    east_data_q <= centre_data;
+    vtu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (centre_valid[c] || centre_valid[c+4]),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      slot_q <= centre_slot;
+      data_q <= centre_data;
+    end
+
+    assign column_fill_slot[c] = slot_q;
+    assign column_fill_data[c] = data_q;
   end
 
   assign lane_fill_valid = side_valid;
-  assign west_fill_slot  = west_slot_q;
-  assign west_fill_data  = west_data_q;
-  assign east_fill_slot  = east_slot_q;
-  assign east_fill_data  = east_data_q;
 
   // ==========================================================================
   // Fill credits

@@ -16,8 +16,7 @@ module vtu_dispatch
   input  logic [LANES-1:0]  result_taken,
 
   output logic [LANES-1:0]  lane_valid,
-  output logic [DISP_W-1:0] west_data,
-  output logic [DISP_W-1:0] east_data
+  output logic [DISP_W-1:0] column_data [4]
 );
 
   // ==========================================================================
@@ -28,13 +27,16 @@ module vtu_dispatch
   logic [3:0]       count_next [LANES];
   logic [LANES-1:0] choice_q;
   logic             room_q;
+  logic             room_copy_q;
   logic             in_config;
   logic             take;
   logic [LANES-1:0] ray_sent;
 
   assign in_config = in_data[DISP_W-1];
-  assign in_ready  = in_config || room_q;
-  assign take      = in_valid && in_ready;
+  // The ready goes to setup's shared advance, and is made from a copy of
+  // the room register, which can lie beside setup.
+  assign in_ready  = in_config || room_copy_q;
+  assign take      = in_valid && (in_config || room_q);
   assign ray_sent  = (take && !in_config) ? choice_q : '0;
 
   logic checking;
@@ -74,32 +76,32 @@ module vtu_dispatch
   // ==========================================================================
 
   // Lane k is chosen when its count is below that of every lower lane and at
-  // most that of every higher lane, so ties go to the lowest index. The choice
-  // is made from the next counts and registered, which keeps the compare tree
-  // off the path from the setup output.
-  //
-  // The results taken in this cycle come late from the lanes, so each pair is
-  // compared on the counts after dispatch in three ways, and the results
-  // taken only pick one. A lane that returns a result holds at least one ray.
-  logic [3:0]       count_sent [LANES];
+  // most that of every higher lane, so ties go to the lowest index. The
+  // choice is registered, which keeps the compare tree off the path from the
+  // setup output. It counts the ray sent in this cycle, but a result taken
+  // in this cycle only from the next, so that the lanes' valids meet no
+  // compare. Each pair is compared in the three ways that a ray sent to one
+  // of the two or to neither can give, and the ray sent picks one.
+  logic             below_same [LANES][LANES];
+  logic             below_up   [LANES][LANES];
+  logic             below_down [LANES][LANES];
   logic             below      [LANES][LANES];
   logic [LANES-1:0] choice;
-  logic             room;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      count_sent[k] = count[k] + 4'(ray_sent[k]);
-    end
-    for (int k = 0; k < LANES; k++) begin
       for (int j = 0; j < LANES; j++) begin
+        below_same[k][j] = count[k] < count[j];
+        below_up[k][j]   = 5'(count[k]) + 5'd1 < 5'(count[j]);
+        below_down[k][j] = count[k] <= count[j];
         if (j >= k) begin
           below[k][j] = 1'b0;
-        end else if (result_taken[k] == result_taken[j]) begin
-          below[k][j] = count_sent[k] < count_sent[j];
-        end else if (result_taken[k]) begin
-          below[k][j] = count_sent[k] <= count_sent[j];
+        end else if (ray_sent[k]) begin
+          below[k][j] = below_up[k][j];
+        end else if (ray_sent[j]) begin
+          below[k][j] = below_down[k][j];
         end else begin
-          below[k][j] = 5'(count_sent[k]) + 5'd1 < 5'(count_sent[j]);
+          below[k][j] = below_same[k][j];
         end
       end
     end
@@ -116,41 +118,40 @@ module vtu_dispatch
   end
 
   // The chosen lane holds the fewest rays, so there is room when any lane
-  // holds fewer than eight. This keeps the compare tree off the path from
-  // the lanes' result valids to room_q.
-  always_comb begin
-    room = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      room = room || (count_next[k] < 4'd8);
-    end
+  // holds fewer than eight. A result taken in this cycle opens room in the
+  // next.
+  logic [LANES-1:0] full_next;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_full
+    assign full_next[k] = ray_sent[k] ? (count[k] == 4'd7) : (count[k] == 4'd8);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      choice_q <= '0;
-      room_q   <= 1'b0;
+      choice_q    <= '0;
+      room_q      <= 1'b0;
+      room_copy_q <= 1'b0;
     end else begin
-      choice_q <= choice;
-      room_q   <= room;
+      choice_q    <= choice;
+      room_q      <= (full_next != '1);
+      room_copy_q <= (full_next != '1);
     end
   end
 
   // ==========================================================================
-  // Spine: trunk, spine centre, one stage per side
+  // Spine: trunk, spine centre, one stage per column of lanes
   // ==========================================================================
 
+  // Column c holds lanes c and c + 4, one column on each side of the inner
+  // channels and of the trunk, so that a column register lies within one hop
+  // of both its lanes.
   logic [LANES-1:0]  trunk_valid;
   logic [DISP_W-1:0] trunk_data;
   logic [LANES-1:0]  centre_valid;
   logic [DISP_W-1:0] centre_data;
   logic [LANES-1:0]  side_valid;
-  logic [DISP_W-1:0] west_q;
-  logic [DISP_W-1:0] east_q;
-
-  logic trunk_clk;
-  logic centre_clk;
-  logic west_clk;
-  logic east_clk;
+  logic              trunk_clk;
+  logic              centre_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,21 +179,6 @@ module vtu_dispatch
     .gated_clk (centre_clk)
   );
 
-  // lanes 0, 1, 4 and 5 lie west of the trunk
-  vtu_clock_gate u_west_gate (
-    .clk       (clk),
-    .enable    (centre_valid[0] || centre_valid[1] || centre_valid[4] || centre_valid[5]),
-    .scan_en   (scan_en),
-    .gated_clk (west_clk)
-  );
-
-  vtu_clock_gate u_east_gate (
-    .clk       (clk),
-    .enable    (centre_valid[2] || centre_valid[3] || centre_valid[6] || centre_valid[7]),
-    .scan_en   (scan_en),
-    .gated_clk (east_clk)
-  );
-
   always_ff @(posedge trunk_clk) begin
     trunk_data <= in_data;
   end
@@ -201,16 +187,24 @@ module vtu_dispatch
     centre_data <= trunk_data;
   end
 
-  always_ff @(posedge west_clk) begin
-    west_q <= centre_data;
-  end
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic              column_clk;
+    logic [DISP_W-1:0] column_q;
 
-  always_ff @(posedge east_clk) begin
-    east_q <= centre_data;
+    vtu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (centre_valid[c] || centre_valid[c+4]),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_q <= centre_data;
+    end
+
+    assign column_data[c] = column_q;
   end
 
   assign lane_valid = side_valid;
-  assign west_data  = west_q;
-  assign east_data  = east_q;
 
 endmodule

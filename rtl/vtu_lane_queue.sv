@@ -15,42 +15,63 @@ module vtu_lane_queue
   input  logic [WIDTH-1:0] push_data,
 
   input  logic             pop,
-  output logic             head_valid,
+  output logic             head_valid_next,
   output logic [WIDTH-1:0] head_data,
   output logic             credit
 );
 
   // The lane never holds more than LANE_CREDITS transfers unanswered, so a
-  // push always finds a free entry and the queue has no full flag.
+  // push always finds a free entry and the queue has no full flag. A push is
+  // first taken into a register, which may lie near the lane, and is written
+  // into an entry and counted a cycle later.
+  logic             push_q;
+  logic             push_clk;
+  logic [WIDTH-1:0] push_data_q;
   logic [1:0]       write_ptr;
   logic [1:0]       read_ptr;
   logic [2:0]       fill;
+  logic [2:0]       fill_next;
   logic [WIDTH-1:0] entry [LANE_CREDITS];
   logic [LANE_CREDITS-1:0] entry_clk;
   logic             credit_q;
 
+  assign fill_next = fill + 3'(push_q) - 3'(pop);
+
+  vtu_clock_gate u_push_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    push_data_q <= push_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      fill      <= '0;
-      credit_q  <= 1'b0;
+      push_q     <= 1'b0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      fill       <= '0;
+      credit_q   <= 1'b0;
     end else begin
-      if (push) begin
+      push_q <= push;
+      if (push_q) begin
         write_ptr <= write_ptr + 2'd1;
       end
       if (pop) begin
         read_ptr <= read_ptr + 2'd1;
       end
-      fill     <= fill + 3'(push) - 3'(pop);
-      credit_q <= pop;
+      fill       <= fill_next;
+      credit_q   <= pop;
     end
   end
 
   for (genvar i = 0; i < LANE_CREDITS; i++) begin : g_entry
     vtu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_ptr == 2'(i)),
+      .enable    (push_q && write_ptr == 2'(i)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );
@@ -58,13 +79,13 @@ module vtu_lane_queue
     logic [WIDTH-1:0] word_q;
 
     always_ff @(posedge entry_clk[i]) begin
-      word_q <= push_data;
+      word_q <= push_data_q;
     end
 
     assign entry[i] = word_q;
   end
 
-  assign head_valid = (fill != '0);
+  assign head_valid_next = (fill_next != '0);
   assign head_data  = entry[read_ptr];
   assign credit     = credit_q;
 
@@ -76,7 +97,7 @@ module vtu_lane_queue
     .checking (checking)
   );
 
-  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push && !pop && fill == 3'(LANE_CREDITS)))
+  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push_q && !pop && fill == 3'(LANE_CREDITS)))
     else $error("lane queue pushed beyond its credits");
 
 endmodule

@@ -4,7 +4,9 @@
 
 module vtu_result_collector
   import vtu_pkg::*;
-(
+#(
+  parameter int RETIRE_DEPTH = 4
+) (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
@@ -16,7 +18,7 @@ module vtu_result_collector
   input  logic                         retire_valid,
   input  logic                         retire_nan,
   input  logic [31:0]                  retire_id,
-  output logic                         retire_ready,
+  output logic                         retire_credit,
 
   output logic                         out_valid,
   output logic [RESULT_W-1:0]          out_data,
@@ -26,17 +28,87 @@ module vtu_result_collector
   localparam int SOURCES = LANES + 1;
 
   // ==========================================================================
+  // Sums and products written as gates
+  // ==========================================================================
+
+  // As in setup, synthesis would size these carry networks to its own
+  // estimate, so they are written out as full adders and a Sklansky network.
+  localparam int WORD = 64;
+
+  function automatic logic [WORD-1:0] fast_add(input logic [WORD-1:0] a,
+                                               input logic [WORD-1:0] b,
+                                               input logic            carry_in);
+    logic [WORD-1:0] half_sum;
+    logic [WORD-1:0] span_generate;
+    logic [WORD-1:0] span_propagate;
+    int              partner;
+
+    half_sum          = a ^ b;
+    span_generate     = a & b;
+    span_propagate    = half_sum;
+    span_generate[0]  = span_generate[0] | (half_sum[0] & carry_in);
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < WORD; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          partner           = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          span_generate[i]  = span_generate[i] | (span_propagate[i] & span_generate[partner]);
+          span_propagate[i] = span_propagate[i] & span_propagate[partner];
+        end
+      end
+    end
+    return half_sum ^ {span_generate[WORD-2:0], carry_in};
+  endfunction
+
+  function automatic logic [WORD-1:0] row_sum(input logic [WORD-1:0] a,
+                                              input logic [WORD-1:0] b,
+                                              input logic [WORD-1:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [WORD-1:0] row_carry(input logic [WORD-1:0] a,
+                                                input logic [WORD-1:0] b,
+                                                input logic [WORD-1:0] c);
+    logic [WORD-1:0] majority;
+
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[WORD-2:0], 1'b0};
+  endfunction
+
+  // wide times a five-bit factor, in three levels of full adders
+  function automatic logic [WORD-1:0] narrow_product(input logic [WORD-1:0] wide,
+                                                     input logic [4:0]      factor);
+    logic [WORD-1:0] row [5];
+    logic [WORD-1:0] sum_a;
+    logic [WORD-1:0] carry_a;
+    logic [WORD-1:0] sum_b;
+    logic [WORD-1:0] carry_b;
+    logic [WORD-1:0] sum_c;
+    logic [WORD-1:0] carry_c;
+
+    for (int k = 0; k < 5; k++) begin
+      row[k] = factor[k] ? (wide << k) : '0;
+    end
+    sum_a   = row_sum(row[0], row[1], row[2]);
+    carry_a = row_carry(row[0], row[1], row[2]);
+    sum_b   = row_sum(sum_a, carry_a, row[3]);
+    carry_b = row_carry(sum_a, carry_a, row[3]);
+    sum_c   = row_sum(sum_b, carry_b, row[4]);
+    carry_c = row_carry(sum_b, carry_b, row[4]);
+    return fast_add(sum_c, carry_c, 1'b0);
+  endfunction
+
+  // ==========================================================================
   // Pipeline control
   // ==========================================================================
 
   logic       advance;
-  logic [4:0] valid;
-  logic [4:0] load_valid;
-  logic [4:0] stage_clk;
+  logic [5:0] valid;
+  logic [5:0] load_valid;
+  logic [5:0] stage_clk;
   logic       select_valid;
 
-  assign advance    = !valid[4] || out_ready;
-  assign load_valid = {valid[3:0], select_valid};
+  assign advance    = !valid[5] || out_ready;
+  assign load_valid = {valid[4:0], select_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,7 +118,7 @@ module vtu_result_collector
     end
   end
 
-  for (genvar n = 0; n < 5; n++) begin : g_stage_gate
+  for (genvar n = 0; n < 6; n++) begin : g_stage_gate
     vtu_clock_gate u_gate (
       .clk       (clk),
       .enable    (advance && load_valid[n]),
@@ -59,9 +131,8 @@ module vtu_result_collector
   // Lane result queues
   // ==========================================================================
 
-  logic [LANES-1:0]            queue_valid;
+  logic [LANES-1:0]            queue_valid_next;
   logic [LANES-1:0][RES_W-1:0] queue_head;
-  logic [SOURCES-1:0]          request;
   logic [SOURCES-1:0]          grant;
   logic [SOURCES-1:0]          pop;
 
@@ -69,15 +140,15 @@ module vtu_result_collector
     vtu_lane_queue #(
       .WIDTH (RES_W)
     ) u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .push       (lane_res_valid[k]),
-      .push_data  (lane_res_data[k]),
-      .pop        (pop[k]),
-      .head_valid (queue_valid[k]),
-      .head_data  (queue_head[k]),
-      .credit     (lane_res_ready[k])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .push            (lane_res_valid[k]),
+      .push_data       (lane_res_data[k]),
+      .pop             (pop[k]),
+      .head_valid_next (queue_valid_next[k]),
+      .head_data       (queue_head[k]),
+      .credit          (lane_res_ready[k])
     );
   end
 
@@ -85,67 +156,101 @@ module vtu_result_collector
   // Setup retire queue
   // ==========================================================================
 
-  logic [32:0] retire_entry [4];
+  // Setup sends a retire only against a credit, and each pop returns one.
+  // As in the lane queues, the entry is written from setup's register and
+  // counted a cycle later.
+  logic [32:0] retire_entry [RETIRE_DEPTH];
   logic [1:0]  retire_write;
   logic [1:0]  retire_read;
   logic [2:0]  retire_fill;
   logic [2:0]  retire_fill_next;
-  logic        retire_push;
-  logic        retire_room_q;
+  logic        retire_push_q;
+  logic        retire_credit_q;
 
-  assign retire_push      = retire_valid && retire_room_q;
-  assign retire_fill_next = retire_fill + 3'(retire_push) - 3'(pop[LANES]);
+  assign retire_fill_next = retire_fill + 3'(retire_push_q) - 3'(pop[LANES]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_write  <= '0;
-      retire_read   <= '0;
-      retire_fill   <= '0;
-      retire_room_q <= 1'b0;
+      retire_write    <= '0;
+      retire_read     <= '0;
+      retire_fill     <= '0;
+      retire_push_q   <= 1'b0;
+      retire_credit_q <= 1'b0;
     end else begin
-      if (retire_push) begin
+      if (retire_valid) begin
         retire_write <= retire_write + 2'd1;
       end
       if (pop[LANES]) begin
         retire_read <= retire_read + 2'd1;
       end
-      retire_fill   <= retire_fill_next;
-      retire_room_q <= (retire_fill_next < 3'd4);
+      retire_fill     <= retire_fill_next;
+      retire_push_q   <= retire_valid;
+      retire_credit_q <= pop[LANES];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (retire_push) begin
+    if (retire_valid) begin
       retire_entry[retire_write] <= {retire_nan, retire_id};
     end
   end
 
-  assign retire_ready = retire_room_q;
+  assign retire_credit = retire_credit_q;
+
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
+  retire_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking)
+                                     !(retire_push_q && !pop[LANES] && retire_fill == 3'(RETIRE_DEPTH)))
+    else $error("retire queue pushed beyond its credits");
 
   // ==========================================================================
   // Stage 0: round-robin selection over the lanes and the setup
   // ==========================================================================
 
-  assign request      = {retire_fill != '0, queue_valid};
-  assign select_valid = (request != '0);
+  assign select_valid = (grant != '0);
   assign pop          = advance ? grant : '0;
 
   vtu_round_robin #(
     .N (SOURCES)
   ) u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (request),
-    .accept  (advance),
-    .grant   (grant)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request_next ({retire_fill_next != '0, queue_valid_next}),
+    .accept       (advance),
+    .grant        (grant)
   );
+
+  // The record is first taken from the column of the granted lane (lanes c
+  // and c + 4), so that the wires across the queues have a cycle of their
+  // own, and joined in stage 1.
+  logic [RES_W-1:0] column_q [LANES/2];
+  logic             column_retire_q;
+  logic [32:0]      column_retire_entry_q;
+
+  always_ff @(posedge stage_clk[0]) begin
+    for (int c = 0; c < LANES / 2; c++) begin
+      column_q[c] <= ({RES_W{grant[c]}} & queue_head[c]) | ({RES_W{grant[c+4]}} & queue_head[c+4]);
+    end
+    column_retire_q       <= grant[LANES];
+    column_retire_entry_q <= retire_entry[retire_read];
+  end
+
+  // ==========================================================================
+  // Stage 1: record of the granted source
+  // ==========================================================================
 
   logic [RES_W-1:0] selected;
 
   always_comb begin
     selected = '0;
-    for (int k = 0; k < LANES; k++) begin
-      selected = selected | ({RES_W{grant[k]}} & queue_head[k]);
+    for (int c = 0; c < LANES / 2; c++) begin
+      selected = selected | column_q[c];
     end
   end
 
@@ -153,10 +258,10 @@ module vtu_result_collector
   logic             s1_nan;
   logic [RES_W-1:0] s1_record;
 
-  always_ff @(posedge stage_clk[0]) begin
-    s1_retire <= grant[LANES];
-    s1_nan    <= retire_entry[retire_read][32];
-    s1_record <= grant[LANES] ? {{(RES_W-32){1'b0}}, retire_entry[retire_read][31:0]} : selected;
+  always_ff @(posedge stage_clk[1]) begin
+    s1_retire <= column_retire_q;
+    s1_nan    <= column_retire_entry_q[32];
+    s1_record <= column_retire_q ? {{(RES_W-32){1'b0}}, column_retire_entry_q[31:0]} : selected;
   end
 
   logic [31:0]        s1_id;
@@ -173,7 +278,7 @@ module vtu_result_collector
   assign s1_scale   = s1_record[144:137];
 
   // ==========================================================================
-  // Stage 1: table lookup, time magnitudes
+  // Stage 2: table lookup, time magnitudes
   // ==========================================================================
 
   // Entry i is round(2^23 * (2^(1 - i/64) - 1)), and the step is the drop from
@@ -327,7 +432,7 @@ module vtu_result_collector
   logic [TAU_W-1:0] time_negated [2];
 
   for (genvar t = 0; t < 2; t++) begin : g_negate
-    assign time_negated[t] = -s1_time[t];
+    assign time_negated[t] = TAU_W'(fast_add(~WORD'(s1_time[t]), '0, 1'b1));
   end
 
   logic              s2_retire;
@@ -343,7 +448,7 @@ module vtu_result_collector
   logic [TAU_W-1:0]  s2_magnitude [2];
   logic [7:0]        s2_scale;
 
-  always_ff @(posedge stage_clk[1]) begin
+  always_ff @(posedge stage_clk[2]) begin
     s2_retire        <= s1_retire;
     s2_nan           <= s1_nan;
     s2_id            <= s1_id;
@@ -361,25 +466,28 @@ module vtu_result_collector
   end
 
   // ==========================================================================
-  // Stage 2: interpolation partial products, leading one, normalisation
+  // Stage 3: interpolation partial products, leading one
   // ==========================================================================
 
-  logic [5:0]       lead       [2];
-  logic [TAU_W-1:0] normalised [2];
-  logic [9:0]       exponent   [2];
+  // The leading one is marked where no higher bit is set, and its position
+  // is read from the mark, so that the search has no chain through the word.
+  logic [TAU_W-1:0] leading_mark [2];
+  logic [5:0]       lead         [2];
 
-  for (genvar t = 0; t < 2; t++) begin : g_normalise
-    always_comb begin
-      lead[t] = '0;
-      for (int b = 0; b < TAU_W; b++) begin
-        if (s2_magnitude[t][b]) begin
-          lead[t] = 6'(b);
-        end
-      end
+  for (genvar t = 0; t < 2; t++) begin : g_lead
+    for (genvar b = 0; b < TAU_W; b++) begin : g_mark
+      assign leading_mark[t][b] = s2_magnitude[t][b] && ((s2_magnitude[t] >> (b + 1)) == '0);
     end
 
-    assign normalised[t] = s2_magnitude[t] << (6'd39 - lead[t]);
-    assign exponent[t]   = {4'b0, lead[t]} + 10'd242 - {2'b0, s2_scale};
+    for (genvar n = 0; n < 6; n++) begin : g_position
+      logic [TAU_W-1:0] positions;
+
+      for (genvar b = 0; b < TAU_W; b++) begin : g_bit
+        assign positions[b] = ((b >> n) & 1) == 1;
+      end
+
+      assign lead[t][n] = (leading_mark[t] & positions) != '0;
+    end
   end
 
   logic        s3_retire;
@@ -393,36 +501,58 @@ module vtu_result_collector
   logic        s3_hit;
   logic [1:0]  s3_sign;
   logic [1:0]  s3_zero;
-  logic [9:0]  s3_exponent [2];
-  logic [22:0] s3_mantissa [2];
+  logic [7:0]  s3_scale;
+  logic [5:0]  s3_lead [2];
+  logic [TAU_W-1:0] s3_magnitude [2];
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge stage_clk[3]) begin
     s3_retire        <= s2_retire;
     s3_nan           <= s2_nan;
     s3_id            <= s2_id;
     s3_whole         <= s2_whole;
     s3_fraction_zero <= s2_fraction_zero;
     s3_base          <= s2_base;
-    s3_drop_high     <= s2_step * s2_rest[9:5];
-    s3_drop_low      <= s2_step * s2_rest[4:0];
+    s3_drop_high     <= 23'(narrow_product(WORD'(s2_step), s2_rest[9:5]));
+    s3_drop_low      <= 23'(narrow_product(WORD'(s2_step), s2_rest[4:0]));
     s3_hit           <= s2_hit;
     s3_sign          <= s2_sign;
+    s3_scale         <= s2_scale;
+    s3_lead          <= lead;
+    s3_magnitude     <= s2_magnitude;
     for (int t = 0; t < 2; t++) begin
       s3_zero[t]     <= (s2_magnitude[t] == '0);
-      s3_exponent[t] <= exponent[t];
-      s3_mantissa[t] <= normalised[t][38:16];
     end
   end
 
   // ==========================================================================
-  // Stage 3: interpolated mantissa
+  // Stage 4: interpolated mantissa, normalisation
   // ==========================================================================
 
   // mantissa = base - floor(drop / 1024), taken as the top bits of
   // base * 1024 + 1023 - drop, so that both partial products go into one sum.
-  logic [33:0] mantissa_sum;
+  // The two drops are added inverted, and the two ones that complete their
+  // negations enter as the carry in and as bit 0 of the carry row, which is
+  // otherwise zero.
+  logic [WORD-1:0] base_row;
+  logic [WORD-1:0] high_row;
+  logic [WORD-1:0] low_row;
+  logic [33:0]     mantissa_sum;
 
-  assign mantissa_sum = {s3_base, 10'h3FF} - {6'b0, s3_drop_high, 5'b0} - {11'b0, s3_drop_low};
+  assign base_row     = WORD'({s3_base, 10'h3FF});
+  assign high_row     = ~WORD'({s3_drop_high, 5'b0});
+  assign low_row      = ~WORD'(s3_drop_low);
+  assign mantissa_sum = 34'(fast_add(row_sum(base_row, high_row, low_row),
+                                     row_carry(base_row, high_row, low_row) | WORD'(1), 1'b1));
+
+  // The leading one goes to bit 39, and the exponent is lead + 242 - scale
+  logic [78:0] normalised [2];
+  logic [9:0]  exponent   [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_normalise
+    assign normalised[t] = {s3_magnitude[t], 39'b0} >> s3_lead[t];
+    assign exponent[t]   = 10'(fast_add(row_sum(WORD'(s3_lead[t]), WORD'(242), ~WORD'(s3_scale)),
+                                        row_carry(WORD'(s3_lead[t]), WORD'(242), ~WORD'(s3_scale)), 1'b1));
+  end
 
   logic        s4_retire;
   logic        s4_nan;
@@ -436,7 +566,7 @@ module vtu_result_collector
   logic [9:0]  s4_exponent [2];
   logic [22:0] s4_mantissa [2];
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_retire        <= s3_retire;
     s4_nan           <= s3_nan;
     s4_id            <= s3_id;
@@ -446,12 +576,14 @@ module vtu_result_collector
     s4_hit           <= s3_hit;
     s4_sign          <= s3_sign;
     s4_zero          <= s3_zero;
-    s4_exponent      <= s3_exponent;
-    s4_mantissa      <= s3_mantissa;
+    for (int t = 0; t < 2; t++) begin
+      s4_exponent[t] <= exponent[t];
+      s4_mantissa[t] <= normalised[t][38:16];
+    end
   end
 
   // ==========================================================================
-  // Stage 4: FP32 packing
+  // Stage 5: FP32 packing
   // ==========================================================================
 
   // transmittance 2^-depth
@@ -499,11 +631,11 @@ module vtu_result_collector
 
   logic [RESULT_W-1:0] out_q;
 
-  always_ff @(posedge stage_clk[4]) begin
+  always_ff @(posedge stage_clk[5]) begin
     out_q <= result;
   end
 
-  assign out_valid = valid[4];
+  assign out_valid = valid[5];
   assign out_data  = out_q;
 
 endmodule

@@ -4,8 +4,7 @@
 
 module vtu_skid_buffer #(
   parameter int WIDTH          = 8,
-  parameter bit INPUT_REGISTER = 1'b0,
-  parameter int HEAD_W         = 0
+  parameter bit INPUT_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,54 +21,83 @@ module vtu_skid_buffer #(
 );
 
   // ==========================================================================
-  // Input side: three entries, input straight into an entry register
+  // Input side: pin registers, then three entries
   // ==========================================================================
 
-  // For a channel whose inputs are ports. While ready is high the input is
-  // written into the next free entry whether it is valid or not, and taken_q
-  // records whether it was a transfer, so in_valid reaches taken_q alone. The
-  // entry is counted and the write pointer moves a cycle later. The ready
-  // counts that transfer and one more as taken, and the third entry keeps one
-  // transfer a cycle. The low HEAD_W bits of the head entry are also held in a
-  // register of their own, for a reader that decides on them in the cycle.
+  // For a channel whose inputs are ports. The pins go into registers with no
+  // logic before them: the data register loads whenever ready is high, the
+  // valid register every cycle, and a copy of ready tells which valid was a
+  // transfer. The transfer is written into the next free entry a cycle
+  // later and counted at the same edge. The ready counts that transfer and
+  // one more as taken, and the third entry keeps one transfer a cycle.
+  logic checking;
+
+  vtu_check_start u_check_start (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .checking (checking)
+  );
+
   if (INPUT_REGISTER) begin : g_input_side
     logic             in_ready_q;
-    logic             taken_q;
+    logic             pin_valid_q;
+    logic             pin_open_q;
+    logic             pin_clk;
+    logic [WIDTH-1:0] pin_data_q;
+    logic             taken;
     logic [1:0]       count;
     logic [1:0]       count_next;
     logic [1:0]       write_ptr;
-    logic [1:0]       write_slot;
     logic [1:0]       read_ptr;
     logic [1:0]       read_next;
     logic             out_take;
     logic [2:0]       entry_clk;
     logic [WIDTH-1:0] entry [3];
 
+    // The valid register has no reset, since it is read only together with
+    // the ready copy, which has one.
+    always_ff @(posedge clk) begin
+      pin_valid_q <= in_valid;
+    end
+
+    vtu_clock_gate u_pin_gate (
+      .clk       (clk),
+      .enable    (in_ready_q),
+      .scan_en   (scan_en),
+      .gated_clk (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      pin_data_q <= in_data;
+    end
+
+    assign taken      = pin_valid_q && pin_open_q;
     assign out_take   = (count != '0) && out_ready;
-    assign count_next = count + 2'(taken_q) - 2'(out_take);
-    assign write_slot = !taken_q ? write_ptr : (write_ptr == 2'd2) ? 2'd0 : write_ptr + 2'd1;
+    assign count_next = count + 2'(taken) - 2'(out_take);
     assign read_next  = !out_take ? read_ptr : (read_ptr == 2'd2) ? 2'd0 : read_ptr + 2'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_ready_q <= 1'b0;
-        taken_q    <= 1'b0;
+        pin_open_q <= 1'b0;
         count      <= '0;
         write_ptr  <= '0;
         read_ptr   <= '0;
       end else begin
         in_ready_q <= enable && (3'(count_next) + 3'(in_ready_q) <= 3'd2);
-        taken_q    <= in_valid && in_ready_q;
+        pin_open_q <= in_ready_q;
         count      <= count_next;
-        write_ptr  <= write_slot;
         read_ptr   <= read_next;
+        if (taken) begin
+          write_ptr <= (write_ptr == 2'd2) ? 2'd0 : write_ptr + 2'd1;
+        end
       end
     end
 
     for (genvar i = 0; i < 3; i++) begin : g_entry
       vtu_clock_gate u_gate (
         .clk       (clk),
-        .enable    (in_ready_q && write_slot == 2'(i)),
+        .enable    (taken && write_ptr == 2'(i)),
         .scan_en   (scan_en),
         .gated_clk (entry_clk[i])
       );
@@ -77,67 +105,138 @@ module vtu_skid_buffer #(
       logic [WIDTH-1:0] word_q;
 
       always_ff @(posedge entry_clk[i]) begin
-        word_q <= in_data;
+        word_q <= pin_data_q;
       end
 
       assign entry[i] = word_q;
     end
 
+    // The entries may lie anywhere between the pins and the reader, so the
+    // read pointer is held one-hot once for every eight bits, and each copy
+    // drives only the multiplexers of its own bits.
+    localparam int GROUPS = (WIDTH + 7) / 8;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_read
+      localparam int LOW  = 8 * g;
+      localparam int HIGH = (8 * g + 7 < WIDTH) ? 8 * g + 7 : WIDTH - 1;
+
+      logic [2:0] select_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          select_q <= 3'b001;
+        end else begin
+          select_q <= 3'b001 << read_next;
+        end
+      end
+
+      assign out_data[HIGH:LOW] = ({(HIGH-LOW+1){select_q[0]}} & entry[0][HIGH:LOW])
+                                | ({(HIGH-LOW+1){select_q[1]}} & entry[1][HIGH:LOW])
+                                | ({(HIGH-LOW+1){select_q[2]}} & entry[2][HIGH:LOW]);
+    end
+
     assign in_ready  = in_ready_q;
     assign out_valid = (count != '0);
 
-    if (HEAD_W > 0) begin : g_head
-      // An entry that becomes the head was written a cycle or more before,
-      // so the register reads it before the edge.
-      logic [HEAD_W-1:0] head_q;
+  // ==========================================================================
+  // Output side: output register and two spares, filled against credits
+  // ==========================================================================
 
-      always_ff @(posedge clk) begin
-        head_q <= entry[read_next][HEAD_W-1:0];
+  // For a channel whose outputs are ports. The writer's side counts credits
+  // for the three entries, so that the port's late ready reaches only the
+  // registers at the pins, and a register returns one credit for each
+  // transfer at the port. Three credits keep one transfer a cycle over the
+  // round trip of three cycles.
+  end else begin : g_output_side
+    logic [1:0]       credits;
+    logic [1:0]       credits_next;
+    logic             open_q;
+    logic             ready_q;
+    logic             freed_q;
+    logic             in_take;
+
+    assign in_take      = in_valid && open_q;
+    assign credits_next = credits - 2'(in_take) + 2'(freed_q);
+
+    // The writer reads a copy of the open flag, which can lie beside it,
+    // while the port's own registers read the flag itself.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits <= 2'd3;
+        open_q  <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        credits <= credits_next;
+        open_q  <= enable && (credits_next != '0);
+        ready_q <= enable && (credits_next != '0);
       end
-
-      assign out_data = {entry[read_ptr][WIDTH-1:HEAD_W], head_q};
-    end else begin : g_no_head
-      assign out_data = entry[read_ptr];
     end
 
-  // ==========================================================================
-  // Output side: two entries, output straight from a register
-  // ==========================================================================
+    assign in_ready = ready_q;
 
-  // For a channel whose outputs are ports. A spare register holds a transfer
-  // that arrives while the output is stalled.
-  end else begin : g_output_side
+    // Every transfer is written into the next spare, ready or not. Those not
+    // yet moved on wait there in order, and the output register takes the
+    // oldest of them, or the transfer itself when none waits.
     logic             out_valid_q;
-    logic             spare_valid_q;
-    logic             in_ready_q;
-    logic             in_take;
-    logic             pending;
-    logic             spare_valid_next;
+    logic [1:0]       waiting;
+    logic             write_ptr;
+    logic             read_ptr;
     logic             out_load;
+    logic             out_clk;
+    logic [1:0]       spare_clk;
+    logic [WIDTH-1:0] spare_q [2];
+    logic [WIDTH-1:0] out_data_q;
 
-    // The output side's ready comes from outside and arrives late, so each
-    // next state takes it in its last gate only.
-    assign in_take          = in_valid && in_ready_q;
-    assign pending          = spare_valid_q || in_take;
-    assign spare_valid_next = pending && out_valid_q && !out_ready;
-    assign out_load         = pending && (out_ready || !out_valid_q);
+    // The port's ready arrives late, so every next state is formed for both
+    // of its values and the ready picks one in the last gate. The two forms
+    // are kept as nets, so that synthesis does not move the ready into them.
+    (* keep *) logic       load_ready;
+    (* keep *) logic       load_stalled;
+    (* keep *) logic       valid_stalled;
+    (* keep *) logic [1:0] waiting_ready;
+    (* keep *) logic [1:0] waiting_stalled;
+    (* keep *) logic       read_ready;
+    (* keep *) logic       read_stalled;
+
+    assign load_ready      = (waiting != '0) || in_take;
+    assign load_stalled    = load_ready && !out_valid_q;
+    assign valid_stalled   = load_stalled || out_valid_q;
+    assign waiting_ready   = waiting + 2'(in_take) - 2'(load_ready);
+    assign waiting_stalled = waiting + 2'(in_take) - 2'(load_stalled);
+    assign read_ready      = read_ptr ^ load_ready;
+    assign read_stalled    = read_ptr ^ load_stalled;
+    assign out_load        = out_ready ? load_ready : load_stalled;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        out_valid_q   <= 1'b0;
-        spare_valid_q <= 1'b0;
-        in_ready_q    <= 1'b0;
+        out_valid_q <= 1'b0;
+        freed_q     <= 1'b0;
+        waiting     <= '0;
+        write_ptr   <= 1'b0;
+        read_ptr    <= 1'b0;
       end else begin
-        out_valid_q   <= pending || (out_valid_q && !out_ready);
-        spare_valid_q <= spare_valid_next;
-        in_ready_q    <= enable && !spare_valid_next;
+        out_valid_q <= out_ready ? load_ready : valid_stalled;
+        freed_q     <= out_ready && out_valid_q;
+        waiting     <= out_ready ? waiting_ready : waiting_stalled;
+        if (in_take) begin
+          write_ptr <= !write_ptr;
+        end
+        read_ptr    <= out_ready ? read_ready : read_stalled;
       end
     end
 
-    logic             out_clk;
-    logic             spare_clk;
-    logic [WIDTH-1:0] out_data_q;
-    logic [WIDTH-1:0] spare_data_q;
+    for (genvar i = 0; i < 2; i++) begin : g_spare
+      vtu_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (in_take && write_ptr == 1'(i)),
+        .scan_en   (scan_en),
+        .gated_clk (spare_clk[i])
+      );
+
+      always_ff @(posedge spare_clk[i]) begin
+        spare_q[i] <= in_data;
+      end
+    end
 
     vtu_clock_gate u_out_gate (
       .clk       (clk),
@@ -146,27 +245,15 @@ module vtu_skid_buffer #(
       .gated_clk (out_clk)
     );
 
-    // The spare register loads on every accepted transfer, which keeps the
-    // late ready off its gate. It is read only while spare_valid_q is set,
-    // and no transfer is accepted then.
-    vtu_clock_gate u_spare_gate (
-      .clk       (clk),
-      .enable    (in_take),
-      .scan_en   (scan_en),
-      .gated_clk (spare_clk)
-    );
-
     always_ff @(posedge out_clk) begin
-      out_data_q <= spare_valid_q ? spare_data_q : in_data;
+      out_data_q <= (waiting != '0) ? spare_q[read_ptr] : in_data;
     end
 
-    always_ff @(posedge spare_clk) begin
-      spare_data_q <= in_data;
-    end
-
-    assign in_ready  = in_ready_q;
     assign out_valid = out_valid_q;
     assign out_data  = out_data_q;
+
+    credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) waiting <= 2'd2)
+      else $error("port holds more transfers than its spares");
   end
 
 endmodule
