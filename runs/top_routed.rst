@@ -59,10 +59,10 @@ grt        -93.98    -25,863.70   +0.91      0         107,863       81.4%
 
 Synthesis to placement took 67 s, the clock tree 66 s and global route 41 s.
 
-4. Global route with the SDC read again (T7)
+4. Global route with the SDC read again (T5b)
 --------------------------------------------
 
-Run T7 restarted the top of T5 from its clock tree database, with the SDC
+Run T5b restarted the top of T5 from its clock tree database, with the SDC
 read again on the parasitics of a first global route (the hook
 ``flow/common/grt_pre.tcl``, since committed), and went on through detailed
 routing, the final report and the GDS merge on 8 threads. The RTL was again
@@ -78,7 +78,7 @@ Clock parasitics                 Earliest (ps) Latest (ps)   Spread
 ===============================  ============  ============  =========
 placement estimate (tree stage)  617.9         637.1         19.2
 global route estimate            709.9         811.2         101.3
-extracted after routing (T7)     580.5         624.3         43.8
+extracted after routing (T5b)    580.5         624.3         43.8
 ===============================  ============  ============  =========
 
 With the port budgets measured from the register nearest the mean of the
@@ -97,7 +97,7 @@ final      -33.17    -7,713.27    -9.17      --        0        --
 The repairs at global route inserted 13,297 hold buffers, most of them for
 the spread that only the global route's estimate shows, since register to
 register paths on the spine have no logic between them. The final figures
-are the flow's own, with the SDC of global route. T7 was a trial on the RTL
+are the flow's own, with the SDC of global route. T5b was a trial on the RTL
 of T5 and was not signed off.
 
 5. Not done

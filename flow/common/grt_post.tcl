@@ -10,6 +10,15 @@
 estimate_parasitics -global_routing
 repair_design_helper
 
+# The flow's mode holds scan_en by case analysis, which hides the scan
+# enable tree from the slew repair, while sign-off reads slews on it in
+# every mode. The tree is repaired with scan_en free, and the SDC is then
+# read again.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
