@@ -48,6 +48,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
 export CTS_SDC_FILE           = $(SDC_FILE)
 export CTS_GATE_BUFFER        = BUFx4_ASAP7_75t_L
+export CTS_SRAM_LEAF_BUFFER   = BUFx16f_ASAP7_75t_R
 
 # Global route
 # The SDC is read again on the parasitics of a first global route, and slew

@@ -51,6 +51,18 @@ foreach entry $::sram_clock_pins {
     $pin connect $best
     puts [format "cts: %s clk on %s, %.1f um from its register" $name [$best getName] \
         [expr {$reach / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+
+    # The tree sized the leaf's buffer without the SRAM's clock pin, and the
+    # registers on such a leaf read up to 75 ps of clock slew at the typical
+    # corner, over sign-off's 60. The leaf's buffer is made stronger.
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                $driver swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_LEAF_BUFFER)]
+            }
+        }
+    }
 }
 
 # Small gated clocks

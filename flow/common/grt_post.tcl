@@ -1,14 +1,21 @@
 # ============================================================================
-# grt_post.tcl: slew and load repaired after the timing repairs
+# grt_post.tcl: design and setup repair on the global route
 # ============================================================================
 
-# Timing repair rebuffers without the margin of the design repair, and left
-# inputs up to 8% over the slew limit in the routed lane (an INVx1 driving
-# eight INVx4 of the scan enable tree). The design repair runs once more on
-# the global route's parasitics, and the nets that it changed are routed
-# again.
+# The design repair, setup repair and the design repair again, since timing
+# repair rebuffers without the margin of the design repair (it left an
+# INVx1 driving eight INVx4 of the scan enable tree 8% over the slew limit in
+# the routed lane).
 estimate_parasitics -global_routing
 repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Setup only, on the global route's parasitics
+estimate_parasitics -global_routing
+repair_timing_helper -setup
 
 # The flow's mode holds scan_en by case analysis, which hides the scan
 # enable tree from the slew repair, while sign-off reads slews on it in

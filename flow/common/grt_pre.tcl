@@ -14,3 +14,10 @@ set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 puts [format "grt: mean register arrival %.1f ps at the slow corner" [mean_clock_arrival clk slow]]
+
+# The same estimate spreads the register arrivals by about 100 ps, where the
+# extracted tree spreads them by 44, so hold repair here would buffer paths
+# that meet hold once routed (29,349 hold buffers in the top of T17). The
+# stage's own repairs are skipped, hold stays as the tree stage repaired it,
+# and grt_post.tcl repairs setup, slew and load.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
