@@ -354,9 +354,6 @@ check-top: top-place
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
-# CI routes whatever the slack at global route, because the routed checks
-# judge slack against signoff/pending.
-CI_GRT_LIMITS = -833.3
 
 # Checks of a routed level that CI runs: legal placement and macros, the
 # supply nets, routing, the constraints and slack
@@ -375,7 +372,7 @@ ci-early: place
 	$(SIGNOFF) run signoff/vtu.toml --early $(TOP_RESULTS)/3_place.def -D lane_views=$(notdir $(TOP_LANE_VIEWS)) -j $(THREADS) --out $(CI_OUT)/top_early
 
 ci-routed:
-	$(MAKE) --no-print-directory route GRT_LIMITS=$(CI_GRT_LIMITS)
+	$(MAKE) --no-print-directory route
 	$(SIGNOFF) run signoff/vtu_lane.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane_routed
 	$(SIGNOFF) run signoff/vtu.toml --only $(ROUTED_CHECKS) -j $(THREADS) --out $(CI_OUT)/top_routed
 	$(MAKE) --no-print-directory equiv-lane equiv-top LANE_ABSTRACT=6_final
@@ -384,10 +381,15 @@ ci-routed:
 # Routed levels and sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the top against the routed lane's views
+# Both levels to GDS, the top against the routed lane's views. This routes
+# whatever the slack at global route, where the clock estimate is about
+# 100 ps pessimistic (runs/top_routed.rst), because sign-off judges the
+# routed slack against signoff/pending.
+ROUTE_GRT_LIMITS = -833.3
+
 .PHONY: route signoff signoff-lane signoff-top
 route:
-	$(MAKE) --no-print-directory lane-final top-final LANE_ABSTRACT=6_final
+	$(MAKE) --no-print-directory lane-final top-final LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS)
 
 # Whole sign-off runs, the lane first, since the top's run reads the lane's.
 # Each writes to build/signoff/NAME. Memory allows one run at a time.

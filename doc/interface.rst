@@ -72,10 +72,11 @@ scan_out      out  36     scan chain outputs
 
 Every input goes to a register in the south strip, with at most the
 handshake's enable logic before it, and every output is driven from a
-register. The ray channel passes through a three-entry input buffer and the
-request and result channels through two-entry skid buffers, so every ready
-signal is registered. The timing budgets of the
-ports are given in the Design Specification, section 6.
+register. The ray channel passes through a three-entry input buffer, and the
+request and result channels through output buffers that hold three
+transfers and are filled against credits, so every ready signal is
+registered. The timing budgets of the ports are given in the Design
+Specification, section 6.
 
 2.2  Ray record
 ---------------
