@@ -30,6 +30,24 @@ T5   top    placement   -74.52    -817.40     +2.49      not run   --   77,511, 
 T5   top    clock tree  -0.28     -0.28       +10.02     --        --   82,380, 80.6%   tree, then repair
 T5   top    global rt.  -93.98    -25,863.70  +0.91      0         --   107,863, 81.4%  stopped before detail route
 T6   top    placement   -94.78    -6,593.79   not read   not run   --   not read        CI clone of 97cbf04, placed lane
+T5b  top    global rt.  -3.45     -47.56      -19.85     0         --   110,728, 81.4%  SDC read on routed clock wires
+T5b  top    final       -33.17    -7,713.27   -9.17      --        0    110,728, 81.4%  trial route of T5, GDS
+L6   lane   placement   -24.04    -526.19     +1.56      not run   --   not read, 61.3% full-address tags
+L6   lane   final       +30.18    0           +8.37      --        0    not read, 66.2% macro columns 2.16 um apart
+L7   lane   final       +18.04    0           +7.12      --        0    not read, 66.5% slew margins, sink slew bound
+T16  top    placement   -41.18    -84.09      not read   608       --   93,947, n/a     third timing round, placed lane
+L8   lane   final       +19.48    0           +5.63      --        0    not read, 66.5% scan enable tree repaired free
+T18  top    placement   -54.61    -115.27     +2.18      not run   --   not read        RTL of T16, lane L8 views
+T18  top    global rt.  -218.26   -4,847.74   -1.60      0         --   not read, 83.2% hold repaired at global route
+T18  top    final       -83.37    -1,951.79   -0.17      --        0    not read, 83.2% 29,349 hold buffers
+L9   lane   placement   -36.66    -1,092.68   +2.06      not run   --   61,322, 61.3%   at f3b0d43, 6 threads
+L9   lane   clock tree  +15.60    0           +9.94      --        --   not read, 65.9% SRAM leaves BUFx16f
+L9   lane   global rt.  +10.52    0           +3.11      0         --   not read, 65.8% no hold repair at global route
+L9   lane   final       +16.61    0           -2.60      --        0    72,375, 65.8%   9,854 hold buffers
+T19  top    placement   +2.29     0           +2.06      not run   --   94,089, n/a     at f3b0d43, 6 threads
+T19  top    clock tree  -66.62    -234.21     +10.00     --        --   not read, 82.2% tree, then repair
+T19  top    global rt.  -128.94   -711.79     -14.08     0         --   not read, 82.7% setup repair only
+T19  top    final       -19.18    -201.11     -18.36     --        0    123,011, 82.7%  16,237 hold buffers
 ===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
@@ -52,3 +70,15 @@ of L5 and on a top placed afterwards against the lane's placed views, from
 the RTL of the working tree at that time (21,481 of the top's own scan flops
 on chains 32 to 35). That ``make check`` took 700 s, the top's synthesis and
 placement included.
+
+The runs of the top's third timing round (T7 to T16) are listed with their
+worst paths in ``top_timing.rst``; only T16 is repeated above. From L6 on,
+the lane's tags hold the full brick address. From T18 on, both levels are
+routed to GDS with ``make route``, which goes on to detailed routing at any
+slack because the global route's clock estimate is about 100 ps pessimistic
+(``top_routed.rst``). The final figures above are the flow's own, read with
+the SDC of global route; sign-off's figures, with its own extraction and the
+SDC read afresh, are in ``signoff_runs.rst``. Placement moves by 60 to 75 ps
+between runs of unchanged logic (``top_timing.rst``), and T16, T18 and T19
+place the same RTL at -41.18, -54.61 and +2.29 ps. L9 and T19 were built at
+6 threads. ``make ci`` builds at 8, so its layouts differ from them.

@@ -1,0 +1,96 @@
+Sign-off runs
+=============
+
+The runs of the sign-off command on routed layouts are listed below with
+their verdicts and the checks that failed. A whole run takes all checks of a
+level; the routed runs take the checks that CI takes on a routed level
+(placement, macros, grid, routing, constrained, sdc, exceptions and slack).
+Every run used 4 threads.
+
+========  ============  ==============  =======================  ==============================================
+Run       Layout        Checks          Verdict                  Failed
+========  ============  ==============  =======================  ==============================================
+lane L5   L5, 97cbf04   whole           FAIL, 22 passed          gatesim, structure, routing, clocks,
+                                                                 electrical, record
+lane L7   L7, efd5569   whole           FAIL, 25 passed          clocks, electrical, record
+top T18   T18, b05799d  routed          FAIL, 7 passed           slack
+top T19   T19, f3b0d43  slack, clocks,  FAIL, 2 passed           slack
+                        electrical
+========  ============  ==============  =======================  ==============================================
+
+1. Lane
+-------
+
+The first whole run of the lane (L5, 46 minutes) failed six checks. Each
+failure and its fix is listed below.
+
+=============  =================================================  ======================================
+Check          Report                                             Fix
+=============  =================================================  ======================================
+structure      unread input ``disp_data[315]``                    listed under ``[[allow]]``: the bit is
+                                                                  reserved and the top drives 0
+routing        4 M4 spacing faults at the lowest output pin of    macros of a column 2.16 um apart
+               each upper macro of a column
+gatesim        every run stopped in its first cycles:             assertions start after five cycles of
+               ``lane 1 returns a result with no ray counted``    reset (``vtu_check_start``)
+clocks         clock slew 60.9 ps at TT on 10 pins (limit 60)     leaves that carry an SRAM clock pin
+                                                                  get a BUFx16f
+electrical     slew 0.336 ns on 21 pins (limit 0.32)              slew margin 20%, and the scan enable
+                                                                  tree repaired with scan_en free
+record         no row in ``runs/signoff.csv``                     whole runs of ``make signoff`` record
+=============  =================================================  ======================================
+
+The gate-level runs failed in the top's RTL around the lane, not in the lane
+netlist. Sign-off starts them from random register values, and the top's
+assertions judged the dispatch counts before the reset had passed the reset
+pipeline. The RTL bench failed in the same way when it was built with random
+start values, and passed once the checks waited for the reset.
+
+In L7 (44 minutes) gatesim, structure and routing passed, and the two slew
+checks still failed::
+
+    fail slew/func/TT: 62.389 ps (at most 60), u_ray_table.capture_tau[7]$_DFFE_PP_/CLK; 3 of 13850 pins over
+    fail slew/func/SS: 9 pins over; worst rebuffer974/A 0.3469 ns (at most 0.32)
+
+The nine pins lay behind one INVx1 of the scan enable tree, which timing
+repair had put in after the design repair. The flow holds scan_en by case
+analysis, which hid the tree from the slew repair. After the tree was
+repaired with scan_en free, ``--only clocks,electrical`` on a trial lane
+passed electrical. The three clock pins sat on the leaf that the SRAM clock
+pin of an occupancy copy joins after the tree. A trial with smaller sink
+clusters made it worse (60 pins at 75.5 ps), since the leaves were weaker.
+The leaf buffer of such a net is now a BUFx16f. In L7 slack passed at every
+corner, with setup +25.2 ps and hold +6.7 ps, and coverage, mutants, equiv,
+rtl, crossings, power, ir (VDD and VSS within 1.5%), drc and lvs passed.
+
+2. Top
+------
+
+The routed checks of T18 (33 minutes) failed only slack::
+
+    fail setup/func/SS: -0.09823 ns (at least 0), scan_in[1] to u_lane_0/scan_in[1]; 54 of 58908 endpoints miss, by 2.072 ns in all
+    fail output_setup/func/SS: -0.025603 ns (at least 0), u_lane_7/scan_out[3] to scan_out[31]; 1 of 232 endpoints miss
+
+Hold passed at every corner. The failing endpoints are wires of 350 to
+450 um with no logic: the fetch's column registers from the centre register,
+the ray pins into their registers, the lanes' result outputs into the
+dispatch counts and the collector, and the scan inputs into the lanes. T18
+had 29,349 hold buffers from the repair at global route. T19 repairs hold at
+the tree stage only, and sign-off read::
+
+    fail setup/func/SS: -0.046209 ns (at least 0), ray_data[133] to u_ray_port.g_input_side.pin_data_q[134]$_DFF_P_/D; 42 of 58908 endpoints miss, by 0.6014 ns in all
+    fail hold/func/FF: -0.012068 ns (at least 0), fill_data[212] to fill_data_q[212]$_DFF_P_/D; 20 of 58908 endpoints miss, by 0.1382 ns in all
+
+The clocks and electrical checks passed on T19. The hold misses are input
+ports into their first register, whose clock arrives later on the extracted
+tree than on the tree stage's estimate. They are open, and an ECO on the
+routed database is the planned fix.
+
+3. Not run
+----------
+
+No whole run of the top has been made, so equiv, rtl, gatesim, power, ir,
+drc and lvs have not been judged at the top, and the check ``levels`` has
+not run. The top's synthesized netlist has 78,410 cells of its own, over the
+limit of 78,000 (``signoff run --only size``, layout T18), and is listed in
+``signoff/pending``.
