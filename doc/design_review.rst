@@ -19,47 +19,51 @@ gives wrong results, loses or duplicates data, or lets a sign-off check pass
 falsely, and medium when it is confined to one format or one use.
 
 The last column of the findings table names the tests and runs that exist on
-commit 2c2fb23 and what they check. An entry marked planned or not built yet
+commit dea1fc6 and what they check. An entry marked planned or not built yet
 does not exist. Every run is in the base revision, because the final revision
 (extinction table) does not exist yet.
 
 The bench is tb/vtu_tb.sv with its L1 model, and its twelve runs are listed in
-design.json. Sign-off's lock, design and bench checks were run on commit
-2c2fb23 for the top and for the lane's configuration, which tests the lane
-where it stands in the top's bench. Both passed all twelve runs and 15 of 15
-bench items. Every run starts with a 16-cycle reset and offers a packet in the
-first cycle after it. Each channel is stalled at random in 25% of cycles,
-except in the runs without stalls. The bench compares every result bit for bit
-with the reference model by ray ID, and fails on a missing, unknown or
-duplicate ID. The L1 model checks that it never holds more than 8 credits and
-that every request address lies inside a volume configured for a ray in
-flight. It also checks that no lane has two outstanding requests for one
-address, leniently after a kind 0 packet, and that a tag is not reused while
-its fill is outstanding. The assertions named in the table are part of the
-RTL. The walk check model/check_walk.py runs on the model alone, in CI.
+design.json. Sign-off's design and bench checks pass all twelve runs and 15 of
+15 bench items at the top and for the lane's configuration, which tests the
+lane where it stands in the top's bench. The whole sign-off run L7 of the lane
+also ran every bench run on the lane's synthesized and routed netlists from
+three random starts and from all ones (gatesim, 24 of 24 items). Every run
+starts with a 16-cycle reset and offers a packet in the first cycle after it.
+Each channel is stalled at random in 25% of cycles, except in the runs without
+stalls. The bench compares every result bit for bit with the reference model
+by ray ID, and fails on a missing, unknown or duplicate ID. The L1 model
+checks that it never holds more than 8 credits and that every request address
+lies inside a volume configured for a ray in flight. It also checks that no
+lane has two outstanding requests for one address, that a tag is not reused
+while its fill is outstanding, and that each phase makes no more requests
+than its case allows (``requests.hex``). The assertions named in the table
+are part of the RTL. The walk check model/check_walk.py runs on the model
+alone, in CI.
 
-The runs are listed below.
+The runs are listed below. Probe rays are replayed into every lane.
 
-===  =================================================  ======  ====================================
-Run  Plusargs                                           Stalls  Other conditions
-===  =================================================  ======  ====================================
-1    ``+case=random +seed=1``                           25%
-2    ``+case=random +seed=2``                           25%
-3    ``+case=config +seed=3``                           25%
-4    ``+case=dr2,dr9 +seed=4 +fill_latency=100``        25%
-5    ``+case=dr3,slots +seed=5 +fill_latency=200``      25%
-6    ``+case=dr4,dr7,ties +seed=6``                     25%
-7    ``+case=dr5,dr6 +stall=0 +probe=336,368,212,370``  none    back-to-back fills, probe rays
-                                                                replayed into every lane
-8    ``+case=dr6 +seed=7 +reset_beats=18``              25%     a reset after each of the 18 beats
-                                                                of a fill, in turn
-9    ``+case=dr6 +seed=8 +reset_at=3000``               25%     a reset in mid-traffic
-10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000``   25%     a gap after every fill beat, and a
-                                                                reset
-11   ``+case=dr10 +seed=10 +fill_latency=40``           25%
-12   ``+case=evict,workload +stall=0``                  none    eviction pressure in lane 0, then
-                                                                the sustained workload
-===  =================================================  ======  ====================================
+===  ===================================================================  ======  ==================================
+Run  Plusargs                                                             Stalls  Other conditions
+===  ===================================================================  ======  ==================================
+1    ``+case=random +seed=1``                                             25%
+2    ``+case=random +seed=2``                                             25%
+3    ``+case=config +seed=3``                                             25%
+4    ``+case=dr2,dr9,pending +seed=4 +fill_latency=100``                  25%
+5    ``+case=dr3,slots +seed=5 +fill_latency=200``                        25%
+6    ``+case=dr4,dr7,limits,ties +seed=6``                                25%
+7    ``+case=dr5,sizes,lanes,dr6 +stall=0``                               none    back-to-back fills, probe rays
+     ``+probe=336,368,212,370,lanes:1x4,lanes:2x4,lanes:3x4,``                    and rounds of lane probes
+     ``lanes:4x4,lanes:3x8``
+8    ``+case=dr6 +seed=7 +reset_beats=18``                                25%     a reset after each of the 18
+                                                                                  beats of a fill, in turn
+9    ``+case=dr6 +seed=8 +reset_at=3000``                                 25%     a reset in mid-traffic
+10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000``                     25%     a gap after every fill beat,
+                                                                                  and a reset
+11   ``+case=dr10,leaks +seed=10 +fill_latency=40``                       25%
+12   ``+case=evict,workload +stall=0``                                    none    eviction pressure in lane 0,
+                                                                                  then the sustained workload
+===  ===================================================================  ======  ==================================
 
 The findings are listed below.
 
@@ -128,7 +132,8 @@ The findings are listed below.
 |       | 6 of a fill shifts every later fill by six   |          | for a slot with no pending fill is dropped.  | after it. Every result is compared bit for bit with the  |
 |       | beats, and an L1 that keeps its credit ends  |          |                                              | model by ray ID. The L1 model clears its credits with    |
 |       | with 16 credits against 8 places.            |          |                                              | the reset and checks that it never holds more than 8. A  |
-|       |                                              |          |                                              | reset from a random start state is planned.              |
+|       |                                              |          |                                              | reset from random starts ran in gatesim of run L7 and in |
+|       |                                              |          |                                              | the four-state runs, and passed.                         |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | DR-7  | In a 64-voxel volume a ray from (70, 5.5,    | high     | Kind 0 carries the volume size. Setup clips  | Run 6 runs case dr7, with rays into and out of each face |
 |       | 5.5) in direction (-1, 0, 0) with t_min = 6  |          | the interval to the volume box and retires   | with +0 and -0 components, NaN and infinity in each      |
@@ -176,9 +181,9 @@ The findings are listed below.
 |       | then sends a transfer twice, or loses one,   |          | entry of a four-entry queue in the spine's   | asserts that its queues never overflow and that its      |
 |       | when ready falls.                            |          | merge stage. No pin changes.                 | credits never exceed 4.                                  |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| R2-3  | The top's static IR analysis has no current  | high     | The top's IR analysis takes each lane's      | Not built yet. No IR analysis of the top has been run.   |
-|       | for the lanes, which draw most of the        |          | power from that lane's own workload run,     |                                                          |
-|       | block's power, so it reports too small a     |          | applied at its M6 supply pins, and fails     |                                                          |
+| R2-3  | The top's static IR analysis has no current  | high     | The top's IR analysis takes each lane's      | The lane's static drop passed in its whole run L7, each  |
+|       | for the lanes, which draw most of the        |          | power from that lane's own workload run,     | rail within 1.5%. No IR analysis of the top has run, so  |
+|       | block's power, so it reports too small a     |          | applied at its M6 supply pins, and fails     | the lanes' power at the top is not built yet.            |
 |       | drop and can pass a grid that fails.         |          | when that figure is missing.                 |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | R2-4  | On a coarse step two boundary times tie.     | high     | One tie order (x before y before z) holds in | Run 6 runs case dr4 with constructed ties and compares   |
