@@ -100,7 +100,21 @@ register paths on the spine have no logic between them. The final figures
 are the flow's own, with the SDC of global route. T5b was a trial on the RTL
 of T5 and was not signed off.
 
-5. Not done
+5. Port registers under their pins (T20, rejected)
+--------------------------------------------------
+
+The worst routed paths of T18 and T19 run from a pin to its first register,
+which timing-driven placement had pulled up to 450 um toward the logic. Trial
+T20 moved the 749 registers next to ports beside their pins after global
+placement, from the netlist of T19, and let detailed placement legalize them.
+The placed WNS went from +2.29 ps to -293.78 ps and the final WNS from
+-19.18 ps to -113.51 ps. The registers' inputs are not the pins alone: the
+hold and enable logic of each input register comes from the port's control
+far inside the trunk, so the wire moved in front of the register instead of
+going away. The hook was not kept. The pin registers need their enable
+registered next to them in the RTL first.
+
+6. Not done
 -----------
 
 Shift-mode timing of the scan ports was not reported in the flow. The hold

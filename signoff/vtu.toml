@@ -106,3 +106,10 @@ reason = "the entry unit gives a lookup outcome of done only for a cell outside 
 module = "vtu_step_pipe"
 text   = ["return sum[TIME_W] ? TIME_NEVER : sum[TIME_W-1:0];"]
 reason = "no boundary time sum reaches 2^28: t_exit is at most 2^21 (512 cells at a major-axis delta of at most 2^12), a live axis starts below 2^25 and moves only while the ray is before t_exit, each delta is below 2^25, and a dead axis adds 0"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_tag[7]"]
+reason = "reserved bit of the fill tag, which echoes the 7-bit request tag with bit 7 at 0"
