@@ -184,7 +184,7 @@ module vtu_skid_buffer #(
     logic             out_load;
     logic             out_clk;
     logic [1:0]       spare_clk;
-    logic [WIDTH-1:0] spare_q [2];
+    logic [WIDTH-1:0] spare [2];
     logic [WIDTH-1:0] out_data_q;
 
     // The port's ready arrives late, so every next state is formed for both
@@ -233,9 +233,13 @@ module vtu_skid_buffer #(
         .gated_clk (spare_clk[i])
       );
 
+      logic [WIDTH-1:0] word_q;
+
       always_ff @(posedge spare_clk[i]) begin
-        spare_q[i] <= in_data;
+        word_q <= in_data;
       end
+
+      assign spare[i] = word_q;
     end
 
     vtu_clock_gate u_out_gate (
@@ -246,7 +250,7 @@ module vtu_skid_buffer #(
     );
 
     always_ff @(posedge out_clk) begin
-      out_data_q <= (waiting != '0) ? spare_q[read_ptr] : in_data;
+      out_data_q <= (waiting != '0) ? spare[read_ptr] : in_data;
     end
 
     assign out_valid = out_valid_q;
