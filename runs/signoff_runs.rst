@@ -5,7 +5,7 @@ The runs of the sign-off command on routed layouts are listed below with
 their verdicts and the checks that failed. A whole run takes all checks of a
 level; the routed runs take the checks that CI takes on a routed level
 (placement, macros, grid, routing, constrained, sdc, exceptions and slack).
-Every run used 4 threads.
+The whole runs used 4 threads (3 for the top), the others 4.
 
 ========  ============  ==============  =======================  ==============================================
 Run       Layout        Checks          Verdict                  Failed
@@ -16,6 +16,8 @@ lane L7   L7, efd5569   whole           FAIL, 25 passed          clocks, electri
 top T18   T18, b05799d  routed          FAIL, 7 passed           slack
 top T19   T19, f3b0d43  slack, clocks,  FAIL, 2 passed           slack
                         electrical
+lane L9   L9, f3b0d43   whole           PASS, 27 passed          none
+top T19   T19, f3b0d43  whole, stopped  stopped at 1,968 s       structure, rtl (error)
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -63,6 +65,30 @@ The leaf buffer of such a net is now a BUFx16f. In L7 slack passed at every
 corner, with setup +25.2 ps and hold +6.7 ps, and coverage, mutants, equiv,
 rtl, crossings, power, ir (VDD and VSS within 1.5%), drc and lvs passed.
 
+Run L9 (54 minutes, ``--record``) gave ``SIGNOFF PASS vtu_lane`` with 27
+checks passed and 7 not applicable (frozen, antenna, rebuilt, levels, goals,
+faults, record), on the lane of commit f3b0d43. Its figures, written to
+``runs/signoff.csv``, are listed below.
+
+=====================================  ==========================
+Figure                                 L9
+=====================================  ==========================
+setup slack, worst of modes, corners   +25.7 ps (func, SS)
+hold slack, worst of modes, corners    +0.2 ps (func, FF)
+power on the workload                  57.5 mW, 38.3 mW of it in
+                                       the six SRAMs (estimate)
+static IR drop                         0.615% (4.3 mV), limit 1.5%
+synthesized cells                      55,920
+cell area                              11,142 um2 of a 22,386 um2
+                                       core
+mutants (all, control)                 27 of 30, 18 of 20
+=====================================  ==========================
+
+The four lane mutants that survive change nothing that an output can show:
+two constants in the address of a register array whose entries are written
+again before they are read, the wake slot taken a cycle early from a fill
+that is never interleaved, and a held test that is read only when occupied.
+
 2. Top
 ------
 
@@ -86,11 +112,26 @@ ports into their first register, whose clock arrives later on the extracted
 tree than on the tree stage's estimate. They are open, and an ECO on the
 routed database is the planned fix.
 
+The first whole run of the top (T19, 3 threads) ran beside CI's own runs
+and was stopped at 1,968 s, when the machine's free memory fell under 4 GB.
+By then lock, design, equiv, grid, placement, macros, crossings, lvs, power,
+electrical, parasitics, corners and bench had passed. Two checks failed::
+
+    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": fill_tag[7]
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+``fill_tag[7]`` is the reserved bit of the fill tag and is now listed under
+``[[allow]]``. The memory cells were the two spare words of the request and
+result port buffers, an array written from two processes. Each word is now a
+register of its own (commit 68eab12), and the RTL reading of the top leaves
+no memory cell.
+
 3. Not run
 ----------
 
-No whole run of the top has been made, so equiv, rtl, gatesim, power, ir,
-drc and lvs have not been judged at the top, and the check ``levels`` has
-not run. The top's synthesized netlist has 78,410 cells of its own, over the
+No whole run of the top has finished, so gatesim, coverage, mutants, drc,
+ir, rtl and the check ``levels`` have not been judged at the top, and the
+IR-drop sum over the levels (``make ir-sum``) fails for want of the top's
+report. The lane's own drop is 0.615% of the 1.5% share. The top's synthesized netlist has 78,410 cells of its own, over the
 limit of 78,000 (``signoff run --only size``, layout T18), and is listed in
 ``signoff/pending``.
