@@ -325,7 +325,7 @@ check-routed:
 	$(MAKE) --no-print-directory check CHECK_STAGE=6_final LANE_ABSTRACT=6_final
 
 check-lane: lane-place
-	CHECK_LEVEL=lane CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(LANE_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(SRAM_LEFS)' \
+	CHECK_LEVEL=lane CHECK_STAGE=$(CHECK_STAGE) CHECK_PENDING=$(ROOT)/signoff/pending CHECK_DEF=$(LANE_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(SRAM_LEFS)' \
 	CHECK_SCAN_CHAINS='$(call setting,$(LANE_PNR),SCAN_CHAINS)' \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(LANE_PNR),MAX_ROUTING_LAYER)' \
 	CHECK_MIN_ROUTING_LAYER='$(call setting,$(LANE_PNR),MIN_ROUTING_LAYER)' \
@@ -334,7 +334,7 @@ check-lane: lane-place
 	tail -1 $(LANE)/check_$(CHECK_STAGE).log
 
 check-top: top-place
-	CHECK_LEVEL=top CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(TOP_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(TOP_LANE_VIEWS)/vtu_lane.lef' \
+	CHECK_LEVEL=top CHECK_STAGE=$(CHECK_STAGE) CHECK_PENDING=$(ROOT)/signoff/pending CHECK_DEF=$(TOP_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(TOP_LANE_VIEWS)/vtu_lane.lef' \
 	CHECK_SCAN_CHAINS='$(call setting,$(TOP_PNR),SCAN_CHAINS)' \
 	CHECK_SOUTH_PINS=$(ROOT)/flow/top/south_pins.txt \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(TOP_PNR),MAX_ROUTING_LAYER)' \

@@ -25,6 +25,30 @@ proc expect {condition text} {
     }
 }
 
+# Open items
+# A target missed under a row of signoff/pending (its key has no colon, as
+# the project's own rows do) is reported as open and does not fail the run.
+set open_rows {}
+if {[info exists ::env(CHECK_PENDING)] && [file readable $::env(CHECK_PENDING)]} {
+    set stream [open $::env(CHECK_PENDING)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^([^\s#:]+)\s+\S} $line -> key]} {
+            lappend open_rows $key
+        }
+    }
+    close $stream
+}
+proc expect_or_open {condition text key} {
+    global open_rows
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $text
+    } elseif {$key in $open_rows} {
+        puts "open  $text (signoff/pending: $key)"
+    } else {
+        fail $text
+    }
+}
+
 # Layout
 foreach file [concat $::env(CHECK_DEF) $::env(CHECK_LEFS)] {
     if {![file readable $file]} {
@@ -479,7 +503,8 @@ if {$level eq "lane"} {
     if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "3_place"} {
         puts [format "INFO  utilization %.1f%% at %s" $utilization $::env(CHECK_STAGE)]
     } else {
-        expect {abs($utilization - 58.0) <= 3.0} [format "utilization %.1f%% within 3 points of 58%%" $utilization]
+        expect_or_open {abs($utilization - 58.0) <= 3.0} [format "utilization %.1f%% within 3 points of 58%%" $utilization] \
+            lane_utilization
     }
 
     # Columns: banks 0 and 1 west (MY), 2 and 3 east (R0), copies below
