@@ -81,4 +81,5 @@ the SDC of global route; sign-off's figures, with its own extraction and the
 SDC read afresh, are in ``signoff_runs.rst``. Placement moves by 60 to 75 ps
 between runs of unchanged logic (``top_timing.rst``), and T16, T18 and T19
 place the same RTL at -41.18, -54.61 and +2.29 ps. L9 and T19 were built at
-6 threads. ``make ci`` builds at 8, so its layouts differ from them.
+6 threads; a clean-clone run of ``make ci`` at 8 threads (commit 72a6b75)
+gave the same figures at every stage of both levels.
