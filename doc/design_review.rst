@@ -19,7 +19,7 @@ gives wrong results, loses or duplicates data, or lets a sign-off check pass
 falsely, and medium when it is confined to one format or one use.
 
 The last column of the findings table names the tests and runs that exist on
-commit dea1fc6 and what they check. An entry marked planned or not built yet
+commit 23d8e93 and what they check. An entry marked planned or not built yet
 does not exist. Every run is in the base revision, because the final revision
 (extinction table) does not exist yet.
 

@@ -40,11 +40,11 @@ L8   lane   final       +19.48    0           +5.63      --        0    not read
 T18  top    placement   -54.61    -115.27     +2.18      not run   --   not read        RTL of T16, lane L8 views
 T18  top    global rt.  -218.26   -4,847.74   -1.60      0         --   not read, 83.2% hold repaired at global route
 T18  top    final       -83.37    -1,951.79   -0.17      --        0    not read, 83.2% 29,349 hold buffers
-L9   lane   placement   -36.66    -1,092.68   +2.06      not run   --   61,322, 61.3%   at f3b0d43, 6 threads
+L9   lane   placement   -36.66    -1,092.68   +2.06      not run   --   61,322, 61.3%   at f1fbe91, 6 threads
 L9   lane   clock tree  +15.60    0           +9.94      --        --   not read, 65.9% SRAM leaves BUFx16f
 L9   lane   global rt.  +10.52    0           +3.11      0         --   not read, 65.8% no hold repair at global route
 L9   lane   final       +16.61    0           -2.60      --        0    72,375, 65.8%   9,854 hold buffers
-T19  top    placement   +2.29     0           +2.06      not run   --   94,089, n/a     at f3b0d43, 6 threads
+T19  top    placement   +2.29     0           +2.06      not run   --   94,089, n/a     at f1fbe91, 6 threads
 T19  top    clock tree  -66.62    -234.21     +10.00     --        --   not read, 82.2% tree, then repair
 T19  top    global rt.  -128.94   -711.79     -14.08     0         --   not read, 82.7% setup repair only
 T19  top    final       -19.18    -201.11     -18.36     --        0    123,011, 82.7%  16,237 hold buffers
@@ -81,5 +81,5 @@ the SDC of global route; sign-off's figures, with its own extraction and the
 SDC read afresh, are in ``signoff_runs.rst``. Placement moves by 60 to 75 ps
 between runs of unchanged logic (``top_timing.rst``), and T16, T18 and T19
 place the same RTL at -41.18, -54.61 and +2.29 ps. L9 and T19 were built at
-6 threads; a clean-clone run of ``make ci`` at 8 threads (commit 72a6b75)
+6 threads; a clean-clone run of ``make ci`` at 8 threads (commit 167dbc9)
 gave the same figures at every stage of both levels.

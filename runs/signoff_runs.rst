@@ -13,11 +13,11 @@ Run       Layout        Checks          Verdict                  Failed
 lane L5   L5, 97cbf04   whole           FAIL, 22 passed          gatesim, structure, routing, clocks,
                                                                  electrical, record
 lane L7   L7, efd5569   whole           FAIL, 25 passed          clocks, electrical, record
-top T18   T18, b05799d  routed          FAIL, 7 passed           slack
-top T19   T19, f3b0d43  slack, clocks,  FAIL, 2 passed           slack
+top T18   T18, fe9c6b5  routed          FAIL, 7 passed           slack
+top T19   T19, f1fbe91  slack, clocks,  FAIL, 2 passed           slack
                         electrical
-lane L9   L9, f3b0d43   whole           PASS, 27 passed          none
-top T19   T19, f3b0d43  whole, stopped  stopped at 1,968 s       structure, rtl (error)
+lane L9   L9, f1fbe91   whole           PASS, 27 passed          none
+top T19   T19, f1fbe91  whole, stopped  stopped at 1,968 s       structure, rtl (error)
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -67,7 +67,7 @@ rtl, crossings, power, ir (VDD and VSS within 1.5%), drc and lvs passed.
 
 Run L9 (54 minutes, ``--record``) gave ``SIGNOFF PASS vtu_lane`` with 27
 checks passed and 7 not applicable (frozen, antenna, rebuilt, levels, goals,
-faults, record), on the lane of commit f3b0d43. Its figures, written to
+faults, record), on the lane of commit f1fbe91. Its figures, written to
 ``runs/signoff.csv``, are listed below.
 
 =====================================  ==========================
@@ -123,7 +123,7 @@ electrical, parasitics, corners and bench had passed. Two checks failed::
 ``fill_tag[7]`` is the reserved bit of the fill tag and is now listed under
 ``[[allow]]``. The memory cells were the two spare words of the request and
 result port buffers, an array written from two processes. Each word is now a
-register of its own (commit 68eab12), and the RTL reading of the top leaves
+register of its own (commit f548320), and the RTL reading of the top leaves
 no memory cell.
 
 3. Not run
