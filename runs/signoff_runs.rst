@@ -18,6 +18,7 @@ top T19   T19, f1fbe91  slack, clocks,  FAIL, 2 passed           slack
                         electrical
 lane L9   L9, f1fbe91   whole           PASS, 27 passed          none
 top T19   T19, f1fbe91  whole, stopped  stopped at 1,968 s       structure, rtl (error)
+top T21   T21, f548320  routed          OPEN (slack pending)     slack
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -125,6 +126,19 @@ electrical, parasitics, corners and bench had passed. Two checks failed::
 result port buffers, an array written from two processes. Each word is now a
 register of its own (commit f548320), and the RTL reading of the top leaves
 no memory cell.
+
+T21 is the top routed on a clean clone from the RTL with the port buffers'
+spare words as registers (commit f548320), with the lane of L9. Its routed
+checks passed but slack, which read::
+
+    fail setup/func/SS: -0.038716 ns (at least 0), u_fetch.centre_data[22]$_DFF_P_/QN to u_fetch.g_column[0].data_q[22]$_DFF_P_/D; 13 of 58908 endpoints miss
+    fail hold/func/FF: -0.044328 ns (at least 0), fill_data_q[185]$_DFF_P_/QN to fill_data_q[186]$_DFF_P_/SI; 579 of 58908 endpoints miss, by 4.354 ns in all
+
+Setup improved on T19, but hold at the fast corner missed on 579 scan links
+of the fill port registers, where T19 missed on 20 input ports. With hold
+repaired only at the tree stage, the hold outcome depends on how the tree
+meets the routed wires, so a hold ECO on the routed database with sign-off's
+parasitics is the next step.
 
 3. Not run
 ----------
