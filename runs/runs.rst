@@ -10,45 +10,46 @@ kept (``make lane-congestion`` or ``make top-congestion``), and at global
 route the count of gcell edges short of tracks. DRC is the detailed router's
 count of violations.
 
-===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
-Run  Level  Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Cells, util.    Change
-===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
-L1   lane   placement   -34.87    -2,476.36   +3.58      not run   --   59,019, 59%     first RTL, 53,656 cells
-L2   lane   placement   -8.45     -12.29      +2.19      not run   --   58,940, 59%     RVT and SLVT scan flops barred
-L3   lane   placement   -12.98    -13.91      +0.95      not run   --   58,836, 59.7%   new RTL, halos in the DEF
-L4   lane   placement   -13.42    -86.77      +2.02      0         --   59,485, 59.9%   new RTL, LVT scan twin always
-T1   top    placement   -199.90   -52,104.81  -0.89      10,548    --   73,008, n/a     spine 46.44 um
-T2   top    placement   -416.98   -7,787.82   -1.22      58        --   74,305, 80%     spine 56.16 um
-T3   top    placement   -243.02   -13,499.79  +1.98      not run   --   73,104, 80%     lane L3, halos in the DEF
-T4   top    placement   -144.75   -20,011.35  -1.75      106       --   73,248, 80%     lane L4
-L5   lane   placement   -33.86    -70.26      +2.01      not run   --   59,812, 60.0%   scan chains stitched
-L5   lane   clock tree  +1.71     0           +10.02     --        --   72,708, 65.4%   tree, then repair
-L5   lane   global rt.  +10.36    0           +10.01     0         --   73,169, 65.7%   repairs at global route
-L5   lane   detail rt.  --        --          --         --        4    73,169, 65.7%   fill cells
-L5   lane   final       +15.10    0           +7.53      --        4    73,169, 65.7%   extracted, GDS and views
-T5   top    placement   -74.52    -817.40     +2.49      not run   --   77,511, 80.3%   lane L5 routed views
-T5   top    clock tree  -0.28     -0.28       +10.02     --        --   82,380, 80.6%   tree, then repair
-T5   top    global rt.  -93.98    -25,863.70  +0.91      0         --   107,863, 81.4%  stopped before detail route
-T6   top    placement   -94.78    -6,593.79   not read   not run   --   not read        CI clone of 97cbf04, placed lane
-T5b  top    global rt.  -3.45     -47.56      -19.85     0         --   110,728, 81.4%  SDC read on routed clock wires
-T5b  top    final       -33.17    -7,713.27   -9.17      --        0    110,728, 81.4%  trial route of T5, GDS
-L6   lane   placement   -24.04    -526.19     +1.56      not run   --   not read, 61.3% full-address tags
-L6   lane   final       +30.18    0           +8.37      --        0    not read, 66.2% macro columns 2.16 um apart
-L7   lane   final       +18.04    0           +7.12      --        0    not read, 66.5% slew margins, sink slew bound
-T16  top    placement   -41.18    -84.09      not read   608       --   93,947, n/a     third timing round, placed lane
-L8   lane   final       +19.48    0           +5.63      --        0    not read, 66.5% scan enable tree repaired free
-T18  top    placement   -54.61    -115.27     +2.18      not run   --   not read        RTL of T16, lane L8 views
-T18  top    global rt.  -218.26   -4,847.74   -1.60      0         --   not read, 83.2% hold repaired at global route
-T18  top    final       -83.37    -1,951.79   -0.17      --        0    not read, 83.2% 29,349 hold buffers
-L9   lane   placement   -36.66    -1,092.68   +2.06      not run   --   61,322, 61.3%   at f1fbe91, 6 threads
-L9   lane   clock tree  +15.60    0           +9.94      --        --   not read, 65.9% SRAM leaves BUFx16f
-L9   lane   global rt.  +10.52    0           +3.11      0         --   not read, 65.8% no hold repair at global route
-L9   lane   final       +16.61    0           -2.60      --        0    72,375, 65.8%   9,854 hold buffers
-T19  top    placement   +2.29     0           +2.06      not run   --   94,089, n/a     at f1fbe91, 6 threads
-T19  top    clock tree  -66.62    -234.21     +10.00     --        --   not read, 82.2% tree, then repair
-T19  top    global rt.  -128.94   -711.79     -14.08     0         --   not read, 82.7% setup repair only
-T19  top    final       -19.18    -201.11     -18.36     --        0    123,011, 82.7%  16,237 hold buffers
-===  =====  ==========  ========  ==========  =========  ========  ===  ==============  ================================
+===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
+Run  Level  Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Cells, util.       Change
+===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
+L1   lane   placement   -34.87    -2,476.36   +3.58      not run   --   59,019, 59%        first RTL, 53,656 cells
+L2   lane   placement   -8.45     -12.29      +2.19      not run   --   58,940, 59%        RVT and SLVT scan flops barred
+L3   lane   placement   -12.98    -13.91      +0.95      not run   --   58,836, 59.7%      new RTL, halos in the DEF
+L4   lane   placement   -13.42    -86.77      +2.02      0         --   59,485, 59.9%      new RTL, LVT scan twin always
+T1   top    placement   -199.90   -52,104.81  -0.89      10,548    --   73,008, n/a        spine 46.44 um
+T2   top    placement   -416.98   -7,787.82   -1.22      58        --   74,305, 80%        spine 56.16 um
+T3   top    placement   -243.02   -13,499.79  +1.98      not run   --   73,104, 80%        lane L3, halos in the DEF
+T4   top    placement   -144.75   -20,011.35  -1.75      106       --   73,248, 80%        lane L4
+L5   lane   placement   -33.86    -70.26      +2.01      not run   --   59,812, 60.0%      scan chains stitched
+L5   lane   clock tree  +1.71     0           +10.02     --        --   72,708, 65.4%      tree, then repair
+L5   lane   global rt.  +10.36    0           +10.01     0         --   73,169, 65.7%      repairs at global route
+L5   lane   detail rt.  --        --          --         --        4    73,169, 65.7%      fill cells
+L5   lane   final       +15.10    0           +7.53      --        4    73,169, 65.7%      extracted, GDS and views
+T5   top    placement   -74.52    -817.40     +2.49      not run   --   77,511, 80.3%      lane L5 routed views
+T5   top    clock tree  -0.28     -0.28       +10.02     --        --   82,380, 80.6%      tree, then repair
+T5   top    global rt.  -93.98    -25,863.70  +0.91      0         --   107,863, 81.4%     stopped before detail route
+T6   top    placement   -94.78    -6,593.79   not read   not run   --   not read           CI clone of 97cbf04, placed lane
+T5b  top    global rt.  -3.45     -47.56      -19.85     0         --   110,728, 81.4%     SDC read on routed clock wires
+T5b  top    final       -33.17    -7,713.27   -9.17      --        0    110,728, 81.4%     trial route of T5, GDS
+L6   lane   placement   -24.04    -526.19     +1.56      not run   --   not read, 61.3%    full-address tags
+L6   lane   final       +30.18    0           +8.37      --        0    not read, 66.2%    macro columns 2.16 um apart
+L7   lane   final       +18.04    0           +7.12      --        0    not read, 66.5%    slew margins, sink slew bound
+T16  top    placement   -41.18    -84.09      not read   608       --   93,947, n/a        third timing round, placed lane
+L8   lane   final       +19.48    0           +5.63      --        0    not read, 66.5%    scan enable tree repaired free
+T18  top    placement   -54.61    -115.27     +2.18      not run   --   not read           RTL of T16, lane L8 views
+T18  top    global rt.  -218.26   -4,847.74   -1.60      0         --   not read, 83.2%    hold repaired at global route
+T18  top    final       -83.37    -1,951.79   -0.17      --        0    not read, 83.2%    29,349 hold buffers
+L9   lane   placement   -36.66    -1,092.68   +2.06      not run   --   61,322, 61.3%      at f1fbe91, 6 threads
+L9   lane   clock tree  +15.60    0           +9.94      --        --   not read, 65.9%    SRAM leaves BUFx16f
+L9   lane   global rt.  +10.52    0           +3.11      0         --   not read, 65.8%    no hold repair at global route
+L9   lane   final       +16.61    0           -2.60      --        0    72,375, 65.8%      9,854 hold buffers
+T19  top    placement   +2.29     0           +2.06      not run   --   94,089, n/a        at f1fbe91, 6 threads
+T19  top    clock tree  -66.62    -234.21     +10.00     --        --   not read, 82.2%    tree, then repair
+T19  top    global rt.  -128.94   -711.79     -14.08     0         --   not read, 82.7%    setup repair only
+T19  top    final       -19.18    -201.11     -18.36     --        0    123,011, 82.7%     16,237 hold buffers
+T21  top    final       -30.02    -167.53     -38.00     --        0    not read, 83.0%    RTL of f548320, clean clone
+===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
 counts the eight lanes as macros, and was not kept for T1. The records

@@ -73,13 +73,13 @@ read with the three parasitic estimates below. The global route's estimate
 of the clock wires is slower than the extracted wires by about 110 ps and
 spreads the arrivals by 100 ps, where the extracted tree spreads them by 44.
 
-===============================  ============  ============  =========
-Clock parasitics                 Earliest (ps) Latest (ps)   Spread
-===============================  ============  ============  =========
-placement estimate (tree stage)  617.9         637.1         19.2
-global route estimate            709.9         811.2         101.3
-extracted after routing (T5b)    580.5         624.3         43.8
-===============================  ============  ============  =========
+===============================  =============  ============  =========
+Clock parasitics                 Earliest (ps)  Latest (ps)   Spread
+===============================  =============  ============  =========
+placement estimate (tree stage)  617.9          637.1         19.2
+global route estimate            709.9          811.2         101.3
+extracted after routing (T5b)    580.5          624.3         43.8
+===============================  =============  ============  =========
 
 With the port budgets measured from the register nearest the mean of the
 global route's arrivals, the global route ended at WNS -3.45 ps and TNS
