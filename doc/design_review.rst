@@ -176,10 +176,10 @@ The findings are listed below.
 |       | an empty half of the staging register.       |          |                                              |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | R2-2  | A lane port is a register on both sides, so  | high     | The lane's request and result channels are   | In runs 1 to 6 and 8 to 11, result_ready and req_ready   |
-|       | a ready that the lane registers before use   |          | credited. The lane starts with 4 credits on  | are held low at random in 25% of cycles, and every       |
-|       | is one cycle late. With valid/ready the lane |          | each, and every ready pulse returns one      | result is compared bit for bit with the model. The lane  |
-|       | then sends a transfer twice, or loses one,   |          | entry of a four-entry queue in the spine's   | asserts that its queues never overflow and that its      |
-|       | when ready falls.                            |          | merge stage. No pin changes.                 | credits never exceed 4.                                  |
+|       | a ready that the lane registers before use   |          | credited. The lane starts with 4 request and | are held low at random in 25% of cycles, and every       |
+|       | is one cycle late. With valid/ready the lane |          | 3 result credits, and every ready pulse      | result is compared bit for bit with the model. The lane  |
+|       | then sends a transfer twice, or loses one,   |          | returns one entry of a queue of that depth   | asserts that its queues never overflow and that its      |
+|       | when ready falls.                            |          | in the spine's merge stage. No pin changes.  | credits never exceed their start values.                 |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | R2-3  | The top's static IR analysis has no current  | high     | The top's IR analysis takes each lane's      | The lane's static drop passed in its whole run L7, each  |
 |       | for the lanes, which draw most of the        |          | power from that lane's own workload run,     | rail within 1.5%. No IR analysis of the top has run, so  |

@@ -318,11 +318,12 @@ revision setup discards kind 1, and lanes never receive it.
 --------------------------------
 
 The request and result channels of a lane are credited. After reset the lane
-holds 4 credits on each. It raises ``req_valid`` (``res_valid``) for one cycle
+holds 4 request credits and 3 result credits. It raises ``req_valid`` (``res_valid``) for one cycle
 per transfer, and only while it holds a request (result) credit. Every cycle
 with ``req_ready`` (``res_ready``) high returns one credit. The top keeps a
-four-entry queue per lane and channel in the spine's merge stage, takes every
-transfer into it and pulses ready once for each entry that it pops.
+queue per lane and channel in the spine's merge stage, with four entries for
+requests and three for results, takes every transfer into it and pulses ready
+once for each entry that it pops.
 
 3.4  Fill
 ---------
@@ -370,7 +371,7 @@ rays held               top, one per lane    0         +1 at dispatch, -1 when
                                                        the merge stage
 request credits         each lane            4         -1 per request, +1 per
                                                        req_ready cycle
-result credits          each lane            4         -1 per result, +1 per
+result credits          each lane            3         -1 per result, +1 per
                                                        res_ready cycle
 slot state (16 slots)   each lane            free      lookup, fill, release,
                                                        kind 0 (section 6)

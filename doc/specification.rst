@@ -272,7 +272,9 @@ stalls, so the block returns the credit of each beat as it is taken.
 4.7  Result collector
 ---------------------
 
-Results enter their queues in the same way as requests. The collector picks
+Results enter their queues in the same way as requests, into three entries a
+lane. A lane retires a ray every few dozen cycles at most, so three credits
+over a round trip of about six cycles never hold a lane back. The collector picks
 one of the eight queues or the setup's retire queue round-robin, with the
 grant chosen a cycle ahead, takes the record through a register per column of
 lanes, converts depth and times to FP32 (a leading-one search and the 65-entry
@@ -294,7 +296,8 @@ ray port               2       pin registers with no logic before them, then one
 ray setup              22      capture, decode, reciprocals, products, clipping, entry
                                cell, boundary times
 dispatch               3       trunk, spine centre, column of lanes
-merge queue            2       push register, then one of four entries
+merge queue            2       push register, then one of four entries (requests) or
+                               three (results)
 brick fetch            1       merged request
 result collector       6       column of lanes, record, table and magnitudes, leading one
                                and interpolation products, normalisation, FP32 packing

@@ -44,7 +44,8 @@ module vtu_brick_fetch
 
   for (genvar k = 0; k < LANES; k++) begin : g_queue
     vtu_lane_queue #(
-      .WIDTH (ENTRY_W)
+      .WIDTH (ENTRY_W),
+      .DEPTH (REQUEST_CREDITS)
     ) u_queue (
       .clk             (clk),
       .rst_n           (rst_n),

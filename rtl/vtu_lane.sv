@@ -583,7 +583,7 @@ module vtu_lane
       request_head   <= '0;
       request_tail   <= '0;
       request_count  <= '0;
-      request_credit <= 3'(LANE_CREDITS);
+      request_credit <= 3'(REQUEST_CREDITS);
       req_valid      <= 1'b0;
     end else begin
       if (request_valid)
@@ -639,7 +639,7 @@ module vtu_lane
       result_head   <= '0;
       result_tail   <= '0;
       result_count  <= '0;
-      result_credit <= 3'(LANE_CREDITS);
+      result_credit <= 3'(RESULT_CREDITS);
       res_valid     <= 1'b0;
     end else begin
       if (result_valid)
@@ -675,9 +675,9 @@ module vtu_lane
         else $error("request queue overflow");
       assert (!result_valid || (result_count < 4'(RES_QUEUE)) || result_send)
         else $error("result queue overflow");
-      assert (request_credit + {2'd0, req_ready_q} <= 3'(LANE_CREDITS) + {2'd0, request_send})
+      assert (request_credit + {2'd0, req_ready_q} <= 3'(REQUEST_CREDITS) + {2'd0, request_send})
         else $error("request credits above the limit");
-      assert (result_credit + {2'd0, res_ready_q} <= 3'(LANE_CREDITS) + {2'd0, result_send})
+      assert (result_credit + {2'd0, res_ready_q} <= 3'(RESULT_CREDITS) + {2'd0, result_send})
         else $error("result credits above the limit");
     end
   end

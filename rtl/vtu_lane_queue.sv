@@ -1,11 +1,12 @@
 // ============================================================================
-// vtu_lane_queue.sv: four-entry queue of one credited lane channel
+// vtu_lane_queue.sv: queue of one credited lane channel
 // ============================================================================
 
 module vtu_lane_queue
   import vtu_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,7 +21,7 @@ module vtu_lane_queue
   output logic             credit
 );
 
-  // The lane never holds more than LANE_CREDITS transfers unanswered, so a
+  // The lane never holds more than DEPTH transfers unanswered, so a
   // push always finds a free entry and the queue has no full flag. A push is
   // first taken into a register, which may lie near the lane, and is written
   // into an entry and counted a cycle later.
@@ -31,8 +32,8 @@ module vtu_lane_queue
   logic [1:0]       read_ptr;
   logic [2:0]       fill;
   logic [2:0]       fill_next;
-  logic [WIDTH-1:0] entry [LANE_CREDITS];
-  logic [LANE_CREDITS-1:0] entry_clk;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
   logic             credit_q;
 
   assign fill_next = fill + 3'(push_q) - 3'(pop);
@@ -58,17 +59,17 @@ module vtu_lane_queue
     end else begin
       push_q <= push;
       if (push_q) begin
-        write_ptr <= write_ptr + 2'd1;
+        write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 2'd1;
+        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
       fill       <= fill_next;
       credit_q   <= pop;
     end
   end
 
-  for (genvar i = 0; i < LANE_CREDITS; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     vtu_clock_gate u_gate (
       .clk       (clk),
       .enable    (push_q && write_ptr == 2'(i)),
@@ -97,7 +98,7 @@ module vtu_lane_queue
     .checking (checking)
   );
 
-  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push_q && !pop && fill == 3'(LANE_CREDITS)))
+  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checking) !(push_q && !pop && fill == 3'(DEPTH)))
     else $error("lane queue pushed beyond its credits");
 
 endmodule

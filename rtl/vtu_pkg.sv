@@ -5,13 +5,14 @@
 package vtu_pkg;
 
   // ------------------------------------------------------------------ sizing
-  localparam int PIPES        = 2;
-  localparam int LANES        = 8;
-  localparam int RAYS         = 8;
-  localparam int SLOTS        = 16;
-  localparam int LANE_CREDITS = 4;
-  localparam int FILL_CREDITS = 8;
-  localparam int EXIT_BOUND   = 5;
+  localparam int PIPES           = 2;
+  localparam int LANES           = 8;
+  localparam int RAYS            = 8;
+  localparam int SLOTS           = 16;
+  localparam int REQUEST_CREDITS = 4;
+  localparam int RESULT_CREDITS  = 3;
+  localparam int FILL_CREDITS    = 8;
+  localparam int EXIT_BOUND      = 5;
 
   // ------------------------------------------------------------------ ports
   localparam int RAY_W    = 288;

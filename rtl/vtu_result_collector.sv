@@ -138,7 +138,8 @@ module vtu_result_collector
 
   for (genvar k = 0; k < LANES; k++) begin : g_queue
     vtu_lane_queue #(
-      .WIDTH (RES_W)
+      .WIDTH (RES_W),
+      .DEPTH (RESULT_CREDITS)
     ) u_queue (
       .clk             (clk),
       .rst_n           (rst_n),
