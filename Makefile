@@ -203,7 +203,7 @@ lane-congestion: lane-place
 
 # Outline from the first synthesis; the result is committed and then frozen
 lane-outline: lane-synth
-	LANE_NETLIST=$(LANE_NETLIST) LANE_OUTLINE=$(ROOT)/flow/lane/outline.mk \
+	LANE_NETLIST=$(LANE_NETLIST) LANE_OUTLINE=$(ROOT)/flow/lane/outline.mk TOP_OUTLINE=$(ROOT)/flow/top/outline.mk \
 	    $(OPENROAD) -exit $(ROOT)/scripts/lane_outline.tcl | tee $(LANE)/outline.log
 
 # ----------------------------------------------------------------------------

@@ -71,3 +71,22 @@ to their lanes are untried.
 
 The south strip (12.96 um for 396 wires) and the trunk (36.02 um, of which
 753 pin wires need 22.3 um) were not changed. Neither showed overflow in T4.
+
+4. Outline at RTL freeze
+------------------------
+
+The placed top of T19 crossed the spine with 2,041 nets on its west side,
+since the column registers of dispatch, fill and results (commit df1e41c)
+give each column of lanes its own nets. The netlist's count at the lane pins
+rose to 2,006 for the same reason. At 30.81 wires per um, 2,041 wires need
+66.42 um, so the spine was widened from 56.16 um. The lane outline now takes
+the top's sizes from ``top/outline.mk`` in place of the assumed spine of
+40 um and strip of 16 um, so the lane became wider and shorter and the die
+stays at 2:1. The results are compared below.
+
+=========  ==================  ==================  =========
+Outline    Lane (um)           Die (um)            Ratio
+=========  ==================  ==================  =========
+T4 to T21  159.786 x 144.180   690.282 x 359.640   1.92:1
+freeze     168.156 x 140.940   723.816 x 363.420   1.99:1
+=========  ==================  ==================  =========

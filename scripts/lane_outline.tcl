@@ -20,6 +20,26 @@ set trunk    36.0
 set channel  6.48
 set top_edge 1.08
 
+# Once the top's outline has been derived, its sizes replace the assumed ones,
+# so that the die stays near 2:1 as the spine follows its wire count.
+if {[info exists ::env(TOP_OUTLINE)] && [file exists $::env(TOP_OUTLINE)]} {
+    set file [open $::env(TOP_OUTLINE)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^export TOP_(SPINE|STRIP|TRUNK|CHANNEL|MARGIN)\s*=\s*([0-9.]+)} $line -> name value]} {
+            switch $name {
+                SPINE   { set spine $value }
+                STRIP   { set strip $value }
+                TRUNK   { set trunk $value }
+                CHANNEL { set channel $value }
+                MARGIN  { set top_edge $value }
+            }
+        }
+    }
+    close $file
+}
+puts [format "top sizes      spine %.2f, strip %.2f, trunk %.2f, channel %.2f, margin %.2f um" \
+    $spine $strip $trunk $channel $top_edge]
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
