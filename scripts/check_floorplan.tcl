@@ -403,6 +403,7 @@ if {$level eq "top"} {
     set file [open $::env(CHECK_SOUTH_PINS)]
     foreach line [split [read $file] "\n"] {
         set port [string trim $line]
+        regsub {\[[0-9]+:[0-9]+\]$} $port {} port
         if {$port ne "" && [string index $port 0] ne "#"} {
             lappend order $port
         }

@@ -116,10 +116,16 @@ close $file
 set west_ports 0
 set east_ports 0
 foreach port $ports {
+    set low  0
+    set high -1
+    regexp {^(\w+)\[([0-9]+):([0-9]+)\]$} $port -> port low high
+    set pattern [format {^%s\[([0-9]+)\]$} $port]
     set width 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
-        if {$name eq $port || [string match "${port}\\\[*" $name]} {
+        if {$name eq $port} {
+            incr width
+        } elseif {[regexp $pattern $name -> bit] && ($high < 0 || ($bit >= $low && $bit <= $high))} {
             incr width
         }
     }

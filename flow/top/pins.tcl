@@ -14,17 +14,24 @@ set lane_width [expr {[[[ord::get_db] findMaster vtu_lane] getWidth] / double($d
 set trunk_west [expr {$margin + 2 * $lane_width + $channel}]
 set trunk_east [expr {$trunk_west + $trunk}]
 
-# Bits of a port or bus, bit 0 first
-proc bits_of {port} {
+# Bits of a port, bus or range of a bus (name[low:high]), bit 0 first
+proc bits_of {entry} {
+    set port $entry
+    set low  0
+    set high -1
+    regexp {^(\w+)\[([0-9]+):([0-9]+)\]$} $entry -> port low high
+    set pattern [format {^%s\[([0-9]+)\]$} $port]
     set bits {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
-        if {$name eq $port || [string match "${port}\\\[*" $name]} {
+        if {$name eq $port} {
+            lappend bits $name
+        } elseif {[regexp $pattern $name -> bit] && ($high < 0 || ($bit >= $low && $bit <= $high))} {
             lappend bits $name
         }
     }
     if {[llength $bits] == 0} {
-        error "south pins: no port $port"
+        error "south pins: no port $entry"
     }
     lsort -dictionary $bits
 }
