@@ -181,7 +181,7 @@ module vtu_skid_buffer #(
     logic [1:0]       waiting;
     logic             write_ptr;
     logic             read_ptr;
-    logic             out_load;
+    logic             out_hold;
     logic             out_clk;
     logic [1:0]       spare_clk;
     logic [WIDTH-1:0] spare [2];
@@ -205,7 +205,7 @@ module vtu_skid_buffer #(
     assign waiting_stalled = waiting + 2'(in_take) - 2'(load_stalled);
     assign read_ready      = read_ptr ^ load_ready;
     assign read_stalled    = read_ptr ^ load_stalled;
-    assign out_load        = out_ready ? load_ready : load_stalled;
+    assign out_hold        = out_valid_q && !out_ready;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -242,15 +242,21 @@ module vtu_skid_buffer #(
       assign spare[i] = word_q;
     end
 
+    // The clock gate opens whenever a word could load, and the ready only
+    // selects between holding and loading at the register. A clock gate
+    // stands ahead of its register tree, so a ready at its enable missed
+    // setup on the routed top.
     vtu_clock_gate u_out_gate (
       .clk       (clk),
-      .enable    (out_load),
+      .enable    (load_ready),
       .scan_en   (scan_en),
       .gated_clk (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-      out_data_q <= (waiting != '0) ? spare[read_ptr] : in_data;
+      if (!out_hold) begin
+        out_data_q <= (waiting != '0) ? spare[read_ptr] : in_data;
+      end
     end
 
     assign out_valid = out_valid_q;
