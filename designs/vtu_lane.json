@@ -50,7 +50,7 @@
     "plusargs": [
       "+case=random +seed=1",
       "+case=random +seed=2",
-      "+case=config +seed=3",
+      "+case=config,carries +seed=3",
       "+case=dr2,dr9,pending +seed=4 +fill_latency=100",
       "+case=dr3,slots +seed=5 +fill_latency=200",
       "+case=dr4,dr7,limits,ties +seed=6",

@@ -1039,6 +1039,114 @@ def case_lanes():
     return case
 
 
+def trailing_reciprocals(low, high):
+    """Magnitude with the most trailing zero bits of tdelta, for each count."""
+    found = {}
+    for magnitude in range(low, high):
+        tdelta = vm.reciprocal(magnitude)
+        zeros = (tdelta & -tdelta).bit_length() - 1
+        found.setdefault(zeros, magnitude)
+    return found
+
+
+def case_carries():
+    case = Case("carries", 121, 0x15)
+    minor = trailing_reciprocals(vm.DEAD_LIMIT, 1 << 16)
+    major = trailing_reciprocals(1 << 16, 1 << 17)
+    bases = iter(range(0x1000_0000, 1 << 40, 0x1000_0000))
+    volumes = {}
+
+    def configure(size, brick, label="dense"):
+        key = (size, label)
+        if key not in volumes:
+            volumes[key] = next(bases)
+            case.volume(volumes[key], size, lambda coord: brick)
+        case.config(0.01, 1000.0, volumes[key], size)
+
+    def line(axis, value):
+        vector = [0.0, 0.0, 0.0]
+        vector[axis] = value
+        return vector
+
+    def stretched(axis, bricks):
+        return tuple(bricks if a == axis else 1 for a in range(3))
+
+    dense = uniform_brick(40)
+
+    # Setup negates the box length times tdelta for a negative direction, and
+    # a carry then runs through its trailing zeros. These rays enter through
+    # the far face of a minor axis with 1 to 20 such zeros (tdelta gives up to
+    # 14, the brick count the rest), so the entry time is the negated term.
+    for axis in range(3):
+        ahead = (axis + 1) % 3
+        for zeros in range(1, 21):
+            bricks = 1 << max(0, zeros - 14)
+            slope = minor[min(zeros, 14)] / 65536
+            gap = max(1, int(3.5 * slope * 4096)) / 4096
+            configure(stretched(axis, bricks), dense)
+            origin = [3.5, 3.5, 3.5]
+            origin[axis] = 8 * bricks + gap
+            origin[ahead] = 0.5
+            direction = line(axis, -slope)
+            direction[ahead] = 1.0
+            case.ray(origin, direction)
+
+    # The origin times tdelta is negated for a positive origin and direction.
+    # These rays leave through the far face of their only live axis, and the
+    # product ends in 1 to 31 zero bits.
+    for axis in range(3):
+        for zeros in range(1, 32):
+            own = min(11, zeros)
+            power = zeros - 12 - own
+            configure(stretched(axis, 1 << max(0, power - 2)), dense)
+            origin = [3.5, 3.5, 3.5]
+            origin[axis] = 2.0 ** power
+            case.ray(origin, line(axis, major[own] / 65536))
+
+    # A carry below bit 12 of that product shows only when it moves the exit
+    # time across a whole unit, so these origins give a product whose low 12
+    # bits hold a single one at bit 1 to 11.
+    tdelta = vm.reciprocal(major[0])
+    for axis in range(3):
+        for zeros in range(1, 12):
+            fixed = next(value for value in range(1, 8 << vm.FRAC_BITS)
+                         if (value * tdelta) & 0xFFF == 1 << zeros)
+            configure((1, 1, 1), dense)
+            origin = [3.5, 3.5, 3.5]
+            origin[axis] = fixed / 4096
+            case.ray(origin, line(axis, major[0] / 65536))
+
+    # A negative t_min is negated in setup, and again as the entry time when
+    # it binds, and a negative t_max likewise as the exit. The segment starts
+    # half a cell inside the volume, and the bound is a power of two, so the
+    # terms end in 1 to 20 zero bits.
+    for axis in range(3):
+        for zeros in range(1, 21):
+            back = 2.0 ** (zeros - 12)
+            configure(stretched(axis, 1 << max(0, zeros - 14)), dense)
+            origin = [3.5, 3.5, 3.5]
+            origin[axis] = back + 0.5
+            case.ray(origin, line(axis, 1.0), -back, 2.0 - back)
+            origin[axis] = back + 2.5
+            case.ray(origin, line(axis, 1.0), -back - 2.0, -back)
+
+    # A negative origin is negated for the entry cell. These rays start at a
+    # power of two below the volume, t_min puts them half a cell inside, and
+    # density begins in the upper half of the brick, so a wrong entry point
+    # moves the first hit.
+    for axis in range(3):
+        upper = vm.Brick(sum(1 << vm.cell_index(*c) for c in cells() if c[axis] >= 4), [60] * 512)
+        for zeros in range(1, 25):
+            back = 2.0 ** (zeros - 12)
+            configure((1, 1, 1), upper, f"upper half {axis}")
+            origin = [3.25, 3.25, 3.25]
+            origin[axis] = -back
+            direction = line(axis, 1.0)
+            direction[(axis + 1) % 3] = 2.0 ** -12
+            case.ray(origin, direction, back + 0.5)
+    return case
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -1064,6 +1172,7 @@ CASES = {
     "leaks":    case_leaks,
     "pending":  case_pending,
     "limits":   case_limits,
+    "carries":  case_carries,
 }
 
 

@@ -36,11 +36,6 @@ module vtu_l1_model (
   localparam logic [47:0] BRICK_BYTES  = 48'd576;
   localparam int          MAX_CREDITS  = 8;
   localparam int          MAX_REQUESTS = 256;
-  localparam int          MEMORY_WORDS = 32768;
-
-  // Words that the image does not name keep this pattern after a load, which
-  // is how a missing or empty image file is told apart from a real one.
-  localparam logic [255:0] WORD_UNSET = {8{32'h5a0f_c3a5}};
 
   // ------------------------------------------------------------------ options
   int          seed;
@@ -83,35 +78,30 @@ module vtu_l1_model (
   longint now;
 
   // ------------------------------------------------------------------ memory image
-  logic [255:0] memory  [0:MEMORY_WORDS-1];
-  logic [255:0] scratch [0:MEMORY_WORDS-1];
+  // The image is sparse and keyed by the 32-byte word address, so a volume
+  // may lie anywhere in the 48-bit address space.
+  logic [255:0] memory  [longint];
+  logic [255:0] scratch [longint];
 
   function automatic int load_image(string path, bit clear);
-    int count;
-    count = 0;
-    foreach (scratch[w])
-      scratch[w] = WORD_UNSET;
+    scratch.delete();
     $readmemh(path, scratch);
-    foreach (scratch[w]) begin
-      if (scratch[w] !== WORD_UNSET) begin
-        memory[w] = scratch[w];
-        count++;
-      end else if (clear) begin
-        memory[w] = '0;
-      end
-    end
-    return count;
+    if (clear)
+      memory.delete();
+    foreach (scratch[w])
+      memory[w] = scratch[w];
+    return scratch.size();
+  endfunction
+
+  function automatic logic [255:0] word_at(logic [42:0] word);
+    return memory.exists(longint'(word)) ? memory[longint'(word)] : '0;
   endfunction
 
   function automatic logic [255:0] beat_data(logic [47:0] address, int beat);
     logic [47:0]  byte_address;
-    logic [14:0]  word;
-    logic [14:0]  next_word;
     logic [511:0] pair;
     byte_address = address + 48'(32 * beat);
-    word         = byte_address[19:5];
-    next_word    = word + 15'd1;
-    pair         = {memory[next_word], memory[word]};
+    pair         = {word_at(byte_address[47:5] + 43'd1), word_at(byte_address[47:5])};
     return 256'(pair >> (8 * byte_address[4:0]));
   endfunction
 
@@ -127,8 +117,7 @@ module vtu_l1_model (
     logic [5:0]  brick_x;
     logic [5:0]  brick_y;
     logic [5:0]  brick_z;
-    if (address < base)
-      return 0;
+    // Brick addresses wrap modulo 2^48, so the offset is taken in 48 bits.
     offset = address - base;
     if (offset % BRICK_BYTES != 0)
       return 0;
@@ -208,8 +197,8 @@ module vtu_l1_model (
     if (!found)
       report($sformatf("request address %h (lane %0d slot %0d) lies in no volume configured for rays in flight (epochs %0d to %0d)",
                        address, tag[6:4], tag[3:0], oldest_epoch, newest_epoch));
-    if (address + BRICK_BYTES > 48'h10_0000)
-      report($sformatf("request address %h is beyond the memory image", address));
+    if (!memory.exists(longint'(address[47:5])))
+      report($sformatf("request address %h holds no brick in the memory image", address));
 
     // A second request of one lane for one address is legal only when a
     // kind 0 packet lies between the two rays that caused them, which cannot

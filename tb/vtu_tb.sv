@@ -4,6 +4,172 @@
 
 `timescale 1ns/1ps
 
+// ============================================================================
+// Early-exit probes
+// ============================================================================
+
+// The probes are bound into the stepping pipes, so they are compiled only
+// with VTU_EARLY_EXIT defined. Sign-off's bench must not reach inside the
+// design, and its netlist runs have no pipe to bind to.
+`ifdef VTU_EARLY_EXIT
+
+// A ray is counted from the grant of its retiring sample's density read
+// (cycle 0) to the last cycle in which a pipe moves it to another cell.
+package vtu_early_exit;
+
+  int     limit      = 7;
+  int     probes     = 0;
+  int     worst      = -1;
+  int     retires    = 0;
+  int     violations = 0;
+  int     unmatched  = 0;
+  string  lanes [$];
+
+  // keyed by 8 * lane + ray context
+  longint granted_at [int];
+  longint moved_at   [int];
+
+  function automatic int lane_number(string path);
+    foreach (lanes[i])
+      if (lanes[i] == path)
+        return i;
+    lanes.push_back(path);
+    return lanes.size() - 1;
+  endfunction
+
+  // path without its last levels, which are dot-separated
+  function automatic string parent(string path, int levels);
+    int cut;
+    cut = path.len();
+    for (int i = path.len() - 1; i >= 0 && levels > 0; i--) begin
+      if (path[i] == ".") begin
+        cut = i;
+        levels--;
+      end
+    end
+    return path.substr(0, cut - 1);
+  endfunction
+
+endpackage
+
+// One probe sits in every stepping pipe. The retire that a pipe receives
+// must follow the grant of the same ray's read by exactly four cycles, as
+// the sample path never stalls, so the grant is found in a four-cycle
+// history. A ray may leave one pipe and be loaded into the other, so the
+// record is kept per lane.
+module vtu_early_exit_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       granted,
+  input logic [2:0] granted_ray,
+  input logic       retire_valid,
+  input logic [2:0] retire_ray,
+  input logic       moved,
+  input logic [2:0] moved_ray,
+  input logic       loaded,
+  input logic [2:0] loaded_ray
+);
+
+  import vtu_early_exit::*;
+
+  localparam int LEVELS_BELOW_LANE = 3;
+  localparam int RETIRE_DELAY      = 4;
+  localparam int SHOWN             = 4;
+
+  string           path;
+  int              lane;
+  longint          cycle = 0;
+  logic [4:1]      history_valid = '0;
+  logic [4:1][2:0] history_ray;
+
+  initial begin
+    path = $sformatf("%m");
+    lane = lane_number(parent(path, LEVELS_BELOW_LANE));
+    probes++;
+  end
+
+  function automatic void note(int key, longint at);
+    int cycles;
+    cycles = int'(at - granted_at[key]);
+    if (cycles > worst)
+      worst = cycles;
+    if (cycles > limit) begin
+      violations++;
+      if (violations <= SHOWN)
+        $display("ERROR %s: ray %0d moved %0d cycles after its retiring read was granted, limit %0d",
+                 lanes[lane], key % 8, cycles, limit);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int key;
+    cycle++;
+    if (!rst_n) begin
+      for (int ray = 0; ray < 8; ray++) begin
+        granted_at.delete(8 * lane + ray);
+        moved_at.delete(8 * lane + ray);
+      end
+      history_valid = '0;
+    end else begin
+
+      // retire
+      if (retire_valid) begin
+        key = 8 * lane + int'(retire_ray);
+        if (history_valid[RETIRE_DELAY] && history_ray[RETIRE_DELAY] == retire_ray) begin
+          granted_at[key] = cycle - RETIRE_DELAY;
+          retires++;
+          if (moved_at.exists(key) && moved_at[key] >= granted_at[key])
+            note(key, moved_at[key]);
+        end else begin
+          unmatched++;
+          if (unmatched <= SHOWN)
+            $display("ERROR %s: retire of ray %0d without a read of that ray granted %0d cycles before",
+                     path, retire_ray, RETIRE_DELAY);
+        end
+      end
+
+      // moves
+      if (moved) begin
+        key = 8 * lane + int'(moved_ray);
+        moved_at[key] = cycle;
+        if (granted_at.exists(key))
+          note(key, cycle);
+      end
+
+      // a load starts a new ray in the context
+      if (loaded) begin
+        key = 8 * lane + int'(loaded_ray);
+        granted_at.delete(key);
+        moved_at.delete(key);
+      end
+
+      history_valid = {history_valid[3:1], granted};
+      history_ray   = {history_ray[3:1], granted_ray};
+    end
+  end
+
+endmodule
+
+// probes
+bind vtu_step_pipe vtu_early_exit_probe u_early_exit_probe (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .granted      (dreq_valid && dreq_grant),
+  .granted_ray  (test_ray),
+  .retire_valid (retire_valid),
+  .retire_ray   (retire_ray),
+  .moved        (s2_valid && !cancel2 && !stall && !s2_fresh),
+  .moved_ray    (s2_state.ray),
+  .loaded       (load_fire),
+  .loaded_ray   (load_ray)
+);
+
+`endif
+
+// ============================================================================
+// Testbench
+// ============================================================================
+
 module vtu_tb;
 
   // ------------------------------------------------------------------ limits
@@ -254,6 +420,27 @@ module vtu_tb;
     $display("FIGURE cycles %0d", cycle);
     if (window_cycles > 0)
       $display("FIGURE steps_per_kcycle %0d", window_steps * 1000 / window_cycles);
+
+    // early exit
+`ifdef VTU_EARLY_EXIT
+    total += vtu_early_exit::unmatched;
+    if (vtu_early_exit::probes == 0) begin
+      $display("ERROR early exit not measured: no stepping pipe carries a probe");
+      total++;
+    end else if (vtu_early_exit::retires == 0) begin
+      $display("early exit not measured: no ray retired in a pipe");
+    end else begin
+      $display("FIGURE early_exit_cycles %0d", vtu_early_exit::worst);
+      if (vtu_early_exit::worst > vtu_early_exit::limit) begin
+        $error("a ray moved %0d cycles after its retiring read was granted, beyond the limit of %0d (%0d moves over it)",
+               vtu_early_exit::worst, vtu_early_exit::limit, vtu_early_exit::violations);
+        total++;
+      end
+    end
+`else
+    $display("early exit not measured: the bench is built without VTU_EARLY_EXIT");
+`endif
+
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -916,6 +1103,10 @@ module vtu_tb;
       max_errors = 10;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 400000;
+`ifdef VTU_EARLY_EXIT
+    if (!$value$plusargs("early_exit_limit=%d", vtu_early_exit::limit))
+      vtu_early_exit::limit = 7;
+`endif
     if (!$value$plusargs("case_root=%s", case_root))
       case_root = "tests/cases";
     // A probe is PACKET, CASE:PACKET or either followed by xROUNDS, and
