@@ -42,6 +42,7 @@ COMMON_FLOW = flow/common/asap7.mk flow/common/scan_swap.tcl flow/common/tapcell
 PLACE_FLOW  = flow/common/scan_stitch.tcl
 CTS_FLOW    = flow/common/cts_pre.tcl flow/common/cts_post.tcl
 ROUTE_FLOW  = scripts/stage_figures.py flow/common/grt_pre.tcl flow/common/grt_post.tcl
+ECO_FLOW    = tools/hooks/route_eco.tcl
 
 # Global route passes on to detailed routing only with no overflow and a
 # slow-corner WNS no worse than this, in ps
@@ -57,7 +58,8 @@ LANE_VIEWS_KEY := $(call key,$(LANE_SDC),$(LANE_PLACE_KEY))
 LANE_CTS_KEY   := $(call key,$(CTS_FLOW),$(LANE_PLACE_KEY))
 LANE_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(LANE_CTS_KEY))
 LANE_ROUTE_KEY := $(call key,$(ROUTE_FLOW),$(LANE_GRT_KEY) $(GRT_LIMITS))
-LANE_FINAL_KEY := $(call key,$(LANE_SDC),$(LANE_ROUTE_KEY))
+LANE_ECO_KEY   := $(call key,$(ECO_FLOW),$(LANE_ROUTE_KEY))
+LANE_FINAL_KEY := $(call key,$(LANE_SDC),$(LANE_ECO_KEY))
 
 # The top reads the placed lane's views, or the routed lane's with
 # LANE_ABSTRACT = 6_final
@@ -71,7 +73,25 @@ TOP_PLACE_KEY := $(call key,$(PLACE_FLOW) flow/top/place.mk,$(TOP_FLOORPLAN_KEY)
 TOP_CTS_KEY   := $(call key,$(CTS_FLOW),$(TOP_PLACE_KEY))
 TOP_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call key,$(ROUTE_FLOW),$(TOP_GRT_KEY) $(GRT_LIMITS))
-TOP_FINAL_KEY := $(call key,flow/top/final_rc.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY   := $(call key,$(ECO_FLOW),$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call key,flow/top/final_rc.tcl,$(TOP_ECO_KEY))
+
+# ----------------------------------------------------------------------------
+# Repair of the routed design
+# ----------------------------------------------------------------------------
+
+# route_eco: flow call of the level, its log folder, log
+# Setup, hold, slew and load are repaired on extracted parasitics of the
+# routed design and the changed nets routed again. The hook reads the route
+# stage's own 5_3_fillcell.odb, so that the stage can run again on the same
+# input.
+route_eco = $(1) run RUN_SCRIPT=$(ROOT)/tools/hooks/route_eco.tcl ECO_SOURCE=5_3_fillcell \
+    RUN_LOG_NAME_STEM=5_4_eco OR_ARGS='-metrics $(2)/5_4_eco.json' > $(3) 2>&1
+
+# eco_result: results folder
+# The final stage of the flow reads 5_route.odb and 5_route.sdc, so the
+# repaired design takes their place.
+eco_result = cp $(1)/5_4_eco.odb $(1)/5_route.odb && cp $(1)/5_4_eco.sdc $(1)/5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -88,7 +108,7 @@ SRAM_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-outline
-.PHONY: lane-cts lane-grt lane-route lane-final
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final
 lane-synth:     $(LANE)/stamps/synth.$(LANE_SYNTH_KEY)
 lane-floorplan: $(LANE)/stamps/floorplan.$(LANE_FLOORPLAN_KEY)
 lane-place:     $(LANE)/stamps/place.$(LANE_PLACE_KEY)
@@ -96,6 +116,7 @@ lane-views:     $(LANE)/stamps/views.$(LANE_VIEWS_KEY)
 lane-cts:       $(LANE)/stamps/cts.$(LANE_CTS_KEY)
 lane-grt:       $(LANE)/stamps/grt.$(LANE_GRT_KEY)
 lane-route:     $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
+lane-eco:       $(LANE)/stamps/eco.$(LANE_ECO_KEY)
 lane-final:     $(LANE)/stamps/final.$(LANE_FINAL_KEY)
 
 $(LANE)/stamps/synth.$(LANE_SYNTH_KEY):
@@ -169,12 +190,19 @@ $(LANE)/stamps/route.$(LANE_ROUTE_KEY): | $(LANE)/stamps/grt.$(LANE_GRT_KEY)
 	$(call figures,$(LANE),route,$(LANE_LOGS)/5_2_route.json,--routed vtu_lane_router_drc)
 	touch $@
 
+$(LANE)/stamps/eco.$(LANE_ECO_KEY): | $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
+	rm -f $(LANE)/stamps/eco.*
+	$(call timed,$(LANE),eco,$(call route_eco,$(LANE_PNR),$(LANE_LOGS),$(LANE)/eco.log))
+	$(call figures,$(LANE),eco,$(LANE_LOGS)/5_4_eco.json,--routed vtu_lane_router_drc)
+	$(call eco_result,$(LANE_RESULTS))
+	touch $@
+
 # The final views are written from the routed lane with its extracted
 # parasitics, each corner in a session of its own, as the placed views are.
 LANE_FINAL_VIEWS := $(LANE)/views_final
 LANE_FINAL_VIEW_RESULTS := $(LANE)/results/asap7/vtu_lane/final_views
 
-$(LANE)/stamps/final.$(LANE_FINAL_KEY): | $(LANE)/stamps/route.$(LANE_ROUTE_KEY)
+$(LANE)/stamps/final.$(LANE_FINAL_KEY): | $(LANE)/stamps/eco.$(LANE_ECO_KEY)
 	rm -f $(LANE)/stamps/final.*
 	$(call timed,$(LANE),final,$(LANE_PNR) do-finish > $(LANE)/final.log 2>&1)
 	$(call timed,$(LANE),gds,$(LANE_PNR) do-gds > $(LANE)/gds.log 2>&1)
@@ -220,13 +248,14 @@ TOP_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP) 
                SDC_FILE=$(ROOT)/$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-outline
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 top-synth:     $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP)/stamps/place.$(TOP_PLACE_KEY)
 top-cts:       $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 top-grt:       $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 top-route:     $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+top-eco:       $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 top-final:     $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(TOP_LANE_STAMP)
@@ -279,7 +308,14 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): | $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 	$(call figures,$(TOP),route,$(TOP_LOGS)/5_2_route.json,--routed vtu_router_drc)
 	touch $@
 
-$(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+$(TOP)/stamps/eco.$(TOP_ECO_KEY): | $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+	rm -f $(TOP)/stamps/eco.*
+	$(call timed,$(TOP),eco,$(call route_eco,$(TOP_PNR),$(TOP_LOGS),$(TOP)/eco.log))
+	$(call figures,$(TOP),eco,$(TOP_LOGS)/5_4_eco.json,--routed vtu_router_drc)
+	$(call eco_result,$(TOP_RESULTS))
+	touch $@
+
+$(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 	test -f $(TOP_LANE_VIEWS)/vtu_lane.gds || { echo "top-final needs the routed lane: LANE_ABSTRACT=6_final"; exit 1; }
 	rm -f $(TOP)/stamps/final.*
 	$(call timed,$(TOP),final,$(TOP_PNR) do-finish > $(TOP)/final.log 2>&1)

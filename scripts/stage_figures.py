@@ -11,6 +11,7 @@ FIGURES = [
     ("tns_ps", "__timing__setup__tns"),
     ("hold_ps", "__timing__hold__ws"),
     ("drc", "__route__drc_errors"),
+    ("cells", "__design__instance__count__stdcell"),
     ("area_um2", "__design__instance__area"),
     ("utilization", "__design__instance__utilization"),
 ]

@@ -55,3 +55,13 @@ export CTS_SRAM_LEAF_BUFFER   = BUFx16f_ASAP7_75t_R
 # and load are repaired once more after the timing repairs.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/common/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl
+
+# Repair of the routed design
+# Setup aims 15 ps past zero. After a repair of the routed top of T21 that
+# aimed at 10, sign-off read port paths up to 13.5 ps worse than the flow,
+# since its extracted clock reaches the mean register about 17 ps later.
+# Hold keeps HOLD_SLACK_MARGIN, and slew and load SLEW_MARGIN and CAP_MARGIN.
+# A round is a repair, a detailed route and an extraction, and three leave
+# one in hand over the two that the top of T21 kept.
+export ECO_SETUP_MARGIN = 15
+export ECO_ROUNDS       = 3
