@@ -129,3 +129,30 @@ fourstate-netlist: $(SIM_CELLS)
 	$(call simulate,fourstate_tb,$(ROOT)/tb/fourstate_tb.sv $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) \
 	    $(SRAM_SIMS) $(SIM_CELLS),$(SIM_OUT)/fourstate/netlist.log,+idle=$(FOURSTATE_IDLE) +scan_out=0)
 	grep -q '^fourstate vtu: pass' $(SIM_OUT)/fourstate/netlist.log
+
+# ----------------------------------------------------------------------------
+# Early-exit bound
+# ----------------------------------------------------------------------------
+
+# The twelve bench runs of design.json, built with the probes on the
+# stepping pipes. Each run must end in BENCH PASS, because the simulator
+# exits 0 on a bench that fails without $error. The bench fails a run whose
+# figure is above the limit, and at least one run must print the figure.
+EARLY_EXIT_RUNS := $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ROOT)/design.json | tr ' ' '~')
+BENCH_SOURCES   := $(addprefix $(ROOT)/,$(TOP_SOURCES) tb/vtu_l1_model.sv tb/vtu_tb.sv)
+EARLY_EXIT_LIMIT ?= 7
+
+.PHONY: early-exit
+early-exit: $(SIM_CELLS)
+	mkdir -p $(SIM_OUT)/early_exit
+	cd $(ROOT) && failed=0; run=0; \
+	for args in $(EARLY_EXIT_RUNS); do \
+	    run=$$((run + 1)); log=$(SIM_OUT)/early_exit/run_$$run.log; \
+	    $(POPPY) sim $(SIM_OPTIONS) --top vtu_tb $(BENCH_SOURCES) $(SRAM_SIMS) $(SIM_CELLS) \
+	        +define+VTU_EARLY_EXIT $$(echo $$args | tr '~' ' ') +early_exit_limit=$(EARLY_EXIT_LIMIT) \
+	        +period_ns=0.8333 > $$log 2>&1; \
+	    grep -q '^BENCH PASS' $$log || { failed=$$((failed + 1)); echo "run $$run failed: $$args"; }; \
+	done; \
+	worst=$$(grep -h '^FIGURE early_exit_cycles' $(SIM_OUT)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
+	echo "early exit: $$run runs, $$failed fail, largest $${worst:-none} cycles (limit $(EARLY_EXIT_LIMIT))"; \
+	test $$failed -eq 0 && test -n "$$worst"
