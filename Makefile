@@ -402,6 +402,7 @@ ci-function:
 	$(SIGNOFF) run signoff/vtu_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lane_function
 	$(SIGNOFF) run signoff/vtu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/top_function
 	$(PYTHON) model/check_walk.py
+	$(MAKE) --no-print-directory early-exit
 
 ci-early: place
 	$(SIGNOFF) run signoff/vtu_lane.toml --early $(LANE_RESULTS)/3_place.def -j $(THREADS) --out $(CI_OUT)/lane_early
@@ -442,7 +443,7 @@ signoff-top:
 # steps that failed are listed at the end.
 SIGNOFF_STEPS = signoff-lane signoff-top check-routed equiv-lane equiv-top flat-timing \
                 clock-figures vt-share ir-sum scan-shift-lane scan-shift-top \
-                fourstate fourstate-random
+                fourstate fourstate-random early-exit
 
 signoff:
 	$(MAKE) --no-print-directory route

@@ -206,13 +206,23 @@ names the placed DEF.
 6. Early-exit bound
 -------------------
 
-No script was written. The RTL asserts in every step pipe that a ray does
-not step later than ``EXIT_BOUND`` (5) cycles after the density address of
-its retiring sample issued, and a failed assertion fails the bench. The
-bench prints only ``FIGURE cycles`` and ``FIGURE steps_per_kcycle``, so no
-log gives the largest number of cycles seen. A check against the limit of 7
-needs a ``FIGURE`` line of that largest age, collected in the testbench from
-the step pipes at each step of an armed ray.
+``make early-exit`` (``tools/sim.mk``) runs the twelve bench runs of
+``design.json`` in the simulator, built with ``VTU_EARLY_EXIT``. The bench
+then binds a probe to every stepping pipe and counts, for each retire, the
+cycles from the bank grant of the retiring sample's density read (cycle 0)
+to the last cycle in which a pipe moved that ray. It prints the largest
+count as ``FIGURE early_exit_cycles`` and fails the run above the limit
+(``EARLY_EXIT_LIMIT``, 7 by default). The target passes only if every run
+ends in ``BENCH PASS`` and at least one prints the figure. On the RTL of
+commit fc78905 it gave::
+
+    early exit: 12 runs, 0 fail, largest 3 cycles (limit 7)
+
+Ten runs printed 3, and the runs of cases ``dr8`` and ``evict,workload``
+retire no ray in a pipe. The RTL's own assertion (``EXIT_BOUND`` = 5 cycles
+from the issue to the next step that a ray could take) holds in every bench
+run as well. The count stops at the ray's last step, so it is lower than
+the bound, which counts to the step that the retire cancels.
 
 7. Failures on bad inputs
 -------------------------
@@ -244,6 +254,7 @@ IR sum           early report with no ir check               ``FAIL  top: ... ho
 IR sum           top report edited to 1.2% on VDD            ``FAIL  VDD: top drop 1.200% over its share of 1%``
 IR sum           top report with a drop written in words     ``FAIL  top: unread drop ...: drop/VDD: about half a
                                                              percent``
+early exit       ``EARLY_EXIT_LIMIT=2``                      ``early exit: 12 runs, 10 fail, largest 3 cycles (limit 2)``
 ===============  ==========================================  ==============================================================
 
 Each check also passed once: flat timing in ``shift`` at the slow corner,
@@ -258,5 +269,4 @@ The items below were not run, or not on the layouts they are meant for.
 * Flat timing and clock figures of the routed top, and the IR sum with a
   top report, since the top is not routed.
 * Flat timing with propagated clocks on a current layout.
-* The early-exit bound, for want of a figure in the bench's logs.
 * Whole sign-off runs of either level.
