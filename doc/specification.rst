@@ -431,31 +431,34 @@ placement follows it. Each lane is one spine hop from its dispatch, fill and
 merge registers. The three spine stages cover up to 286 um from the trunk's
 edge to the far end of an outer lane.
 
-5.4  Outline after the first synthesis
---------------------------------------
+5.4  Outline at RTL freeze
+--------------------------
 
-The first synthesis replaced the estimates above. The lane synthesized to
-53,961 cells (runs/size.rst), so at 58% utilization its outline is
-159.786 x 144.180 um. The lane pins of one side of the trunk carry 1,426
-nets, more than the 827 of section 5.2, because each lane keeps its own
-request and result ports up to the merge stages, which spread along the
-spine. The placed top crossed 1,720 nets beside the trunk. A spine of
-46.44 um overflowed a trial global route by 10,548 tracks, and one of
-56.16 um by 58 (runs/top_spine.rst). The dimensions in use are listed below.
+The first synthesis replaced the estimates above, and the outline was
+derived again from the frozen RTL. The lane synthesized to 55,549 cells, so
+at 58% utilization its core holds 23,037 um2 (flow/README.rst, section 4).
+The lane pins of one side of the trunk carry 2,006 nets, more than the 827 of
+section 5.2, because each lane keeps its own request and result ports up to
+the merge stages and each column of lanes has its own spine registers. The
+placed top crossed 2,041 nets beside the trunk, which at 30.81 wires per um
+need a spine of 66.42 um (runs/top_spine.rst). The lane is made wider than
+tall so that the die stays at 2:1. The dimensions are listed below.
 
 ============================  ============================
 Item                          Size (um)
 ============================  ============================
-lane outline                  159.786 x 144.180
-spine height                  56.160
+lane outline                  168.156 x 140.940
+spine height                  66.420
 trunk width                   36.018
 south strip height            12.960
 plain channel between lanes   6.480
-die                           690.282 x 359.640 (1.92:1)
+die                           723.816 x 363.420 (1.99:1)
 ============================  ============================
 
-These are the outlines proposed for the freeze of the base revision. The
-lane positions follow from them as in section 5.3.
+These outlines and every block and partition pin are frozen with the base
+revision. The lane positions follow from them as in section 5.3. Each
+channel's valid, ready and control pins stand in the middle of its data bus
+on the south edge, in the order of the pin order file.
 
 =========================
 6  Clocking and timing
