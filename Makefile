@@ -429,14 +429,18 @@ route:
 	$(MAKE) --no-print-directory lane-final top-final LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS)
 
 # Whole sign-off runs, the lane first, since the top's run reads the lane's.
-# Each writes to build/signoff/NAME. Memory allows one run at a time.
-SIGNOFF_THREADS ?= 4
+# Each writes to build/signoff/NAME. Memory allows one run at a time, and the
+# top's run with at most four jobs. Each run records its main figures in
+# runs/signoff.csv, which is committed after a release run, so that later
+# runs are held to them.
+SIGNOFF_LANE_THREADS ?= 6
+SIGNOFF_TOP_THREADS  ?= 4
 
 signoff-lane:
-	$(SIGNOFF) run signoff/vtu_lane.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/vtu_lane.toml -j $(SIGNOFF_LANE_THREADS) --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/vtu.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/vtu.toml -j $(SIGNOFF_TOP_THREADS) --record
 
 # Every level from its sources to GDS, then the sign-off runs and the
 # project's own checks. Each step runs whatever the others give, and the
