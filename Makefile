@@ -324,6 +324,12 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 	$(call picture,$(TOP_RESULTS)/6_final.def,$(TOP_LANE_VIEWS)/vtu_lane.lef,$(TOP)/pictures/final.png,0.5)
 	touch $@
 
+# Pictures of the routed levels for the documents, reduced in width
+.PHONY: pictures
+pictures:
+	convert $(TOP)/pictures/final.png -resize 720x $(ROOT)/doc/pictures/vtu_routed.png
+	convert $(LANE)/pictures/final.png -resize 480x $(ROOT)/doc/pictures/vtu_lane_routed.png
+
 # Congestion of the placed top, from a global route that is not kept
 .PHONY: top-congestion
 top-congestion: top-place

@@ -71,14 +71,14 @@ The findings are listed below.
 | ID    | Failing case                                 | Severity | Fix                                          | Covered by                                               |
 +=======+==============================================+==========+==============================================+==========================================================+
 | DR-1  | Beside the trunk a 20 um spine carries about | high     | Requests and results are merged on the       | The wire count across the spine beside the trunk on the  |
-|       | 1,110 wires for four lanes, with a request   |          | spine, so each side of the trunk carries one | placed top and the overflow of trial global routes are   |
-|       | and a result port per lane, against about    |          | stream of each. The spine is sized from the  | recorded in runs/top_spine.rst. Run T4 overflowed by 106 |
-|       | 910 horizontal tracks on M2, M4 and M6 after |          | larger of the wire counts at the lane pins   | tracks, all in the spine. Run T2 overflowed by 58 tracks |
-|       | the router's adjustment. A 12 um south strip |          | and across the placed spine, at 30.81 wires  | at the same 56.16 um spine, and run T1 by 10,548 at      |
-|       | is short in the same way.                    |          | per um (70% track use). The spine is         | 46.44 um. The spine stays at 56.16 um until the first    |
-|       |                                              |          | 56.16 um, the trunk 36.02 um and the south   | global route after the clock tree, which has not been    |
-|       |                                              |          | strip 12.96 um, and the die is 690.282 x     | run.                                                     |
-|       |                                              |          | 359.640 um (runs/top_spine.rst).             |                                                          |
+|       | 1,110 wires for four lanes, with a request   |          | spine, so each side of the trunk carries one | placed top and the overflow of global routes are         |
+|       | and a result port per lane, against about    |          | stream of each. The spine is sized from the  | recorded in runs/top_spine.rst and runs/runs.rst. Run T4 |
+|       | 910 horizontal tracks on M2, M4 and M6 after |          | larger of the wire counts at the lane pins   | overflowed a trial route by 106 tracks at a 56.16 um     |
+|       | the router's adjustment. A 12 um south strip |          | and across the placed spine, at 30.81 wires  | spine, and T1 by 10,548 at 46.44 um. The global routes   |
+|       | is short in the same way.                    |          | per um (70% track use). At RTL freeze the    | of T19 to T26, after the clock tree, had no overflow.    |
+|       |                                              |          | spine is 66.42 um, the trunk 36.02 um and    |                                                          |
+|       |                                              |          | the south strip 12.96 um, and the die is     |                                                          |
+|       |                                              |          | 723.816 x 363.420 um (runs/top_spine.rst).   |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | DR-2  | The last cell before a brick face is         | high     | Samples carry the ray-context index and a    | Run 4 runs case dr2 in the base revision. The threshold  |
 |       | occupied and crosses the threshold. The ray  |          | retire cancels by index. The entry unit      | is crossed in the last or second last cell before a      |

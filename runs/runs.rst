@@ -49,6 +49,20 @@ T19  top    clock tree  -66.62    -234.21     +10.00     --        --   not read
 T19  top    global rt.  -128.94   -711.79     -14.08     0         --   not read, 82.7%    setup repair only
 T19  top    final       -19.18    -201.11     -18.36     --        0    123,011, 82.7%     16,237 hold buffers
 T21  top    final       -30.02    -167.53     -38.00     --        0    not read, 83.0%    RTL of f548320, clean clone
+L10  lane   placement   0.00      0           +2.21      not run   --   not read, 59.5%    frozen RTL, outline 168 x 141 um
+L10  lane   clock tree  +9.33     0           +10.01     --        --   75,499, 64.1%      at 2533ada
+L10  lane   global rt.  +12.65    0           +3.36      0         --   75,379, 64.1%
+L10  lane   repair      +24.64    0           +10.10     --        0    76,493, 64.5%      routed repair, 1,114 cells added
+T22  top    placement   -85.44    -316.52     +2.21      not run   --   not read           die 723.8 x 363.4 um, placed lane
+T23  top    placement   -11.86    -23.84      not read   not run   --   not read           control pins mid-bus, 11cc8f2
+T24  top    placement   -118.43   -434.35     +1.99      not run   --   not read           routed lane L10 without repair
+T24  top    final       -139.81   -5,730.46   -17.19     --        0    not read, 79.8%    flow without the routed repair
+T25  top    clock tree  -57.02    -1,108.38   +9.82      --        --   114,198, 79.4%     lane L10 with repair
+T25  top    global rt.  -261.66   -6,614.90   -17.01     0         --   129,449, 80.0%
+T25  top    repair      -9.35     -9.35       +10.32     --        0    134,592, 80.1%     ready at a clock gate, 5,143 added
+T26  top    clock tree  +2.36     0           +10.00     --        --   112,834, 79.4%     ready off the gate, e27b9e6
+T26  top    global rt.  -68.32    -178.86     -11.52     0         --   126,885, 79.8%
+T26  top    repair      +17.56    0           +11.36     --        0    132,531, 80.0%     sign-off slack passes
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization

@@ -68,3 +68,26 @@ gives a peak of 16,000, and the workload run of the testbench measured
 12,516 (``+case=workload +stall=0``). The block is therefore built with
 ``PIPES = 2``, and the lane stays within the size limit (53,961 of 114,000
 cells).
+
+4. Size at RTL freeze
+---------------------
+
+The top's own logic grew to 78,291 synthesized cells with the third timing
+round of setup (commit df1e41c), over the limit of 78,000. Its eight merge
+queues of results held 5,800 flops (a push register and four entries of 145
+bits per lane). A lane retires a ray every few dozen cycles at most, so three
+result credits over the queue's round trip of about six cycles never hold a
+lane back, and the queues now have three entries (commit dfdc2f9). The
+counts of the frozen RTL are listed below, as sign-off's size check counts
+them (``signoff run --only size`` on the synthesized netlists of L10 and
+T26). Synthesis itself reports 76,479 cells for the top.
+
+=====================  ========  ========  ==========
+Level                  Cells     Limit     Commit
+=====================  ========  ========  ==========
+lane                   55,543    114,000   e27b9e6
+top's own logic        76,859    78,000    e27b9e6
+=====================  ========  ========  ==========
+
+The workload still gives 12,619 steps per 1,000 cycles with three result
+credits.

@@ -114,7 +114,64 @@ far inside the trunk, so the wire moved in front of the register instead of
 going away. The hook was not kept. The pin registers need their enable
 registered next to them in the RTL first.
 
-6. Not done
+6. Control pins in the middle of their buses (T22, T23)
+-------------------------------------------------------
+
+On the outline of the RTL freeze (die 723.816 x 363.420 um) the placed top
+T22 missed setup by 85.44 ps from ``result_ready`` and by 51.84 ps from
+``ray_valid``::
+
+    u_result_port.g_output_side.waiting[0]$_SDFF_PP0_/D   761.17  846.60  -85.44
+    u_ray_port.g_input_side.pin_valid_q$_DFF_P_/D         785.52  837.36  -51.84
+
+Both pins stood at an end of their channel, while the port's control
+registers, which drive the whole bus, were placed at its middle. With 375
+and 415 ps of input delay, the wire of up to 150 um along the strip did not
+fit. The pin order file now takes ranges of a bus, and each channel's valid,
+ready and control pins stand between the two halves of its data bus. T23
+then placed at WNS -11.86 ps and TNS -23.84 ps, its worst ends in setup's
+arithmetic and a scan output.
+
+7. Repair of the routed design (T24 to T26)
+-------------------------------------------
+
+T24 was routed with the flow of T21 on the new outline. Its final setup was
+-139.81 ps on the fill path from the spine's centre to the column of lanes 0
+and 4, about 275 um of wire through BUFx2 and BUFx3 repeaters with slews
+over 100 ps, and its hold was -17.19 ps at a fill port register. The
+repairs of global route had sized these chains on the global route's wires
+and clock estimate, not on the routed ones.
+
+A stage between route and final now repairs setup, hold, slew and load on
+the extracted routed design, routes the changed nets again and extracts
+once more, in up to three rounds (``tools/hooks/route_eco.tcl``). Setup
+aims 15 ps past zero, because a repair of a copy of T21 that aimed at 10 ps
+left sign-off reading port paths up to 13.5 ps worse than the flow. On that
+copy sign-off's slack check then passed at every corner and mode.
+
+On the new outline (T25) the repair left one end::
+
+    u_result_port.g_output_side.u_out_gate.u_cell/ENA (ICGx1)  1201.90  1211.25  -9.35
+
+The output register's clock gate took ``result_ready`` at its enable. The
+gate stands ahead of its register tree, so its clock arrives about 215 ps
+before the mean register arrival to which the port's 415 ps budget is
+referred, and it needs 64 ps of setup. The gate now opens whenever a word
+could load, and the ready selects between holding and loading at the
+register (commit e27b9e6). The figures of the three runs are compared below.
+
+=====  ==============  ===========  ===========  =========  =============
+Run    Stage           Setup (ps)   Hold (ps)    DRC        Cells added
+=====  ==============  ===========  ===========  =========  =============
+T24    final           -139.81      -17.19       0          none
+T25    routed repair   -9.35        +10.32       0          5,143
+T26    routed repair   +17.56       +11.36       0          5,646
+=====  ==============  ===========  ===========  =========  =============
+
+Sign-off's checks size, placement, electrical and slack passed on T26, and
+slack failed only because ``signoff/pending`` still listed the miss of T21.
+
+8. Not done
 -----------
 
 Shift-mode timing of the scan ports was not reported in the flow. The hold
