@@ -63,6 +63,8 @@ T25  top    repair      -9.35     -9.35       +10.32     --        0    134,592,
 T26  top    clock tree  +2.36     0           +10.00     --        --   112,834, 79.4%     ready off the gate, e27b9e6
 T26  top    global rt.  -68.32    -178.86     -11.52     0         --   126,885, 79.8%
 T26  top    repair      +17.56    0           +11.36     --        0    132,531, 80.0%     sign-off slack passes
+T27  top    global rt.  -86.20    -473.08     -52.29     0         --   124,356, 79.8%     M8 and M9 straps at 10.8 um
+T27  top    repair      +15.72    0           +11.83     --        0    132,395, 80.0%     sign-off ir passes, 0.598%
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization

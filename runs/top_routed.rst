@@ -171,7 +171,41 @@ T26    routed repair   +17.56       +11.36       0          5,646
 Sign-off's checks size, placement, electrical and slack passed on T26, and
 slack failed only because ``signoff/pending`` still listed the miss of T21.
 
-8. Not done
+8. Power grid of the top (R2, T27)
+----------------------------------
+
+The whole run of the top in the release run R2, on the layout of T26,
+failed only its ir check::
+
+    fail drop/VDD: 3.5934 % (at most 1), 25.2 mV at u_lane_3 (638.622, 85.503)
+    fail drop/VSS: 4.1977 % (at most 1), 29.4 mV at u_lane_6 (463.998, 290.493)
+
+The analysis gives each lane the 57.8 mW of its own run, about 83 mA, and
+the worst node of each rail stood at a lane. The worst of the top's own
+cells dropped 7.3 mV on VDD and 8.7 mV on VSS (1.05% and 1.24%), at clock
+buffers in the spine. A lane's current climbs through the M7 straps to the
+M8 straps and runs along them to an M9 strap, which is the supply pin. With
+M8 at a pitch of 21.6 um and M9 at 43.2 um, that way was up to 21.6 um of
+M8, and a spine cell's way to M8 ran through up to 10.8 um of M5. M8 and M9
+carry no signal, so both now stand at the pitch of 10.8 um of the M5 and M7
+straps. The top was routed again from its floorplan (T27), and
+``signoff run --only ir`` gave::
+
+    0.508 % (at most 1), 3.56 mV at clkbuf_7_0_0_clk (178.47, 171.99)
+    0.59843 % (at most 1), 4.19 mV at clkbuf_7_0_0_clk (178.47, 171.72)
+
+==========  ============  ============  ==============================
+Run         VDD           VSS           Worst node
+==========  ============  ============  ==============================
+R2 (T26)    3.59%         4.20%         lane terminals
+T27         0.508%        0.598%        clock buffer in the spine
+==========  ============  ============  ==============================
+
+With the lane's 0.615% and 0.563%, the levels add to 1.12% on VDD and 1.16%
+on VSS, within 2.5%. The router gave no violation on T27, and the repair of
+the routed design ended at +15.72 ps setup and +11.83 ps hold.
+
+9. Not done
 -----------
 
 Shift-mode timing of the scan ports was not reported in the flow. The hold

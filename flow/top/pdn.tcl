@@ -10,13 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The top's own rows reach M8 through sparse M5 straps, which leave M2, M4
-# and M6 to the spine's wires.
+# and M6 to the spine's wires. M8 and M9 carry no signal, so their straps
+# stand at the pitch of the M5 straps. At 21.6 and 43.2 um each lane's
+# current ran up to 21.6 um along M8 to an M9 strap, and the top's static
+# drop reached 3.6% at the lanes and 1.05% in the spine (release run R2).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.6   -pitch 43.2 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}
