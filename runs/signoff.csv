@@ -1,15 +1,29 @@
 name,figure,value
-vtu_lane,bench_cycles,13218
+vtu,bench_cycles,13236
+vtu,bench_steps_per_kcycle,12619
+vtu,cell_area_um2,18785.6
+vtu,core_area_um2,260705
+vtu,die_area_um2,263049
+vtu,excepted_endpoints,0
+vtu,exceptions,1
+vtu,hold_slack_ns,0.011095
+vtu,period_ns,0.8333
+vtu,power_mw,475.801
+vtu,setup_slack_ns,0.014609
+vtu,synth_cells,76859
+vtu,timed_endpoints,113624
+vtu,wire_length_um,1.66155e+06
+vtu_lane,bench_cycles,13236
 vtu_lane,bench_steps_per_kcycle,12619
-vtu_lane,cell_area_um2,11142.3
-vtu_lane,core_area_um2,22386
-vtu_lane,die_area_um2,23037.9
+vtu_lane,cell_area_um2,11269
+vtu_lane,core_area_um2,23036.9
+vtu_lane,die_area_um2,23699.9
 vtu_lane,excepted_endpoints,0
 vtu_lane,exceptions,1
-vtu_lane,hold_slack_ns,0.000179
+vtu_lane,hold_slack_ns,0.009519
 vtu_lane,period_ns,0.8333
-vtu_lane,power_mw,57.5049
-vtu_lane,setup_slack_ns,0.025744
-vtu_lane,synth_cells,55920
+vtu_lane,power_mw,57.7654
+vtu_lane,setup_slack_ns,0.032826
+vtu_lane,synth_cells,55543
 vtu_lane,timed_endpoints,56856
-vtu_lane,wire_length_um,531014
+vtu_lane,wire_length_um,555449

@@ -19,6 +19,13 @@ top T19   T19, f1fbe91  slack, clocks,  FAIL, 2 passed           slack
 lane L9   L9, f1fbe91   whole           PASS, 27 passed          none
 top T19   T19, f1fbe91  whole, stopped  stopped at 1,968 s       structure, rtl (error)
 top T21   T21, f548320  routed          OPEN (slack pending)     slack
+top T26   T26, e27b9e6  routed, size,   FAIL, 10 passed          slack (only the stale pending row)
+                        electrical,
+                        clocks
+lane R2   L10, c947d77  whole           PASS, 26 passed          none
+top R2    T26, c947d77  whole           FAIL, 26 passed          ir, drc
+top T27   T27, d426a44  ir              PASS, 1 passed           none
+top T27   T27, d426a44  routed          PASS, 8 passed           none
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -140,12 +147,53 @@ repaired only at the tree stage, the hold outcome depends on how the tree
 meets the routed wires, so a hold ECO on the routed database with sign-off's
 parasitics is the next step.
 
-3. Not run
+3. Release run R2
+-----------------
+
+R2 is ``make signoff`` on a clean clone of commit c947d77 at 8 threads. It
+rebuilt both levels from their sources to the layouts of L10 and T26, to the
+last digit of the flow's figures, and ran the whole sign-off of each level
+with ``--record`` (the lane with 6 jobs in 34 minutes, the top with 4),
+then the project's own checks. The lane gave::
+
+    SIGNOFF PASS vtu_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +32.8 ps at SS, hold +9.5 ps at FF, 0.615% on VDD and 0.563% on
+VSS, 57.8 mW, 28 of 30 and 18 of 20 mutants, 99.4% of lines and 98.9% of
+branches, and 24 of 24 gate-level runs. The lock check is not applicable in
+a clone outside the work folder, which has no lock to compare with. The
+top's run failed only ir::
+
+    fail drop/VDD: 3.5934 % (at most 1), 25.2 mV at u_lane_3 (638.622, 85.503)
+    fail drop/VSS: 4.1977 % (at most 1), 29.4 mV at u_lane_6 (463.998, 290.493)
+
+The cause and the denser M8 and M9 straps that mend it are given in
+``top_routed.rst``, section 8. On the rerouted top T27 the ir check passed
+(0.508% and 0.598%), as did slack (setup +12.6 ps, hold +7.0 ps),
+placement, grid, macros, routing, constrained, sdc and exceptions. The drc
+check, on 541 of the die's 2,701 windows, read::
+
+    fail rule/M6.W.2: 333 of 'Max. vertical width of M6 : 640nm' at (303.78, 175.88) ...
+    fail rule/V6.S.1-2-3: 21941 of 'Min. spacing between V6 : 45nm' at (303.75, 175.35) ...
+
+Both lie in the top grid's via stacks from the M5 straps to the M8 straps,
+which pass M6 in the spine. pdngen laid the V6 cuts of these stacks at its
+own pitch and an M6 pad as tall as the M8 strap (1.6 um). The lanes' grid
+joins M6 to M7 with a cut pitch of 78 nm and has no such stack. T27 keeps
+the stacks, now twice as many, and is listed in ``signoff/pending``; the
+fix (a cut pitch of 78 nm and M6 pads within 640 nm) is not made yet. The
+lane's drc passed with 0 judged markers.
+
+The project's own checks of R2 had not run when this record was written.
+They were run on L10 and T27 instead: flat timing met in both modes and at
+both corners (func SS setup +9.96 ps, hold +1.86 ps), scan shift passed 4 of
+4 and 36 of 36 chains, the four-state run and 8 random starts passed, the
+SLVT share was 5.3% in the lane, 14.9% at the top and 7.0% over the block,
+and the IR sum gave 1.12% on VDD and 1.16% on VSS (lane of R2, top of T27).
+
+4. Not run
 ----------
 
-No whole run of the top has finished, so gatesim, coverage, mutants, drc,
-ir, rtl and the check ``levels`` have not been judged at the top, and the
-IR-drop sum over the levels (``make ir-sum``) fails for want of the top's
-report. The lane's own drop is 0.615% of the 1.5% share. The top's synthesized netlist has 78,410 cells of its own, over the
-limit of 78,000 (``signoff run --only size``, layout T18), and is listed in
-``signoff/pending``.
+No whole run of the top has been made on the grid of T27, so its drc,
+levels and record checks, and the own checks that read it, have judged only
+the layout of T26.
