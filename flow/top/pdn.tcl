@@ -22,7 +22,12 @@ add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The M5 to M8 stacks stand on the M5 straps, which carry only the top's own
+# rows. Without limits pdngen drew 24 rows of cuts: V6 cuts 34 nm apart,
+# where the kit wants 45 (V6.S.1-2-3), and M6 pads 1.57 um tall, where the
+# kit allows 640 nm (M6.W.2), 21,941 and 333 markers in release run R2.
+# Seven rows at a 78 nm cut pitch give M6 pads 522 nm tall.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 # Cut pitches keep the V8 cuts at the kit's spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
