@@ -324,6 +324,45 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 	$(call picture,$(TOP_RESULTS)/6_final.def,$(TOP_LANE_VIEWS)/vtu_lane.lef,$(TOP)/pictures/final.png,0.5)
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The block's LEF and Liberty are written from the routed top as the lane's
+# are, each corner in a session of its own and from the SDC without port
+# drivers. The folder holds both levels, since the block is delivered with
+# its hardened lane.
+HANDOFF := $(BUILD)/handoff
+TOP_FINAL_VIEW_RESULTS := $(TOP)/results/asap7/vtu/final_views
+
+.PHONY: handoff
+handoff: | $(if $(filter 6_final,$(LANE_ABSTRACT)),$(TOP)/stamps/final.$(TOP_FINAL_KEY))
+	test "$(LANE_ABSTRACT)" = 6_final || { echo "handoff needs the routed lane: LANE_ABSTRACT=6_final"; exit 1; }
+	rm -rf $(HANDOFF) $(TOP_FINAL_VIEW_RESULTS)
+	mkdir -p $(HANDOFF)/vtu_lane $(HANDOFF)/vtu $(TOP_FINAL_VIEW_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_RESULTS)/
+	cp $(ROOT)/$(TOP_SDC) $(TOP_FINAL_VIEW_RESULTS)/6_final.sdc
+	for corner in slow typical fast; do \
+	    $(TOP_PNR) FLOW_VARIANT=final_views ABSTRACT_SOURCE=6_final CORNERS=$$corner PORT_DRIVERS=0 \
+	        do-generate_abstract > $(TOP)/final_views_$$corner.log 2>&1 || exit 1; \
+	    sed 's/^library (vtu)/library (vtu_'$$corner')/' $(TOP_FINAL_VIEW_RESULTS)/vtu_$$corner.lib \
+	        > $(HANDOFF)/vtu/vtu_$$corner.lib; \
+	done
+	cp $(TOP_FINAL_VIEW_RESULTS)/vtu.lef $(HANDOFF)/vtu/vtu.lef
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vtu/vtu.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/vtu/vtu.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vtu/vtu.spef
+	cp $(ROOT)/$(TOP_SDC) $(HANDOFF)/vtu/vtu.sdc
+	cp $(LANE_FINAL_VIEWS)/vtu_lane.lef $(LANE_FINAL_VIEWS)/vtu_lane.gds $(HANDOFF)/vtu_lane/
+	for corner in slow typical fast; do \
+	    sed 's/^library (vtu_lane)/library (vtu_lane_'$$corner')/' $(LANE_FINAL_VIEWS)/vtu_lane_$$corner.lib \
+	        > $(HANDOFF)/vtu_lane/vtu_lane_$$corner.lib; \
+	done
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vtu_lane/vtu_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vtu_lane/vtu_lane.spef
+	cp $(ROOT)/$(LANE_SDC) $(HANDOFF)/vtu_lane/vtu_lane.sdc
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
 # Pictures of the routed levels for the documents, reduced in width
 .PHONY: pictures
 pictures:
@@ -453,13 +492,13 @@ signoff-top:
 # steps that failed are listed at the end.
 SIGNOFF_STEPS = signoff-lane signoff-top check-routed equiv-lane equiv-top flat-timing \
                 clock-figures vt-share ir-sum scan-shift-lane scan-shift-top \
-                fourstate fourstate-random early-exit
+                fourstate fourstate-random early-exit handoff
 
 signoff:
 	$(MAKE) --no-print-directory route
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step LANE_ABSTRACT=6_final || failed="$$failed $$step"; \
+	    $(MAKE) --no-print-directory $$step LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
