@@ -1,51 +1,73 @@
 .. ============================================================================
-.. mutants.rst: mutant survivors of the top and the early-exit figure
+.. mutants.rst: mutant survivors of both levels and the early-exit figure
 .. ============================================================================
 
-Mutants of the top and the early-exit figure
-============================================
+Mutants of both levels and the early-exit figure
+================================================
 
-Four mutants of the top survived the bench of commit dfdc2f9. One of them,
-in the carry network of setup's box term, changes results that no case
-reached, and the new case ``carries`` now reaches it. The other three change
-nothing that a port can show. Every run below was made on the RTL of
-dfdc2f9 with four threads, each sign-off run in its own output folder.
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and runs the testbench once for each. The lane runs the same
+testbench with ``u_lane_0`` as the instance under test. Four mutants of the
+top survived the bench of commit dfdc2f9. One of them, in the carry network
+of setup's box term, changes results that no case reached, and the new case
+``carries`` now reaches it. The other three change nothing that a port can
+show.
 
-=====  ==========================================================  ========================
-Run    Command                                                     Bench
-=====  ==========================================================  ========================
-M1     ``signoff run signoff/vtu.toml --only mutants``             the bench of dfdc2f9
-M2     ``signoff run signoff/vtu.toml --only mutants``             with case ``carries``
-M3     ``signoff run signoff/vtu_lane.toml --only mutants``        with case ``carries``
-B1     ``signoff run signoff/vtu.toml --only design,bench``        with case ``carries``
-B2     ``signoff run signoff/vtu_lane.toml --only design,bench``   with case ``carries``
-C1     ``signoff run signoff/vtu.toml --only coverage``            with case ``carries``
-C2     ``signoff run signoff/vtu_lane.toml --only coverage``       with case ``carries``
-E1     the twelve bench runs in the simulator, built with          with case ``carries``
+The lane's four survivors of the release run R2 were examined on the frozen
+RTL of commit e27b9e6. Three of them are equivalent, and the fourth changes a
+result only when the L1 interleaves two fills, which the Interface
+Specification rules out. No case can catch them, so the bench of commit
+fc78905 is unchanged and the four stay.
+
+The runs are listed below. Every sign-off run used four threads and its own
+output folder. M1 to M3, B1, B2, C1, C2 and E1 were made on the RTL of
+dfdc2f9, and M4, M5, B3, B4, C3 and C4 on the RTL of e27b9e6 with the bench
+of fc78905.
+
+=====  ===============================================================  ======================  ========================
+Run    Command                                                          Output folder           Bench
+=====  ===============================================================  ======================  ========================
+M1     ``signoff run signoff/vtu.toml --only mutants``                  ``build/mut_1``         the bench of dfdc2f9
+M2     ``signoff run signoff/vtu.toml --only mutants``                  ``build/mut_2``         with case ``carries``
+M3     ``signoff run signoff/vtu_lane.toml --only mutants``             ``build/mut_3``         with case ``carries``
+B1     ``signoff run signoff/vtu.toml --only design,bench``             not recorded            with case ``carries``
+B2     ``signoff run signoff/vtu_lane.toml --only design,bench``        not recorded            with case ``carries``
+C1     ``signoff run signoff/vtu.toml --only coverage``                 ``build/cov_1``         with case ``carries``
+C2     ``signoff run signoff/vtu_lane.toml --only coverage``            ``build/cov_2``         with case ``carries``
+E1     the twelve bench runs in the simulator, built with               not recorded            with case ``carries``
        ``VTU_EARLY_EXIT``
-=====  ==========================================================  ========================
+M4     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_1``    the bench of fc78905
+M5     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_1``     the bench of fc78905
+B3     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/bench_lane_1``  the bench of fc78905
+B4     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_1``   the bench of fc78905
+C3     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_1``    the bench of fc78905
+C4     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_1``     the bench of fc78905
+=====  ===============================================================  ======================  ========================
 
 1. Results
 ----------
 
-The counts of the two mutants runs of the top are listed below. M2 drew the
-same mutants as M1.
+The counts of the mutants runs are listed below. M2 drew the same mutants as
+M1, M5 the same as M2, and M4 the same as M3 and as R2.
 
-=======================  ==========  ==========
-Draw                     M1          M2
-=======================  ==========  ==========
-all (bar 26 of 30)       26 of 30    27 of 30
-control (bar 14 of 20)   20 of 20    20 of 20
-=======================  ==========  ==========
+=======================  ==========  ==========  ==========  ==========  ==========
+Draw                     M1 (top)    M2 (top)    M5 (top)    M3 (lane)   M4 (lane)
+=======================  ==========  ==========  ==========  ==========  ==========
+all (bar 26 of 30)       26 of 30    27 of 30    27 of 30    28 of 30    28 of 30
+control (bar 14 of 20)   20 of 20    20 of 20    20 of 20    18 of 20    18 of 20
+=======================  ==========  ==========  ==========  ==========  ==========
 
-Mutant 5 is caught in M2 by the run ``case=config,carries,seed=3``. M3 gave
-28 of 30 and 18 of 20 for the lane. Its four survivors lie in the ray
-table's register array and resume flag, the wake slot and the held test.
-Both levels' design and bench checks passed in B1 and B2, and the workload
-still gives 12,619 steps per 1,000 cycles.
+Mutant 5 of the top is caught in M2 by the run ``case=config,carries,seed=3``.
+In M4 one further mutant of the lane's draw was proved equivalent and one
+control mutant was set aside by sign-off's rule (91, ``life[i] ==
+LIFE_IN_PIPE`` stuck at 1 in ``wb_onehot``), and both were redrawn. The
+survivors of M5 are those of M2.
 
-2. Survivors
-------------
+Both levels' design and bench checks passed in B1 and B2, and again in B3
+and B4, where the workload gives 12,619 steps per 1,000 cycles.
+
+2. Survivors of the top
+-----------------------
 
 The survivors of M1 are listed below with the reason each one lived.
 
@@ -85,7 +107,90 @@ had one. The mutation was also applied by hand to a scratch copy of the
 RTL, once for each axis. ``+case=config,carries +seed=3`` failed with wrong
 results in each copy, and ``+case=config +seed=3`` passed.
 
-3. Case carries
+3. Survivors of the lane
+------------------------
+
+The survivors of M4 are listed below with the reason each one lives. Line
+numbers refer to the RTL of e27b9e6. Sign-off's proofs of all four reached
+their bound of 8 frames without a decision, so each stays a survivor.
+
+======  =====================================  =====================================================
+Mutant  Change                                 Reason
+======  =====================================  =====================================================
+18      reset write of ``retired[1]`` in       Equivalent. Context 1 keeps its flag through a
+        ``vtu_ray_table.sv`` (line 269) sent   reset. The flag is read only for a context that is
+        to address 3                           not FREE (entry take, accumulators with a sample in
+                                               flight, result capture), and a context leaves FREE
+                                               only by a dispatch, which clears the flag (line 278).
+29      ``vtu_ray_table.sv:284``, the result   Equivalent. Context 7 is freed with ``resume`` at 1.
+        branch of context 7 enables the        The flag is read only when the entry unit takes a
+        wake's write ``resume[7] <= 1``        waiting context (``vtu_brick_entry.sv`` line 219),
+                                               and the dispatch that leaves FREE clears it
+                                               (line 280).
+96      ``vtu_brick_store.sv:122``,            Unreachable under the fill order. The wake names
+        ``wake_slot`` loaded in every cycle    the lane's ``fill_slot`` of the cycle before the
+        but that of the last beat              last beat. That input changes only with a beat for
+                                               either lane of the column, and no other fill's beat
+                                               can fall between beats 16 and 17 of one fill.
+109     ``vtu_step_pipe.sv:552``,              Equivalent. ``test_saved`` is read (line 528) only
+        ``test_saved`` stuck at 1 in pipe 0    in the cycle after a stall. A test survives a stall
+                                               only when it was neither granted nor dropped
+                                               (line 548), that is with ``occupied`` at 1, which
+                                               ``test_saved`` then holds.
+======  =====================================  =====================================================
+
+The reasons of 18 and 29 also rest on the assertions of the ray table and
+the entry unit, which pass in every bench run. They hold that a take, an
+entry outcome, a jump and a retire name only a context in the states that
+expect them, so no event other than a dispatch takes a context out of FREE.
+The real design already leaves ``retired`` at 1 in a freed context after
+every retired ray, so mutant 18 adds no state that the design does not reach
+on its own.
+
+For mutant 96, the lane's ``fill_slot`` is registered from its column's fill
+bus, whose register loads only on a beat for lane c or c + 4
+(``vtu_brick_fetch.sv`` lines 164 to 182). The beats of one fill are never
+interleaved with another fill's (Interface Specification, section 2.5), so
+the slot seen before the last beat is that of beat 16 of the same fill. The
+mutant would show at the lane's own ports if its column carried a beat for
+the other lane between its last two beats, which the top never does.
+
+Each mutation was also applied by hand to a scratch copy of the RTL, in every
+lane and pipe, and the twelve bench runs of ``design.json`` were run in the
+simulator on each copy and on an unchanged copy. All 60 runs gave BENCH
+PASS. Probes bound into the copies, which are not kept, counted the events
+below over the twelve runs and all eight lanes, on the unchanged copy and on
+the copy of the mutant named.
+
+===============================================================  =========  ==========  =======
+Event                                                            Unchanged  Mutated     Mutant
+===============================================================  =========  ==========  =======
+context cycles in FREE with ``retired`` at 1                     550,899    553,970     18
+cycles from a reset to its dispatch with ``retired[1]`` not 0    0          7,917       18
+cycles with context 7 in FREE and ``resume[7]`` at 1             0          338,165     29
+last beats of a fill                                             5,549      5,549       96
+last beats with a ``fill_slot`` other than the cycle before      0          0           96
+cycles with a test read from ``test_saved``                      19,052     19,052      109
+cycles with a test read from ``test_saved`` at 0                 0          0           109
+===============================================================  =========  ==========  =======
+
+The mutated state of 18 and 29 is thus reached in every run and never
+reaches a port. Two further scratch checks were made. A copy of the L1 model
+that sent one beat for an idle slot of lane 4 between beats 16 and 17 of
+every fill of lane 0, against the fill order, passed ``+case=random
++seed=1`` on the unchanged RTL with 94 such beats, and failed on the copy
+with mutant 96 after 7 of them, because rays parked on the filled slot were
+never woken::
+
+    ERROR cycle 24758: no progress for 5000 cycles: ray_valid 0 ray_ready 1,
+        8 rays in flight, 0 requests outstanding, L1 credit 8
+
+A k-induction proof (SymbiYosys, smtbmc with Yices, depth 3) of the property
+that ``test_saved`` is 1 whenever ``test_valid`` is 1 and ``test_fresh`` is 0
+passed on a scratch copy of ``vtu_step_pipe``. It failed in the base case on
+a copy that loads ``test_saved`` from ``occupied && test_fresh``.
+
+4. Case carries
 ---------------
 
 ``carries`` holds 378 rays, each behind its own kind 0 packet, in uniform
@@ -121,7 +226,7 @@ lie far beyond the former 1 MiB image, and a volume's offset is taken modulo
 in the image is reported. That check failed on a copy of case ``config``
 with its first brick removed from ``mem.hex``.
 
-4. Early exit
+5. Early exit
 -------------
 
 The bench counts a ray from the grant of its retiring sample's density read
@@ -148,16 +253,18 @@ copy of the RTL whose step pipe applied a retire six cycles late gave a
 figure of 9 and failed, while every result still matched. The RTL's own
 assertion also fired there.
 
-5. Coverage
+6. Coverage
 -----------
 
-C1 and C2 both passed, with the figures listed below.
+All four coverage runs passed, with the figures listed below.
 
 =====  ======  ========================  ======================
 Run    Level   Lines                     Branches
 =====  ======  ========================  ======================
 C1     top     99.72% (2,140 of 2,146)   99.38% (636 of 640)
 C2     lane    99.44% (1,064 of 1,070)   98.86% (346 of 350)
+C3     lane    99.44% (1,064 of 1,070)   98.86% (346 of 350)
+C4     top     99.72% (2,140 of 2,146)   99.38% (636 of 640)
 =====  ======  ========================  ======================
 
 The points missed at both levels are the lookup of a cell outside the
@@ -166,9 +273,14 @@ ray's volume in the entry unit (``vtu_brick_entry.sv`` lines 232, 416 and
 a reset shorter than five cycles in ``vtu_check_start.sv``, which the
 minimum reset of 16 cycles rules out.
 
-6. Not checked
+7. Not checked
 --------------
 
-The early-exit figure is not part of sign-off or of ``make ci`` until a
-target runs E1. The gate-level bench runs of sign-off were not made. The
-three surviving mutants of the top stay, and so do the four of the lane.
+Sign-off does not measure the early-exit figure. ``make early-exit`` runs
+the twelve bench runs of E1 in CI and in ``make signoff``. The gate-level
+bench runs of sign-off were not made in the runs above. The three surviving mutants of the top stay, and so do the four of the lane.
+The reasons of the lane's survivors rest on reading the RTL, on the scratch
+runs and, for mutant 109 alone, on a proof. No proof covers 18, 29 or 96,
+and the bench does not send a beat for a slot with no pending fill, although
+the Interface Specification (section 2.5) states that such a beat is dropped
+and its credit returned.

@@ -65,6 +65,8 @@ T26  top    global rt.  -68.32    -178.86     -11.52     0         --   126,885,
 T26  top    repair      +17.56    0           +11.36     --        0    132,531, 80.0%     sign-off slack passes
 T27  top    global rt.  -86.20    -473.08     -52.29     0         --   124,356, 79.8%     M8 and M9 straps at 10.8 um
 T27  top    repair      +15.72    0           +11.83     --        0    132,395, 80.0%     sign-off ir passes, 0.598%
+T28  top    global rt.  -41.58    -107.86     -66.29     0         --   127,499, 79.9%     grid stacks of 7 rows, 45ae469
+T28  top    repair      +15.99    0           +11.17     --        0    134,974, 80.1%     release run R3
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
