@@ -52,7 +52,7 @@
       "+case=random +seed=2",
       "+case=config,carries +seed=3",
       "+case=dr2,dr9,pending +seed=4 +fill_latency=100",
-      "+case=dr3,slots +seed=5 +fill_latency=200",
+      "+case=dr3,slots +seed=5 +fill_latency=200 +stray=20",
       "+case=dr4,dr7,limits,ties +seed=6",
       "+case=dr5,sizes,lanes,dr6 +stall=0 +probe=336,368,212,370,lanes:1x4,lanes:2x4,lanes:3x4,lanes:4x4,lanes:3x8",
       "+case=dr6 +seed=7 +reset_beats=18",

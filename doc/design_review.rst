@@ -50,7 +50,7 @@ Run  Plusargs                                                             Stalls
 2    ``+case=random +seed=2``                                             25%
 3    ``+case=config +seed=3``                                             25%
 4    ``+case=dr2,dr9,pending +seed=4 +fill_latency=100``                  25%
-5    ``+case=dr3,slots +seed=5 +fill_latency=200``                        25%
+5    ``+case=dr3,slots +seed=5 +fill_latency=200 +stray=20``              25%     stray fill beats between fills
 6    ``+case=dr4,dr7,limits,ties +seed=6``                                25%
 7    ``+case=dr5,sizes,lanes,dr6 +stall=0``                               none    back-to-back fills, probe rays
      ``+probe=336,368,212,370,lanes:1x4,lanes:2x4,lanes:3x4,``                    and rounds of lane probes

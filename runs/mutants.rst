@@ -22,7 +22,8 @@ fc78905 is unchanged and the four stay.
 The runs are listed below. Every sign-off run used four threads and its own
 output folder. M1 to M3, B1, B2, C1, C2 and E1 were made on the RTL of
 dfdc2f9, and M4, M5, B3, B4, C3 and C4 on the RTL of e27b9e6 with the bench
-of fc78905.
+of fc78905. B5, B6, C5, C6, M6 and M7 were made on the same RTL with the
+bench that sends stray fill beats in run 5 (section 7).
 
 =====  ===============================================================  ======================  ========================
 Run    Command                                                          Output folder           Bench
@@ -42,29 +43,37 @@ B3     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/
 B4     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_1``   the bench of fc78905
 C3     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_1``    the bench of fc78905
 C4     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_1``     the bench of fc78905
+B5     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_3``   with stray beats
+B6     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/bench_lane_3``  with stray beats
+C5     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_2``     with stray beats
+C6     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_2``    with stray beats
+M6     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_2``    with stray beats
+M7     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_2``     with stray beats
 =====  ===============================================================  ======================  ========================
 
 1. Results
 ----------
 
 The counts of the mutants runs are listed below. M2 drew the same mutants as
-M1, M5 the same as M2, and M4 the same as M3 and as R2.
+M1, M5 the same as M2, and M4 the same as M3 and as R2. M6 drew the same
+mutants as M4 and gave each the same verdict.
 
-=======================  ==========  ==========  ==========  ==========  ==========
-Draw                     M1 (top)    M2 (top)    M5 (top)    M3 (lane)   M4 (lane)
-=======================  ==========  ==========  ==========  ==========  ==========
-all (bar 26 of 30)       26 of 30    27 of 30    27 of 30    28 of 30    28 of 30
-control (bar 14 of 20)   20 of 20    20 of 20    20 of 20    18 of 20    18 of 20
-=======================  ==========  ==========  ==========  ==========  ==========
+=======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Draw                     M1 (top)    M2 (top)    M5 (top)    M7 (top)    M3 (lane)   M4 (lane)   M6 (lane)
+=======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+all (bar 26 of 30)       26 of 30    27 of 30    27 of 30    27 of 30    28 of 30    28 of 30    28 of 30
+control (bar 14 of 20)   20 of 20    20 of 20    20 of 20    20 of 20    18 of 20    18 of 20    18 of 20
+=======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Mutant 5 of the top is caught in M2 by the run ``case=config,carries,seed=3``.
 In M4 one further mutant of the lane's draw was proved equivalent and one
 control mutant was set aside by sign-off's rule (91, ``life[i] ==
 LIFE_IN_PIPE`` stuck at 1 in ``wb_onehot``), and both were redrawn. The
-survivors of M5 are those of M2.
+survivors of M5 and M7 are those of M2.
 
-Both levels' design and bench checks passed in B1 and B2, and again in B3
-and B4, where the workload gives 12,619 steps per 1,000 cycles.
+Both levels' design and bench checks passed in B1 and B2, in B3 and B4,
+and again in B5 and B6. The workload gives 12,619 steps per 1,000 cycles in
+B3 to B6.
 
 2. Survivors of the top
 -----------------------
@@ -256,7 +265,7 @@ assertion also fired there.
 6. Coverage
 -----------
 
-All four coverage runs passed, with the figures listed below.
+All six coverage runs passed, with the figures listed below.
 
 =====  ======  ========================  ======================
 Run    Level   Lines                     Branches
@@ -265,6 +274,8 @@ C1     top     99.72% (2,140 of 2,146)   99.38% (636 of 640)
 C2     lane    99.44% (1,064 of 1,070)   98.86% (346 of 350)
 C3     lane    99.44% (1,064 of 1,070)   98.86% (346 of 350)
 C4     top     99.72% (2,140 of 2,146)   99.38% (636 of 640)
+C5     top     99.72% (2,140 of 2,146)   99.38% (636 of 640)
+C6     lane    99.44% (1,064 of 1,070)   98.86% (346 of 350)
 =====  ======  ========================  ======================
 
 The points missed at both levels are the lookup of a cell outside the
@@ -273,14 +284,87 @@ ray's volume in the entry unit (``vtu_brick_entry.sv`` lines 232, 416 and
 a reset shorter than five cycles in ``vtu_check_start.sv``, which the
 minimum reset of 16 cycles rules out.
 
-7. Not checked
+7. Stray fill beats
+-------------------
+
+The Interface Specification (sections 2.5 and 3.4) states that a fill beat
+whose tag names a slot with no pending fill is dropped by its lane, and that
+its credit is still returned. With ``+stray=P`` the L1 model sends such
+beats. In every cycle between two fills in which it holds a credit, it sends
+with a chance of P percent one beat of random data to a slot that it can
+prove idle. A stray beat uses a credit as a real beat does and is never sent
+between two beats of one fill. Run 5 of ``design.json`` carries
+``+stray=20``, at both levels.
+
+The L1 model cannot see a lane's pending bits, and a lane allocates a slot
+some cycles before its request reaches the L1, so a slot is taken as idle
+only when the L1's own request log proves it. Since a lane's slot order last
+restarted (a reset, or a kind 0 packet taken with no ray in flight), its
+allocation j names slot j while j is below 16, which the bench already
+checks. A lane holds at most 8 busy slots (Design Specification, section
+4.5), and a slot allocated but not yet requested is busy. With k requests of
+the lane seen by the L1 and o of them outstanding, the lane has therefore
+made at most k + 8 - o allocations when the beat arrives. While that bound
+is at most 16, no slot has been allocated twice, so a slot whose fill was
+sent in full and every slot at or beyond the bound is idle. No stray beat is
+sent from the cycle in which a kind 0 packet is offered until the order is
+known again, nor while a phase drains, so that every credit is back when the
+drain counts them.
+
+The existing checks see the stray beats. Each drain requires the L1 to hold
+all 8 credits with no request outstanding, the L1 reports a credit beyond 8,
+every result is compared with the reference model, and the watchdog ends a
+run that stops. A run with ``+stray`` set that sends no stray beat fails.
+In B5 and B6 run 5 sent 773 stray beats and took 10,462 cycles, against
+10,349 without them in B4. ``make early-exit`` with ``SIM_OUT=build/early_exit_2``
+ran the twelve runs in the simulator with the probes. All passed, run 5 sent
+the same 773 stray beats, and the largest early-exit figure was 3 cycles.
+
+The checks were seen to fail on the scratch inputs below, none of which is
+kept. Each input ran in the simulator on the bench of this revision. The
+first RTL copy lets the brick store take every beat (``beat_accept =
+fill_valid``). The second lets the top owe a credit only for a beat whose
+slot is pending in its lane. The third input is an L1 model whose bound is
+k, without the margin of 8 - o.
+
+==============================  ==================================  ==============================================
+Input                           Run                                 Result
+==============================  ==================================  ==============================================
+brick store takes every beat    run 5                               BENCH FAIL, 10 errors, the first ``ray
+                                                                    00040014 result differs``
+brick store takes every beat    ``+case=dr10,leaks +seed=10         BENCH PASS
+                                +fill_latency=40``, no strays
+stray credit withheld           run 5                               ``phase 0: L1 holds 5 credits when idle, not
+                                                                    8``, then no progress with L1 credit 0
+stray credit withheld           ``+case=dr10,leaks +seed=10         BENCH PASS
+                                +fill_latency=40``, no strays
+L1 bound without margin         run 5                               BENCH FAIL, 9 wrong results, 2 stray beats
+                                                                    at a pending slot
+unchanged RTL and bench         ``+case=limits +seed=6 +stray=1``   BENCH FAIL, ``+stray is set but no slot was
+                                                                    ever proved idle``
+==============================  ==================================  ==============================================
+
+A scratch probe in the bench read the pending bit of a stray beat's slot in
+the cycle in which the beat reached the lane's brick store, five cycles
+after it left the L1. With ``+stray=30`` added to all twelve runs on the
+unchanged RTL, every run passed and 7,402 stray beats were sent. The probe
+matched 7,274 of them at their lane, and none met a pending slot. It did not
+match the two beats cut off by a reset, nor a beat that followed another
+stray beat to the same slot within five cycles.
+
+8. Not checked
 --------------
 
 Sign-off does not measure the early-exit figure. ``make early-exit`` runs
 the twelve bench runs of E1 in CI and in ``make signoff``. The gate-level
 bench runs of sign-off were not made in the runs above. The three surviving mutants of the top stay, and so do the four of the lane.
 The reasons of the lane's survivors rest on reading the RTL, on the scratch
-runs and, for mutant 109 alone, on a proof. No proof covers 18, 29 or 96,
-and the bench does not send a beat for a slot with no pending fill, although
-the Interface Specification (section 2.5) states that such a beat is dropped
-and its credit returned.
+runs and, for mutant 109 alone, on a proof. No proof covers 18, 29 or 96.
+
+Stray beats go only to the slots that the rule of section 7 proves idle.
+A lane gets none once more than 8 of its fills have been sent since its
+order restarted, nor after a kind 0 packet taken with rays in flight, so a
+stray beat never meets a slot that has been allocated twice since the order
+restarted, and the later part of a long case sends none. Stray beats always carry
+``fill_tag[7]`` at 0, none is sent while the block is idle, and only run 5
+sends them.

@@ -23,11 +23,14 @@ module vtu_l1_model (
   input  logic [17:0]  config_size,
   input  int           oldest_epoch,
   input  int           newest_epoch,
+  input  logic         order_known,
+  input  int           order_restarts,
 
   output int           outstanding,
   output int           credit,
   output int           requests_total,
   output int           fill_beat,
+  output int           strays_total,
   output int           error_count
 );
 
@@ -36,12 +39,16 @@ module vtu_l1_model (
   localparam logic [47:0] BRICK_BYTES  = 48'd576;
   localparam int          MAX_CREDITS  = 8;
   localparam int          MAX_REQUESTS = 256;
+  localparam int          LANES        = 8;
+  localparam int          SLOTS        = 16;
+  localparam int          BUSY_SLOTS   = 8;
 
   // ------------------------------------------------------------------ options
   int          seed;
   int          stall;
   int          fill_gap;
   int          fill_latency;
+  int          stray;
   logic [31:0] random_state;
 
   initial begin
@@ -53,6 +60,8 @@ module vtu_l1_model (
       fill_gap = 0;
     if (!$value$plusargs("fill_latency=%d", fill_latency))
       fill_latency = 0;
+    if (!$value$plusargs("stray=%d", stray))
+      stray = 0;
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 32'h1;
@@ -142,6 +151,10 @@ module vtu_l1_model (
   longint      pending_due     [MAX_REQUESTS];
   int          pending_oldest  [MAX_REQUESTS];
 
+  // requests of each lane since its slot order restarted
+  int          lane_requests [LANES];
+  int          restarts_seen;
+
   bit          active;
   int          active_index;
   int          beat;
@@ -162,6 +175,8 @@ module vtu_l1_model (
     now            = 0;
     error_count    = 0;
     requests_total = 0;
+    strays_total   = 0;
+    restarts_seen  = 0;
     fill_beat      = 0;
     outstanding    = 0;
     credit         = 0;
@@ -216,6 +231,8 @@ module vtu_l1_model (
       end
     end
 
+    lane_requests[tag[6:4]]++;
+
     if (free < 0) begin
       report("more requests outstanding than the model holds");
     end else begin
@@ -250,9 +267,48 @@ module vtu_l1_model (
     return -1;
   endfunction
 
+  // ------------------------------------------------------------------ stray beats
+  // A stray beat may go only to a slot that is idle when it arrives, and a
+  // lane allocates a slot some cycles before its request reaches the L1.
+  // Since the lane's slot order restarted, allocation j names slot j while
+  // j < 16. At most 8 slots of a lane are busy, and an allocation not yet
+  // seen here is busy, so with k requests seen and o of them outstanding the
+  // lane has made at most k + 8 - o allocations when the beat arrives. While
+  // that bound is at most 16, a slot whose fill was sent in full and a slot
+  // at or beyond the bound are idle.
+  function automatic int pick_stray();
+    int          candidates [$];
+    int          lane_outstanding;
+    int          reach;
+    bit          waiting [SLOTS];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_outstanding = 0;
+      foreach (waiting[s])
+        waiting[s] = 0;
+      foreach (pending_valid[i]) begin
+        if (pending_valid[i] && int'(pending_tag[i][6:4]) == lane) begin
+          lane_outstanding++;
+          waiting[pending_tag[i][3:0]] = 1;
+        end
+      end
+
+      reach = lane_requests[lane] + BUSY_SLOTS - lane_outstanding;
+      if (reach <= SLOTS)
+        for (int s = 0; s < SLOTS; s++)
+          if (s >= reach || (s < lane_requests[lane] && !waiting[s]))
+            candidates.push_back(SLOTS * lane + s);
+    end
+
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[next_random() % candidates.size()];
+  endfunction
+
   // ------------------------------------------------------------------ channel logic
   always @(posedge clk) begin
     int credit_held;
+    int stray_tag;
 
     now <= now + 1;
 
@@ -261,6 +317,9 @@ module vtu_l1_model (
         pending_valid[i] = 0;
       volume_base.delete();
       volume_size.delete();
+      foreach (lane_requests[lane])
+        lane_requests[lane] = 0;
+      restarts_seen = order_restarts;
       outstanding  = 0;
       credit       = 0;
       active       = 0;
@@ -275,6 +334,13 @@ module vtu_l1_model (
         volume_size[config_epoch] = config_size;
       end
 
+      // slot order restart seen by the bench
+      if (order_restarts != restarts_seen) begin
+        foreach (lane_requests[lane])
+          lane_requests[lane] = 0;
+        restarts_seen = order_restarts;
+      end
+
       // request channel
       if (req_valid === 1'b1 && req_ready)
         accept_request(req_data);
@@ -285,8 +351,13 @@ module vtu_l1_model (
       if (credit_held > MAX_CREDITS)
         report($sformatf("block returned a credit while the L1 already held %0d", credit));
 
+      // stray beat between fills
+      stray_tag = -1;
+      if (stray > 0 && !active && order_known && credit_held > 0 && chance(stray))
+        stray_tag = pick_stray();
+
       // fill channel
-      if (!active && !chance(stall)) begin
+      if (stray_tag < 0 && !active && !chance(stall)) begin
         active_index = pick_due();
         if (active_index >= 0) begin
           active = 1;
@@ -294,7 +365,16 @@ module vtu_l1_model (
         end
       end
 
-      if (active && !gap_owed && credit_held > 0 && !chance(stall)) begin
+      if (stray_tag >= 0) begin
+        fill_valid_q <= 1'b1;
+        fill_tag_q   <= 8'(stray_tag);
+        for (int i = 0; i < 8; i++)
+          fill_data_q[32*i +: 32] <= next_random();
+        fill_beat    <= -1;
+        credit_held--;
+        strays_total++;
+        gap_owed = 0;
+      end else if (active && !gap_owed && credit_held > 0 && !chance(stall)) begin
         fill_valid_q <= 1'b1;
         fill_tag_q   <= {1'b0, pending_tag[active_index]};
         fill_data_q  <= beat_data(pending_address[active_index], beat);

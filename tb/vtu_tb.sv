@@ -262,6 +262,9 @@ module vtu_tb;
   int          l1_requests;
   int          l1_errors;
   int          l1_beat;
+  int          l1_strays;
+  int          order_restarts = 0;
+  logic        order_known;
 
   vtu_l1_model l1 (
     .clk            (clk),
@@ -279,10 +282,13 @@ module vtu_tb;
     .config_size    (config_size),
     .oldest_epoch   (epoch_oldest),
     .newest_epoch   (epoch_now),
+    .order_known    (order_known),
+    .order_restarts (order_restarts),
     .outstanding    (l1_outstanding),
     .credit         (l1_credit),
     .requests_total (l1_requests),
     .fill_beat      (l1_beat),
+    .strays_total   (l1_strays),
     .error_count    (l1_errors)
   );
 
@@ -322,6 +328,7 @@ module vtu_tb;
   int     reset_beats;
   int     resets_applied = 0;
   int     fill_latency;
+  int     stray;
   int     max_errors;
   string  probe_case [$];
   int     probe_packet [$];
@@ -370,6 +377,15 @@ module vtu_tb;
   // allocation order
   bit     order_tracked = 0;
   int     slots_allocated [LANES];
+
+  // The L1 sends stray beats only while the order holds. A kind 0 packet
+  // stops them from the cycle it is offered, because the lanes may clear
+  // their lookup-valid bits before a beat sent in the cycle it is taken
+  // has arrived. They also stop while a phase drains, so that every credit
+  // is back when the drain counts them.
+  bit draining = 0;
+
+  assign order_known = order_tracked && !draining && !(ray_valid && ray_config && ray_data[7:0] == 8'd0);
 
   // ------------------------------------------------------------------ helpers
   function automatic logic [31:0] xorshift(logic [31:0] state);
@@ -626,6 +642,8 @@ module vtu_tb;
   // the check, because it may pass slots that are still busy.
   task automatic restart_order(bit idle);
     order_tracked = idle;
+    if (idle)
+      order_restarts++;
     foreach (slots_allocated[lane])
       slots_allocated[lane] = 0;
   endtask
@@ -766,13 +784,16 @@ module vtu_tb;
     int requests;
     requests    = l1_requests;
     interrupted = 0;
+    draining    = 1;
     repeat (DRAIN_CYCLES) begin
       tick();
       if (reset_due) begin
+        draining    = 0;
         interrupted = 1;
         return;
       end
     end
+    draining = 0;
     if (l1_requests != requests)
       fail($sformatf("%s: %0d requests after every ray finished", label, l1_requests - requests));
     if (l1_outstanding != 0)
@@ -1099,6 +1120,8 @@ module vtu_tb;
       reset_beats = 0;
     if (!$value$plusargs("fill_latency=%d", fill_latency))
       fill_latency = 0;
+    if (!$value$plusargs("stray=%d", stray))
+      stray = 0;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 10;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
@@ -1183,6 +1206,13 @@ module vtu_tb;
     else if (stall == 0 && window_cycles > 0 && window_steps * 1000 / window_cycles < STEP_FLOOR)
       fail($sformatf("%0d steps per 1000 cycles, below the required %0d",
                      window_steps * 1000 / window_cycles, STEP_FLOOR));
+
+    // stray beats
+    if (stray > 0) begin
+      $display("%0d stray fill beats sent", l1_strays);
+      if (l1_strays == 0)
+        fail("+stray is set but no slot was ever proved idle, so no stray beat was sent");
+    end
 
     if (reset_at >= 0 && !reset_done)
       fail($sformatf("reset at cycle %0d was never applied", reset_at));
