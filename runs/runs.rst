@@ -66,7 +66,9 @@ T26  top    repair      +17.56    0           +11.36     --        0    132,531,
 T27  top    global rt.  -86.20    -473.08     -52.29     0         --   124,356, 79.8%     M8 and M9 straps at 10.8 um
 T27  top    repair      +15.72    0           +11.83     --        0    132,395, 80.0%     sign-off ir passes, 0.598%
 T28  top    global rt.  -41.58    -107.86     -66.29     0         --   127,499, 79.9%     grid stacks of 7 rows, 45ae469
-T28  top    repair      +15.99    0           +11.17     --        0    134,974, 80.1%     release run R3
+T28  top    repair      +15.99    0           +11.17     --        0    134,974, 80.1%     built again by R3
+T29  top    global rt.  -108.64   -674.69     -27.32     0         --   128,368, 79.9%     M7 over lanes at 3.6 um
+T29  top    repair      +19.26    0           +12.20     --        0    133,689, 80.1%
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization

@@ -171,39 +171,57 @@ T26    routed repair   +17.56       +11.36       0          5,646
 Sign-off's checks size, placement, electrical and slack passed on T26, and
 slack failed only because ``signoff/pending`` still listed the miss of T21.
 
-8. Power grid of the top (R2, T27)
-----------------------------------
+8. Power grid of the top (R2 to T29)
+------------------------------------
 
 The whole run of the top in the release run R2, on the layout of T26,
-failed only its ir check::
+failed its ir check::
 
     fail drop/VDD: 3.5934 % (at most 1), 25.2 mV at u_lane_3 (638.622, 85.503)
     fail drop/VSS: 4.1977 % (at most 1), 29.4 mV at u_lane_6 (463.998, 290.493)
 
 The analysis gives each lane the 57.8 mW of its own run, about 83 mA, and
-the worst node of each rail stood at a lane. The worst of the top's own
-cells dropped 7.3 mV on VDD and 8.7 mV on VSS (1.05% and 1.24%), at clock
-buffers in the spine. A lane's current climbs through the M7 straps to the
-M8 straps and runs along them to an M9 strap, which is the supply pin. With
-M8 at a pitch of 21.6 um and M9 at 43.2 um, that way was up to 21.6 um of
-M8, and a spine cell's way to M8 ran through up to 10.8 um of M5. M8 and M9
-carry no signal, so both now stand at the pitch of 10.8 um of the M5 and M7
-straps. The top was routed again from its floorplan (T27), and
-``signoff run --only ir`` gave::
+the worst node of each rail stood at a lane. With M8 and M9 straps at 21.6
+and 43.2 um, both were set to 10.8 um (T27). ``signoff run --only ir`` on
+T27 then read 0.508% and 0.598%, with the worst node at a clock buffer in
+the spine. That figure left the lanes out. An ``--only`` run takes no power
+for a hardened block, unless ``[power] macro_mw`` names it, and says so only
+when the power check runs as well::
 
-    0.508 % (at most 1), 3.56 mV at clkbuf_7_0_0_clk (178.47, 171.99)
-    0.59843 % (at most 1), 4.19 mV at clkbuf_7_0_0_clk (178.47, 171.72)
+    note: the power of vtu_lane is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
-==========  ============  ============  ==============================
-Run         VDD           VSS           Worst node
-==========  ============  ============  ==============================
-R2 (T26)    3.59%         4.20%         lane terminals
-T27         0.508%        0.598%        clock buffer in the spine
-==========  ============  ============  ==============================
+Each lane node of T27's voltage file read 0 mV. The whole run of R3 on T28,
+whose grid differs from T27's only in the via stacks of the spine, read::
 
-With the lane's 0.615% and 0.563%, the levels add to 1.12% on VDD and 1.16%
-on VSS, within 2.5%. The router gave no violation on T27, and the repair of
-the routed design ended at +15.72 ps setup and +11.83 ps hold.
+    fail drop/VSS: 2.0367 % (at most 1), 14.3 mV at u_lane_7 (638.622, 290.493)
+
+and 0.97% on VDD. The grid was then studied on T28's routed database. Each
+variant was drawn anew on it by pdngen and judged by ``signoff run --only
+power,ir`` on a scratch copy of the configuration that adds ``macro_mw = {
+vtu_lane = 57.765 }``, the lane's power in R3. G0 redraws the grid of T28
+and gives the figures of R3 exactly, so the method holds.
+
+=====  ==============================================  ============  ============
+Run    Grid                                            VDD           VSS
+=====  ==============================================  ============  ============
+R3     T28: M7 over the lanes at 10.8 um, M8 and M9    0.97% lane    2.04% lane
+       1.6 um wide at 10.8 um
+G0     the same, drawn again                           0.97% lane    2.04% lane
+G1     M8 and M9 1.8 um wide at 6.0 um                 0.59% spine   1.85% lane
+G2     G1 and M7 over the lanes at 5.4 um              1.02% lane    0.80% spine
+G3     G2 with M7 straps 0.608 um wide                 1.03% lane    0.80% spine
+G4     G1 and M7 over the lanes at 3.6 um              0.70% lane    0.80% spine
+=====  ==============================================  ============  ============
+
+Each figure is the worst node of its rail, at a lane's supply pins or at a
+clock buffer in the spine. Denser M8 and M9 straps did little for the lanes.
+A lane's current enters the top's grid only where an M7 strap crosses the
+lane's M6 supply pins, so the count of these crossings sets the drop at the
+lanes. At 5.4 um the VSS drop fell to the spine's figure while VDD rose to
+1.02%, and wider straps changed nothing. At 3.6 um both rails passed. G4
+takes 30% of the M7 tracks over the lanes, where the top's wires to the
+spine cross the lower lanes on M7, and it was built as T29. The spine's own
+drop of 0.80% on VSS stays.
 
 9. Not done
 -----------

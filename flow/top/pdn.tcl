@@ -11,15 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The top's own rows reach M8 through sparse M5 straps, which leave M2, M4
 # and M6 to the spine's wires. M8 and M9 carry no signal, so their straps
-# stand at the pitch of the M5 straps. At 21.6 and 43.2 um each lane's
-# current ran up to 21.6 um along M8 to an M9 strap, and the top's static
-# drop reached 3.6% at the lanes and 1.05% in the spine (release run R2).
+# stand as close as the kit's 1 um spacing of wide M8 and M9 allows.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.8  -spacing 1.2   -pitch 6.0  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8  -spacing 1.2   -pitch 6.0  -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The M5 to M8 stacks stand on the M5 straps, which carry only the top's own
@@ -32,9 +30,13 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes
-# M7 straps over each lane join its M6 supply pins to the M8 straps. The V6
-# cuts need a pitch of 78 nm, which pdngen does not choose by itself.
+# M7 straps over each lane join its M6 supply pins to the M8 straps. Each
+# lane draws about 83 mA, and the drop at its pins follows the pitch of
+# these straps: 2.04% at 10.8 um (R3) and 0.70% at 3.6 um (G4), against
+# the top's 1.0%, while denser M8 and M9 alone gave 1.85% (G1). They take
+# 30% of the M7 tracks over the lanes. The V6 cuts need a pitch of 78 nm,
+# which pdngen does not choose by itself.
 define_pdn_grid -name lanes -macro -cells {vtu_lane} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -pitch 3.6 -offset 1.8
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8}
