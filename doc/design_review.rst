@@ -181,11 +181,11 @@ The findings are listed below.
 |       | then sends a transfer twice, or loses one,   |          | returns one entry of a queue of that depth   | asserts that its queues never overflow and that its      |
 |       | when ready falls.                            |          | in the spine's merge stage. No pin changes.  | credits never exceed their start values.                 |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| R2-3  | The top's static IR analysis has no current  | high     | The top's IR analysis takes each lane's      | The top's whole run in R2 gave each lane the             |
-|       | for the lanes, which draw most of the        |          | power from that lane's own workload run,     | 57.8 mW of its own run and failed at 3.59%               |
-|       | block's power, so it reports too small a     |          | applied at its M6 supply pins, and fails     | (VDD) against 1.0%. With denser M8 and M9                |
-|       | drop and can pass a grid that fails.         |          | when that figure is missing.                 | straps (T27) the top gives 0.508% and 0.598%,            |
-|       |                                              |          |                                              | and the sum of the levels 1.12% and 1.16%.               |
+| R2-3  | The top's static IR analysis has no current  | high     | The top's IR analysis takes each lane's      | The whole runs give each lane the 57.8 mW of its own     |
+|       | for the lanes, which draw most of the        |          | power from that lane's own workload run,     | run: R2 failed at 4.20% and R3 at 2.04% (VSS). An        |
+|       | block's power, so it reports too small a     |          | applied at its M6 supply pins. An ``--only`` | ``--only`` run takes no lane power, and T27's 0.598%     |
+|       | drop and can pass a grid that fails.         |          | run must name it under ``[power]``.          | was such a figure. Miss: T29 gives 0.705% only in        |
+|       |                                              |          |                                              | an ``--only`` run with the power named.                  |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | R2-4  | On a coarse step two boundary times tie.     | high     | One tie order (x before y before z) holds in | Run 6 runs case dr4 with constructed ties and compares   |
 |       | Without one tie order the pipe and the exact |          | the walk, the coarse step and the entry      | every result bit for bit with the model. The check       |

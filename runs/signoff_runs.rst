@@ -24,8 +24,15 @@ top T26   T26, e27b9e6  routed, size,   FAIL, 10 passed          slack (only the
                         clocks
 lane R2   L10, c947d77  whole           PASS, 26 passed          none
 top R2    T26, c947d77  whole           FAIL, 26 passed          ir, drc
-top T27   T27, d426a44  ir              PASS, 1 passed           none
+top T27   T27, d426a44  ir              PASS, 1 passed           none (lanes' power left out)
 top T27   T27, d426a44  routed          PASS, 8 passed           none
+lane R3   L10, 73679cd  whole           PASS, 27 passed          none
+top R3    T28, 73679cd  whole, stopped  stopped near 2,100 s     constrained (error, full disk)
+top R3    T28, 73679cd  whole           FAIL, 27 passed          ir, clocks
+top T29   T29, a043ce6  routed,         PASS, 11 passed          none
+                        clocks, power,
+                        ir
+top T29   T29, a043ce6  drc             not finished             --
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -191,9 +198,67 @@ both corners (func SS setup +9.96 ps, hold +1.86 ps), scan shift passed 4 of
 SLVT share was 5.3% in the lane, 14.9% at the top and 7.0% over the block,
 and the IR sum gave 1.12% on VDD and 1.16% on VSS (lane of R2, top of T27).
 
-4. Not run
+4. Release run R3
+-----------------
+
+R3 is ``make signoff`` on a clean clone of commit 73679cd at 8 threads,
+placed beside the other work folders, so that the lock check compared the
+limits. It rebuilt both levels to the layouts of L10 and T28, to the last
+digit of the flow's figures, in about 15 minutes. The lane gave::
+
+    SIGNOFF PASS vtu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the figures of R2 (setup +32.8 ps, hold +9.5 ps, 0.615% and 0.563%,
+57.8 mW, 28 of 30 and 18 of 20 mutants, 99.4% and 98.9% coverage, 24 of 24
+gate-level runs) and lock passed. About 35 minutes into the top's run the
+root disk filled, the constrained check stopped with an error, and the run
+was ended. Old build folders were removed, and ``make signoff-top`` and the
+own-check steps of ``make signoff`` were run again in the same clone, with
+the layouts unchanged. The top's run gave::
+
+    fail port_skew/func/SS/clk: 0.066063 ns (at most 0.041665), u_ray_port.g_input_side.pin_data_q[30]$_DFF_P_/CLK at 0.6106, mean 0.6766; 125 of 767 port registers over
+    fail drop/VSS: 2.0367 % (at most 1), 14.3 mV at u_lane_7 (638.622, 290.493)
+    SIGNOFF FAIL vtu (not signed off): 27 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup was +15.8 ps and hold +9.4 ps, the block drew 475.7 mW, and gatesim,
+mutants (27 of 30, 20 of 20), coverage (99.7% and 99.4%), lvs, equiv and
+levels passed. The drc check passed on all 541 windows with 0 judged
+markers, so the via stacks of commit 45ae469 mend R2's M6.W.2 and V6.S
+misses. The drc check took 167 minutes at 4 jobs beside other runs.
+
+The ir miss and its cure are described in ``top_routed.rst``, section 8.
+The clocks miss is new: in R2, on T26, every port register lay within the
+limit. The port registers of the south edge get their clock from the top's
+tree, whose register latency spreads by 184.2 ps at SS in R3, and the tree
+of T28 placed some of them 66 ps early. It is open.
+
+The own checks of that pass all passed. Flat timing with all eight lanes met in
+both modes at both corners (func SS setup +15.99 ps, hold +13.60 ps, func
+FF hold +10.10 ps). Scan shift passed 4 of 4 chains of the lane and 36 of
+36 of the top (136,806 flops). The four-state run and 8 random starts
+passed, the early-exit runs gave at most 3 cycles, both routed netlists
+were proved equal to the RTL, and the floorplan check passed on both
+routed levels. The SLVT share was 5.3% in the lane, 7.1% at the top and
+5.6% over the block. The clock figures gave a register latency of 308.7 to
+387.2 ps in the lane and 557.9 to 742.1 ps at the top, at SS. The hand-off
+views were written (``make handoff``). The IR sum was left out of this
+pass, since it reads the top's ir figure. With the top's 2.04% and the
+lane's 0.563% it gave 2.60% on VSS, over the 2.5% limit, when it was run
+after the top's run (1.58% on VDD passes). It stands in ``signoff/pending``
+under ``ir_sum``.
+
+T29, with the new grid, was judged by ``--only`` runs. Its routed checks,
+slack and power passed. Its ir check, on a scratch copy of the
+configuration that names the lane's 57.765 mW, gave 0.705% on VDD at a lane
+and 0.681% on VSS at a clock buffer in the spine. Setup was +10.6 ps, hold
++10.8 ps, and the port registers' clock spread 31.5 ps at SS, so clocks
+passed. The flow does not hold that spread, and a later tree may miss. Its
+drc check had not finished when this record was written.
+
+5. Not run
 ----------
 
-No whole run of the top has been made on the grid of T27, so its drc,
-levels and record checks, and the own checks that read it, have judged only
-the layout of T26.
+No whole run of the top has been made on T29, and its drc check had not
+finished. The IR sum of T29 with the lane has not been run; the lane's
+0.615% and 0.563% and the top's ``--only`` figures add to 1.32% on VDD and
+1.24% on VSS.

@@ -60,7 +60,7 @@ grt        -93.98    -25,863.70   +0.91      0         107,863       81.4%
 Synthesis to placement took 67 s, the clock tree 66 s and global route 41 s.
 
 4. Global route with the SDC read again (T5b)
---------------------------------------------
+---------------------------------------------
 
 Run T5b restarted the top of T5 from its clock tree database, with the SDC
 read again on the parasitics of a first global route (the hook
