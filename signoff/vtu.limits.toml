@@ -61,3 +61,10 @@ output_ns = [0.0, 0.415]
 [[goal]]
 figure = "bench_steps_per_kcycle"
 min    = 12000
+
+# ---------------------------------------------------------------- outline
+# Frozen with the RTL: die 723.816 x 363.420 um, lanes at 58% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 263050

@@ -30,3 +30,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ---------------------------------------------------------------- outline
+# Frozen with the RTL: 168.156 x 140.940 um at 58% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 23700
