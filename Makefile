@@ -518,3 +518,7 @@ include $(ROOT)/mk/checks.mk
 
 # Flat timing and clock figures
 include $(ROOT)/tools/timing.mk
+
+# Cells of each unit, synthesized alone
+include $(ROOT)/tools/units.mk
+include $(ROOT)/mk/units.mk
