@@ -19,8 +19,9 @@ LIBERTY_AREA = re.compile(r"^\s*area\s*:\s*([0-9.eE+-]+)")
 LIBERTY_FLOP = re.compile(r"^\s*ff\s*\(")
 LIBERTY_GATE = re.compile(r"clock_gating_integrated_cell")
 
-# Cells that show adders and multipliers in a flat netlist
+# Cells that show adders and multipliers, and multiplexers, in a flat netlist
 ARITHMETIC = re.compile(r"^(FA|HA|MAJ|XOR|XNOR)")
+AND_OR = re.compile(r"^(AO|OA|AOI|OAI)\d")
 
 GENERATE_INDEX = re.compile(r"\[\d+\](?=\.)")
 BIT_INDEX = re.compile(r"(\[\d+\])+$")
@@ -61,7 +62,8 @@ def register_name(instance):
 
 
 def read_netlist(path, library, macros):
-    figures = {"cells": 0, "area": 0.0, "flops": 0, "gates": 0, "arithmetic": 0, "macros": Counter()}
+    figures = {"cells": 0, "area": 0.0, "flops": 0, "gates": 0, "arithmetic": 0, "and_or": 0,
+               "macros": Counter()}
     flops = []
     unknown = set()
     flop_outputs = set()
@@ -102,6 +104,8 @@ def read_netlist(path, library, macros):
                 figures["gates"] += 1
             if ARITHMETIC.match(master):
                 figures["arithmetic"] += 1
+            elif AND_OR.match(master):
+                figures["and_or"] += 1
     # Flops have an inverted output only, so a register that keeps its
     # polarity often costs an inverter as well
     figures["output_inverters"] = sum(1 for net in inverter_inputs if net in flop_outputs)
@@ -266,14 +270,15 @@ with open(args.registers, "w") as stream:
     for level, data in levels.items():
         whole = data["figures"]
         stream.write(f"{level} as one: {whole['flops']} flops, {whole['output_inverters']} inverters "
-                     f"on flop outputs, {whole['arithmetic']} adder and XOR cells\n\n")
+                     f"on flop outputs, {whole['arithmetic']} adder and XOR cells, "
+                     f"{whole['and_or']} AND-OR cells\n\n")
         groups = [(entry["module"], entry["flops"], entry["figures"]) for entry in data["units"]]
         groups.append(("rest", data["rest_flops"], data["rest"]["figures"]))
         for unit, flops, figures in groups:
             counted = Counter(register_name(name) for name in flops)
             stream.write(f"{level} {unit}: {len(flops)} flops, {figures['output_inverters']} inverters "
                          f"on flop outputs, {figures['arithmetic']} adder and XOR cells, "
-                         f"{figures['gates']} clock gates\n")
+                         f"{figures['and_or']} AND-OR cells, {figures['gates']} clock gates\n")
             for name, bits in counted.most_common(args.groups):
                 stream.write(f"  {bits:>6}  {name}\n")
             stream.write("\n")
