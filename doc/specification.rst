@@ -24,33 +24,36 @@ partition ``vtu_lane``, which is hardened once and placed eight times. Each
 lane walks up to eight rays. It holds a brick entry unit, ``PIPES`` stepping
 pipes, a resident-brick store for 16 bricks and one accumulator per pipe.
 
-The units and their cell budgets are listed below. The budgets are planning
-estimates for the final revision at ``PIPES`` = 2, made before any synthesis,
-and the first synthesis replaces them.
+The units are listed below with their planned and measured cell counts.
+The plan was made for the final revision at ``PIPES`` = 2 before any
+synthesis. The measured counts are those of the base revision at RTL freeze,
+each unit synthesized alone (section 1.1).
 
-=====  =================  ========================  ==============================================  ============
-Level  Unit               Module                    Function                                        Cells (est.)
-=====  =================  ========================  ==============================================  ============
-top    ray setup          ``vtu_ray_setup``         FP32 ray to fixed point, three reciprocals,           12,000
+=====  =================  ========================  ==============================================  =========  ==========  =====
+Level  Unit               Module                    Function                                        Plan       Measured    Ratio
+=====  =================  ========================  ==============================================  =========  ==========  =====
+top    ray setup          ``vtu_ray_setup``         FP32 ray to fixed point, three reciprocals,        12,000      48,308   4.03
                                                     clipping, configuration decode
-top    dispatch           ``vtu_dispatch``          least-loaded lane, spine dispatch stages               3,000
-top    brick fetch        ``vtu_brick_fetch``       request merge over eight lanes, fill routing,          3,500
-                                                    fill credits
-top    result collector   ``vtu_result_collector``  result merge, fixed point to FP32                      4,500
-top    spine and reset    (in ``vtu``)              spine registers, merge queues, reset pipeline          3,000
-lane   ray table          ``vtu_ray_table``         eight ray contexts with their configuration            5,500
-lane   brick entry        ``vtu_brick_entry``       lookup, allocation, coarse scan, entry jump            7,000
-lane   stepping pipes     ``vtu_step_pipe``         3D DDA with coarse step, two rays each          2 x 4,000
-lane   brick store        ``vtu_brick_store``       tags, free-slot choice, summaries, fill writer         7,500
-lane   bank crossbar      ``vtu_bank_xbar``         pipes and fill writer to four density banks            2,500
-lane   accumulators       ``vtu_accumulator``       depth, threshold test, retire                   2 x 1,750
-lane   ports              (in ``vtu_lane``)         port registers, request and result credits             4,000
-=====  =================  ========================  ==============================================  ============
+top    dispatch           ``vtu_dispatch``          least-loaded lane, spine dispatch stages            3,000       4,508   1.50
+top    brick fetch        ``vtu_brick_fetch``       request queues and merge over eight lanes,          3,500       7,163   2.05
+                                                    fill spine stages, fill credits
+top    result collector   ``vtu_result_collector``  result queues and merge, fixed point to FP32        4,500      12,831   2.85
+top    ports and reset    (in ``vtu``)              port registers, reset pipeline                      3,000       3,937   1.31
+top    own logic total    ``vtu`` without lanes                                                        26,000      76,747   2.95
+lane   ray table          ``vtu_ray_table``         eight ray contexts with their configuration         5,500      18,335   3.33
+lane   brick entry        ``vtu_brick_entry``       lookup, allocation, coarse scan, entry jump         7,000      10,584   1.51
+lane   stepping pipes     ``vtu_step_pipe``         3D DDA with coarse step, two rays each          2 x 4,000   2 x 6,904   1.73
+lane   brick store        ``vtu_brick_store``       tags, free-slot choice, summaries, fill writer      7,500       5,451   0.73
+lane   bank crossbar      ``vtu_bank_xbar``         pipes and fill writer to four density banks         2,500       1,023   0.41
+lane   accumulators       ``vtu_accumulator``       depth, threshold test, retire                   2 x 1,750     2 x 832   0.48
+lane   ports              (in ``vtu_lane``)         port registers, request and result queues,          4,000       4,678   1.17
+                                                    credits
+lane   lane total         ``vtu_lane``                                                                 38,000      55,543   1.46
+=====  =================  ========================  ==============================================  =========  ==========  =====
 
-A lane is estimated at 38,000 cells and the top's own logic at 26,000, so the
-block at 330,000. The lane queues in the spine's merge stages alone hold about
-6,300 flops (8 lanes, 4 entries of 52 and 145 bits), so the top's own figure is
-expected to come out above its estimate. ``PIPES`` is the sizing parameter
+A lane was planned at 38,000 cells and the top's own logic at 26,000, so the
+block at 330,000. Synthesized, the lane holds 55,543 cells and the top's own
+logic 76,747, so the block holds 521,091. ``PIPES`` is the sizing parameter
 (planned 2, accepted 1 to 2). At ``PIPES`` = 1 a lane has one pipe, one
 occupancy copy and one accumulator.
 
@@ -58,6 +61,106 @@ Each pipe advances one cell per cycle, alternating between its two rays, so
 the block steps at most 16 cells per cycle at ``PIPES`` = 2 and 8 at
 ``PIPES`` = 1. The sustained workload must reach 12,000 steps per 1,000 cycles,
 with steps counted as in the Interface Specification, section 5.10.
+
+1.1  Measured unit sizes
+------------------------
+
+The measured counts come from run U1, which is ``make unit-cells`` at commit
+5cc2b6b. Each unit of either level was synthesized alone, once, with the
+libraries, dont-use list, effort, register policy and clock of the levels' own
+synthesis, and its ports were timed as if a register sat just outside each of
+them. A count holds the standard cells, clock gates included, and no SRAM
+macro. The ports of each level, with the top's reset pipeline, are the level's
+own synthesis minus its units. The levels were synthesized in the same build,
+and the top read the placed lane's timing views. The top's own logic came to
+76,747 cells there, 112 fewer than the 76,859 that the release run R3 counted,
+and the cause of that difference was not examined.
+
+A level's flat netlist names its registers after their instances but not its
+other cells, so only the flops can be split by unit inside a level. The flops
+under each unit's instance in the level's netlist match those of the unit
+alone to within two per level. Each level was also synthesized with its units
+as black boxes. The units and that remainder, each synthesized alone, add up
+to 57,526 cells for the lane, 3.6% above its 55,543, and to 76,811 for the
+top, 0.1% above its 76,747. The lane's difference lies in inverters on flop
+outputs, of which the parts alone hold 8,911 and the lane 6,505. The unit
+counts are therefore taken as the units' shares of their level, with an error
+of a few percent that the flat netlists cannot resolve by unit.
+
+Every register is mapped to DFFHQN, the only flop with a scan twin, which has
+an inverted output alone. Synthesis keeps each register in its own polarity,
+so a register whose value is used as it stands also needs an inverter. The
+units alone hold 20,943 inverters on the outputs of their 35,222 flops. The
+plan was made for the final revision, whose logic is about 8% larger (section
+5.1), so its gaps are expected to be larger than those of the base.
+
+The units over 1.5 times their plan (dispatch at 1.503) are listed below with
+the figures read from their netlists in run U1. Adder and XOR cells are the
+full-adder, majority, XOR and XNOR cells. AND-OR cells are the AO, OA, AOI and
+OAI cells, which form most multiplexers.
+
+=====================  =====  ======  ======  ==============  ===========  ======
+Unit                   Ratio  Cells   Flops   Inverters on    Adder and    AND-OR
+                                              flop outputs    XOR cells    cells
+=====================  =====  ======  ======  ==============  ===========  ======
+ray setup              4.03   48,308  11,750  7,392           7,820        7,806
+ray table              3.33   18,335  4,631   1,567           126          9,378
+result collector       2.85   12,831  6,303   1,895           295          2,202
+brick fetch            2.05   7,163   3,822   2,103           18           663
+stepping pipe (one)    1.73   6,904   1,268   1,255           181          3,546
+brick entry            1.51   10,584  1,328   1,288           1,319        4,644
+dispatch               1.50   4,508   1,986   1,962           19           281
+=====================  =====  ======  ======  ==============  ===========  ======
+
+The causes of these gaps, read from the netlists and the RTL, are given below.
+
+* Ray setup. Its 22 stages (section 4.8) each carry the ray's operands on, so
+  the unit holds 11,750 flops, about the plan's whole budget. The origin's
+  three magnitudes (75 bits) are registered in 15 stages and the three tdelta
+  values (72 bits) in 13. Six products per axis (seed, Newton refinement,
+  origin and box length times tdelta, entry time times direction, tdelta times
+  the position fraction) and the configuration products by log2(e) are written
+  in the RTL as rows of AND gates and full adders with Sklansky carry
+  networks, which synthesis keeps. With the setup's other sums and compares
+  they give the 7,820 adder and XOR cells. Their partial products are
+  registered between stages, 1,950 flops in the five largest groups.
+* Ray table. Each of the eight contexts keeps its own copy of the
+  configuration and of the setup's fixed terms beside its walk and
+  accumulation state, 542 bits (4,336 flops in all). Eight-way multiplexers
+  read the contexts onto the entry unit's port, the two pipe loads, the two
+  accumulator lookups and the result port, about 1,200 bits in all. Each
+  context register also chooses among dispatch, the entry unit's outcome and
+  jump, and both pipes' write-backs. The logic beside the flops is mostly
+  these multiplexers, as its 9,378 AND-OR cells against 126 adder and XOR
+  cells show.
+* Result collector. The plan counted the lanes' merge queues with the top's
+  spine and reset logic, whose row is now named ports and reset, but the RTL
+  places the result queues in the collector. They hold three entries and a
+  push register of 145 bits for each of the eight lanes (4,640 flops). With
+  the four column registers (580 flops) the unit's flops alone exceed its
+  budget.
+* Brick fetch. The request queues are placed here in the same way, with four
+  entries and a push register of 52 bits for each lane (2,080 flops). The
+  256-bit fill data passes the trunk, centre and four column registers (1,536
+  flops). The unit's 3,822 flops alone exceed its budget.
+* Stepping pipe. Each of the two ring positions holds a whole ray state of 354
+  bits, the brick's 64-bit coarse summary included, and tnext + tdelta and
+  tnext + 2 tdelta for three axes (192 bits). The logic beside the flops is
+  made of the S1 compares of fine and coarse times across the axes, six adders
+  of 32 and 33 bits in S2, and the ring registers' choice between a load from
+  the table, a swap and a hold.
+* Brick entry. The tags hold the full 48-bit brick address (from run L6 on),
+  so the 16 tag compares are 48 bits wide (864 XOR and XNOR cells), and the
+  brick address is a three-input sum of 42 bits. The jump engine forms the
+  tdelta multiples 3, 5, 6 and 7 of three axes with adders and adds them to
+  the boundary times.
+* Dispatch. The 320-bit context passes the trunk, centre and four column
+  registers (1,920 flops). All but 24 of the unit's 1,986 flops drive an
+  inverter, so the registers come to 3,948 cells, and the lane choice and the
+  rest of the logic add 560.
+
+The brick store, the bank crossbar and the accumulators lie below their plan
+and were not examined further.
 
 =========================================
 2  Levels, clocks, modes and names
