@@ -104,3 +104,6 @@ between runs of unchanged logic (``top_timing.rst``), and T16, T18 and T19
 place the same RTL at -41.18, -54.61 and +2.29 ps. L9 and T19 were built at
 6 threads; a clean-clone run of ``make ci`` at 8 threads (commit 167dbc9)
 gave the same figures at every stage of both levels.
+
+Run U1 synthesized each unit of both levels alone at commit 5cc2b6b
+(``make unit-cells``). It is recorded in Cell counts of the units.
