@@ -123,10 +123,10 @@ Bits        Field             Format
 [161:156]   Nz - 1            along z
 ==========  ================  ==================================================
 
-Kind 1 (bits [271:16]) is reserved for the extinction table of the final
-revision. In the base revision a kind 1 packet is accepted and discarded.
-Packets of kinds 2 to 255 are accepted and discarded in both revisions. A
-discarded packet changes no register.
+Kind 1 (bits [271:16]) carries the extinction table of the final revision
+(section 2.9). In the base revision a kind 1 packet is accepted and
+discarded. Packets of kinds 2 to 255 are accepted and discarded in both
+revisions. A discarded packet changes no register.
 
 2.4  Brick request
 ------------------
@@ -224,6 +224,38 @@ chain j, and chains 32 to 35 hold the top's own flops. ``scan_en`` must be 0 in
 functional operation. In the RTL ``scan_out`` is tied to 0 and the chains exist
 only after scan insertion.
 
+2.9  Extinction table packet (final revision)
+---------------------------------------------
+
+In the final revision a kind 1 packet loads the extinction table of every
+pipe. It carries 16 entries E[0] to E[15] in the EXT format (section
+5.12), laid out as follows.
+
+=================  ============  ===================================================
+Bits               Field         Format
+=================  ============  ===================================================
+[7:0]              kind          1
+[15:8]             (ignored)
+[16k+31:16k+16]    E[k]          EXT, extinction at density byte 16k, for
+                                 k = 0 to 15 (E[0] in [31:16], E[15] in [271:256])
+[287:272]          (ignored)
+=================  ============  ===================================================
+
+The ignored bits may hold any value. A kind 1 packet changes no field of the
+kind 0 configuration and clears no lookup-valid bit, and a kind 0 packet
+changes no entry. Neither gives a result.
+
+A kind 1 packet applies to every ray after it and to none before it. Setup
+holds it until every walked ray accepted before it has given its lane
+result, and then sends it to every pipe of every lane. NaN and empty rays
+ahead of it are not waited for, because they are never walked. While setup
+holds the packet it takes no further packet, so ``ray_ready`` falls once
+the port buffer is full, and it rises again after the packet has left
+setup. The wait lasts as long as the slowest ray ahead of the packet, which
+rests on the rays' lengths and on the L1's fill latency, so the block gives
+no bound for it. With no walked ray in flight the packet passes setup with
+no wait. The table is therefore meant to be loaded between frames.
+
 =================
 3  Lane ports
 =================
@@ -311,8 +343,8 @@ Bits        Field           Format
 [105:100]   Nz - 1          6 bits
 ==========  ==============  =======================================
 
-A kind 1 payload carries the extinction table in bits [255:0]. In the base
-revision setup discards kind 1, and lanes never receive it.
+A kind 1 payload carries the extinction table in bits [255:0] (section 3.6).
+In the base revision setup discards kind 1, and lanes never receive it.
 
 3.3  Request and result channels
 --------------------------------
@@ -351,6 +383,29 @@ Bits        Field      Format
 [144:137]   scale      Emax, as in the ray context
 ==========  =========  ========================================================
 
+3.6  Extinction table broadcast (final revision)
+------------------------------------------------
+
+In the final revision the top broadcasts each kind 1 packet to the eight
+lanes in one cycle, with ``disp_data`` laid out as follows.
+
+==============  ==========  ================================================
+Bits            Field       Value
+==============  ==========  ================================================
+[319]           config      1
+[318:316]       kind        1
+[315:256]       zero        0
+[16k+15:16k]    E[k]        entry k, for k = 0 to 15, equal to ``ray_data``
+                            bits [16k+31:16k+16] of the packet
+==============  ==========  ================================================
+
+The top sends the broadcast only when the lane has sent the result of every
+ray dispatched to it before the broadcast, so no ray context is in use and
+no sample is in flight. The lane writes the 16 entries into the table of
+every pipe in the cycle after its port register takes the broadcast. The
+entries are therefore in place before any later ray reaches the lane's ray
+table. The broadcast changes no configuration register and no slot.
+
 =================
 4  Registers
 =================
@@ -376,6 +431,8 @@ result credits          each lane            3         -1 per result, +1 per
 slot state (16 slots)   each lane            free      lookup, fill, release,
                                                        kind 0 (section 6)
 fill credit             L1 side              0         +1 per pulse, -1 per beat
+extinction table        each pipe, final     identity  kind 1 broadcast (section
+                        revision only                  5.12)
 ======================  ===================  ========  ==========================
 
 With the reset configuration (Nx = Ny = Nz = 1, base address 0, step and
@@ -416,6 +473,7 @@ D          17      Q1.16   no        magnitude of the scaled direction
 DEPTH      24      Q8.16   no        optical depth in base-2 units
 STEP       16      Q0.16   no        step_b2
 THRESHOLD  24      Q8.16   no        threshold_b2
+EXT        16      Q8.8    no        extinction of a sample, final revision only
 =========  ======  ======  ========  ============================================
 
 Scaled time is the ray's t multiplied by 2^(Emax - 127), so the largest
@@ -671,6 +729,48 @@ A distance is converted from a TAU value t and Emax::
 The first-hit distance is the conversion of t_hit when hit = 1 and +inf
 otherwise. The exit distance is the conversion of t_end.
 
+5.12  Extinction transfer (final revision)
+------------------------------------------
+
+In the final revision every sample passes its pipe's extinction table before
+the multiply. The table holds 16 entries E[0] to E[15] in the EXT format.
+An extinction of 1.0 (256) is what a density byte of 1 gives in the base
+revision, so step_b2 keeps its meaning as the optical depth of one sample at
+extinction 1. Entry E[k] is the extinction at density byte 16k. The density
+byte v selects a segment and a position in it, and the last segment carries
+the slope from E[14] to E[15] on to v = 255::
+
+    i = v[7:4],  f = v[3:0],  j = min(i, 14)
+    s = E[j+1] - E[j]                       (signed, 17 bits)
+    y = 16 * E[i] + s * f                   (signed, 22 bits)
+    x = clamp(y >>> 4, 0, 2^16 - 1)         (EXT)
+
+For i = 0 to 14 this is x = ((16 - f) * E[i] + f * E[i+1]) >> 4, a value
+between E[i] and E[i+1] rounded down, and the clamp never acts. For i = 15
+the value is extrapolated, and the clamp holds it inside the format. The
+two ends of the density range give::
+
+    v = 0:    x = E[0]
+    v = 255:  x = clamp((31 * E[15] - 15 * E[14]) >>> 4, 0, 2^16 - 1)
+
+The sample of section 5.7 then takes x in place of v::
+
+    if hit = 0 and x != 0: hit = 1, t_hit = t_cur
+    depth = min(depth + ((x * step_b2) >> 8), 2^24 - 1)
+    if depth >= threshold_b2: retire, t_end = t_cur
+
+The product is truncated to Q8.16. Its largest value, (2^16 - 1)^2 >> 8,
+lies below 2^24, so only the sum saturates. In the lane result, hit = 1
+means that a sample of non-zero extinction was taken.
+
+After reset every entry holds the identity E[k] = 4096 k (0x0000, 0x1000 and
+so on to 0xF000). It gives x = 256 v for every v, so (x * step_b2) >> 8 =
+v * step_b2, and x = 0 only for v = 0. A final revision that has received
+no kind 1 packet therefore gives the base revision's result for every ray.
+The last segment is extrapolated rather than held at E[15], because a flat
+last segment would map the bytes 241 to 255 onto 240, and no table could then
+reproduce the base revision.
+
 =======================================
 6  Ordering and shared resources
 =======================================
@@ -719,6 +819,24 @@ any order.
 | base address while rays ahead of   | own copy of the configuration. Rays ahead of the packet and rays after |
 | it are in a lane                   | it share a slot only when they need the same address. Any number of    |
 |                                    | kind 0 packets may pass while a ray is in flight.                      |
++------------------------------------+------------------------------------------------------------------------+
+| A kind 1 packet behind walked rays | Setup holds the packet until every walked ray ahead of it has given    |
+| (final revision)                   | its lane result. Those rays are walked with the table that was in      |
+|                                    | place before the packet, and every ray after it with the packet's      |
+|                                    | table. ray_ready falls once the port buffer is full and rises after    |
+|                                    | the packet has left setup. NaN and empty rays ahead are not waited     |
+|                                    | for.                                                                   |
++------------------------------------+------------------------------------------------------------------------+
+| A kind 0 packet and a kind 1       | Each applies to the rays after it. A kind 0 ahead of a kind 1 is       |
+| packet back to back (final         | broadcast with no wait. A kind 0 behind a kind 1 leaves setup after    |
+| revision)                          | it, so it waits out the same drain.                                    |
++------------------------------------+------------------------------------------------------------------------+
+| Two kind 1 packets (final          | The second waits in setup until the first has left setup, and then     |
+| revision)                          | waits for the walked rays between the two, if any. Both are broadcast, |
+|                                    | and the second table holds from its own broadcast on.                  |
++------------------------------------+------------------------------------------------------------------------+
+| A kind 1 packet while bricks are   | No lookup-valid bit is cleared, and the bricks stay valid for later    |
+| resident (final revision)          | lookups.                                                               |
 +------------------------------------+------------------------------------------------------------------------+
 | Requests of several lanes          | Merged round-robin. The order of requests at req_* is free.            |
 +------------------------------------+------------------------------------------------------------------------+
@@ -798,3 +916,24 @@ same ``rst_n``. It drops every outstanding request and any partly sent fill,
 sets its credit count to 0, and must be out of reset before the block's first
 credit pulse. The block then returns 8 credits. Because of this rule a fill
 requested before a reset never arrives after it.
+
+7.4  Extinction table (final revision)
+--------------------------------------
+
+A reset sets the table of every pipe to the identity of section 5.12. A kind
+1 packet that a reset meets is lost, as rays in flight are, wherever it is.
+The cases are listed below.
+
+=======================================  ============================================
+Place of the kind 1 packet               Outcome
+=======================================  ============================================
+port buffer or setup, waiting or not     lost with the port buffer or setup's stages
+spine stages                             cleared with the top's own logic, or taken
+                                         by the lanes just before their reset
+lane port register or table write        written or not, then reset by the lane
+=======================================  ============================================
+
+In every case all pipes hold the identity once the reset has drained, because
+every register of the block is in reset at the same time for at least 12
+cycles (section 7.1). The lanes' reset takes precedence over a table write in
+the same cycle. A table that is needed after a reset must be sent again.
