@@ -512,22 +512,25 @@ and fails when that figure is missing.
 8  Revisions
 =================
 
-Two revisions are delivered from the same sources, with the revision selected
-at elaboration. Their differences are listed below.
+Two revisions are delivered. The final revision's changes to the RTL, the
+reference model and the testbench are kept as patches in ``eco/``, which are
+applied to a copy of the base sources, and the base sources stay unchanged.
+The differences are listed below.
 
 =================================  ========================  ==================================
 Item                               Base                      Final
 =================================  ========================  ==================================
 extinction table                   none                      16 entries of 16 bits, linear
                                                              interpolation, in every pipe
+table after reset                                            identity, equal to the base
 kind 1 packet                      accepted and discarded    held in setup until every earlier
-                                                             ray has given its result, then
-                                                             broadcast to every pipe
-table position                                               two cycles between the density
-                                                             read and the multiply, taken
-                                                             from the spare cycles
-early-exit bound in the RTL        5 cycles                  at most 7 cycles
-logic                              reference                 about 8% more
+                                                             walked ray has given its result,
+                                                             then broadcast to every pipe
+table position                                               cycles 2 and 3 of the sample
+                                                             path, before the multiply
+early-exit assertion in the RTL    5 cycles                  7 cycles
+last move of a retiring ray        cycle 3                   cycle 5
+logic                              reference                 about 8% more (section 9.6)
 outlines and pins                  frozen here               unchanged, no pin moved
 =================================  ========================  ==================================
 
@@ -535,6 +538,115 @@ The base revision is signed off first and freezes the die outline, the lane
 outline and every top and lane pin. The final revision is implemented again
 inside them, and its sign-off configuration holds a frozen table against the
 base. ``disp_data`` already carries a 256-bit table payload, so the final
-revision moves no lane pin. The table format awaits the driver team's
-approval, and the Interface Specification will give it before the final
-revision's RTL.
+revision moves no lane pin. The Interface Specification gives the table
+format in its sections 2.9, 3.6 and 5.12. The format awaits the driver
+team's approval before the final revision's RTL is written.
+
+=================
+9  Final revision
+=================
+
+9.1  Extinction table
+---------------------
+
+In the final revision every stepping pipe holds an extinction table of 16
+entries of 16 bits in flops. It lies in a unit of its own, ``vtu_extinction``,
+between the crossbar's read word and the accumulator, and maps the density
+byte of each sample to an extinction by linear interpolation, with the format
+and rounding of the Interface Specification, section 5.12. Every table resets
+to the identity, which reproduces the base revision. The same kind 1
+broadcast loads every table of the block in the same cycle, so all tables
+hold the same entries at all times.
+
+The units that the final revision adds or changes are listed below.
+
+=====  ======================  ======================================================
+Level  Unit                    Change
+=====  ======================  ======================================================
+top    ray setup               passes kind 1 in order, keeps its payload in a 256-bit
+                               holding register, holds it at the output for the drain
+top    dispatch                registered test that every lane count is zero, takes
+                               a kind 1 only when it holds
+lane   ports                   kind 1 decode and table load enable
+lane   ``vtu_extinction``      one per pipe, 256 table flops, entry read,
+                               interpolation, two stage registers
+lane   accumulator             16 x 16 product in place of 8 x 16, hit from the
+                               extinction, both two cycles later
+lane   stepping pipe           early-exit assertion at 7 cycles, retire expected six
+                               cycles after its sample's grant
+=====  ======================  ======================================================
+
+9.2  Table load and drain
+-------------------------
+
+Setup decodes a kind 1 packet in stage 1, as it decodes a kind 0, copies bits
+[271:16] of the packet into a 256-bit holding register there, and passes the
+packet on through its stages in order with the rays. Only one kind 1 packet
+is in setup at a time. A second one waits in stage 1 until the first has
+left setup, as a second kind 0 packet does. Kind 0 and kind 1 packets keep
+separate registers and do not wait for each other in stage 1.
+
+At setup's output the packet waits until every lane count in dispatch is
+zero. A ray is counted from its dispatch until its lane's result reaches the
+merge stage, and a lane sends a result only when the ray has no sample in
+flight. With every count at zero, no ray context is in use and no pipe holds
+a sample, so no ray ahead of the packet can meet the new table. Dispatch
+registers the test from the counts of the next cycle, so the packet leaves in
+the first cycle in which every count is zero. NaN and empty rays ahead of the
+packet are not waited for, because they are never walked. While the packet
+waits, setup does not advance, and the ray port's ready falls once its
+buffer is full. The result channel must keep taking results during the
+drain, because the counts fall only as lane results reach the merge stage.
+
+The packet is then broadcast as a kind 0 packet is, with all eight valids in
+one cycle through the three spine stages. Each lane takes it into its port
+register and writes bits [255:0] of the payload into the table of every pipe
+at the next edge. The spine and the lane port keep every later ray behind the
+broadcast, so dispatch needs no hold of its own after it. A kind 1 broadcast
+clears no lookup-valid bit and changes no configuration register.
+
+The cycles of a drain that ends with one last ray are listed below, counted
+from the cycle L in which that ray's result is on its lane's ``res_valid``.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+L      the last earlier result leaves its lane and is counted down at the edge
+L + 1  every count is zero, dispatch takes the kind 1 packet, setup advances
+L + 2  the packet behind the kind 1 can be taken by dispatch
+L + 4  the broadcast is on every lane's ``disp_valid``
+L + 5  the broadcast is in each lane's port register, tables written at the edge
+L + 6  every pipe holds the new entries, and the earliest later ray is in its
+       lane's port register
+=====  ======================================================================
+
+The fixed part of a drain is therefore six cycles from the last earlier
+result to the new tables, and ``ray_ready`` rises within a few cycles of
+L + 1. The variable part is the time that the walked rays ahead of the packet
+need, at most 64 of them (eight a lane). It has no bound in the block,
+because those rays can wait on brick fills whose latency the L1 sets. Their
+walks alone can be long as well. A ray across the largest volume (512 cells
+on each axis) can take about 1,530 fine steps, which need over 3,000 cycles
+at one cell every two cycles. With no walked ray in flight the drain is
+empty, and the packet leaves setup as a kind 0 packet does.
+
+The packet sequences around a kind 1 packet are listed below.
+
+==============================  ==================================================
+Sequence                        Behaviour
+==============================  ==================================================
+kind 0, then kind 1             the kind 0 is broadcast at once, and the kind 1
+                                waits for the walked rays ahead of both
+kind 1, then kind 0             the kind 0 stands behind the kind 1 in setup and
+                                is broadcast after it, in the next cycle at the
+                                earliest
+kind 1, then kind 1             the second waits in stage 1 until the first has
+                                left setup, then passes through setup and finds
+                                every lane empty, so it is broadcast with no
+                                drain. No ray is walked with the first table.
+kind 1, rays, kind 1            the second waits for the walked rays between them
+kind 1 first after a reset      no ray is ahead, so there is no drain
+==============================  ==================================================
+
+While a second kind 1 packet waits in stage 1, setup takes no packet behind
+it, so ``ray_ready`` falls for that time as well.
