@@ -650,3 +650,68 @@ kind 1 first after a reset      no ray is ahead, so there is no drain
 
 While a second kind 1 packet waits in stage 1, setup takes no packet behind
 it, so ``ray_ready`` falls for that time as well.
+
+9.3  Sample path and early exit
+-------------------------------
+
+The table takes the two cycles that the base revision leaves between the
+read word and the multiply, and the multiply and the accumulation move two
+cycles later. The sample path of both revisions is listed below, counted
+from the grant of the density address of a sample that retires its ray
+(cycle 0), with no bank conflict. The ray's place in its pipe's ring is
+given as well, because the ray alternates between S1 and S2 while its sample
+passes.
+
+=====  ===============================  ===============================  ============  ============
+Cycle  Base                             Final                            Ray, base     Ray, final
+=====  ===============================  ===============================  ============  ============
+-1     S2 moves the ray into the cell   same                             S2, moves     S2, moves
+       and reads its occupancy
+0      occupancy bit tested, density    same                             S1            S1
+       address granted
+1      bank read, word registered in    same                             S2, moves     S2, moves
+       the crossbar
+2      byte select, product with        byte select, entry read          S1            S1
+       step_b2, headroom
+3      depth sum, threshold test,       interpolation                    S2, moves     S2, moves
+       retire registered
+4      retire reaches the pipe          product with step_b2, headroom   S1, removed   S1
+5                                       depth sum, threshold test,                     S2, moves
+                                        retire registered
+6                                       retire reaches the pipe                        S1, removed
+=====  ===============================  ===============================  ============  ============
+
+In the base revision the retiring ray's last move is in cycle 3, and the
+testbench measured 3 over the 12 runs of R3. In the final revision it is in
+cycle 5, two cycles inside the bound of 7, and no cycle is left for a third
+stage. A stall of the ring after cycle 0 only delays the ray's moves, and the
+sample path after the bank never stalls, so the retire reaches the pipe in
+cycle 4 (base) or 6 (final) in every case and the last move can only come
+earlier. Section 4.4 gives 5 cycles for the base revision. That figure is the
+bound of the RTL assertion (``EXIT_BOUND``), which checks that a retired ray
+takes no S1 step more than that many cycles after the grant. The RTL puts
+the last move two cycles earlier. In the final revision ``EXIT_BOUND`` is 7
+and the retire is checked to come six cycles after its sample's grant.
+
+The registers that the final revision adds to each pipe's sample path are
+listed below.
+
+==========  ================================================  =====
+After       Content                                           Flops
+==========  ================================================  =====
+cycle 2     valid, ray index, t_cur, E[j], E[j+1], f, last    73
+            segment flag
+cycle 3     valid, ray index, t_cur, extinction x             52
+==========  ================================================  =====
+
+Cycle 2 selects the byte from the registered word, decodes i and reads E[j]
+and E[j+1] (j = min(i, 14)) through two 15-way multiplexers. Cycle 3 forms
+the 17-bit difference, its product with f, the sum with 16 E[i] and the
+clamp. Cycle 4 is the base revision's cycle 2 without the byte select, with
+a 16 x 16 product kept as bits [31:8]. The accumulator reads depth, step_b2
+and threshold_b2 of the ray and tests the retired flag in cycle 4, so a
+sample of a retired ray in the table's stages is discarded there, as in the
+base revision. Cycle 3 holds the longest new path. If it misses timing, the
+difference can be formed in cycle 2 instead, whose path is shorter, with no
+change to any result. A ray has at most three samples in flight, well within
+its 3-bit count.
