@@ -715,3 +715,85 @@ base revision. Cycle 3 holds the longest new path. If it misses timing, the
 difference can be formed in cycle 2 instead, whose path is shorter, with no
 change to any result. A ray has at most three samples in flight, well within
 its 3-bit count.
+
+9.4  Reset
+----------
+
+The table flops have a synchronous reset to the identity (entry k = 4096 k)
+and a clock gate enabled by the table load or the reset, as the lane's
+configuration registers do. The reset takes precedence over a load in the
+same cycle. Setup's holding register needs no reset, because it is read only
+while a kind 1 packet is in setup. The outcome of a reset that meets a kind 1
+packet is given in the Interface Specification, section 7.4. Whether or not
+a broadcast reaches the lanes before their own reset, which follows the
+top's by a few cycles, every table holds the identity once the reset has
+drained, and the packet is lost.
+
+9.5  Verification
+-----------------
+
+The testbench of the final revision must cover the rules below, with the
+reference model extended by the Interface Specification, section 5.12.
+
+* Every case that carries no kind 1 packet gives the base revision's
+  expected results unchanged. The cases random and config carry kind 1
+  packets, so their results are generated again by the final model.
+* A table with 16 different slopes, rising and falling, is sampled at all
+  256 density bytes, so every segment and fraction is taken. Entries of 0
+  and 0xFFFF appear, and the last segment is driven into the clamp at 0 and
+  at 2^16 - 1. The results at bytes 0 and 255 are compared on their own.
+* A table with E[0] > 0 makes every occupied cell a hit, and a table that
+  maps bytes above 0 to 0 gives no hit.
+* The largest entry meets the largest step_b2 without a wrong saturation.
+* A kind 1 packet is sent while every lane holds eight rays. Rays on both
+  sides of it are checked against their own tables, and the time that
+  ``ray_ready`` stays low is reported.
+* Packet sequences cover kind 0 then kind 1, kind 1 then kind 0, two kind 1
+  packets with and without rays between them, a kind 1 as the first packet
+  after reset, and a kind 1 with its ignored bits set.
+* A reset meets a kind 1 packet in the port buffer, in setup, in the drain,
+  in each spine stage and in a lane's port register. Rays after the reset
+  give the identity table's results.
+* The early-exit figure is at most 7 (5 expected), and the RTL's assertion
+  at 7 is active in every run.
+* Assertions hold that every pipe of a lane holds the same entries, that
+  dispatch takes a kind 1 packet only with every count at zero, and that a
+  lane takes a kind 1 broadcast only with every ray context free. Each of
+  them is seen to fail once on a copy of the RTL broken for it.
+
+9.6  Size
+---------
+
+The lane's added logic is estimated below, before synthesis. Flops are
+counted as scan flops (``SDFHx1``, 0.3645 um2). Other cells are taken at the
+lane's mean of 0.1118 um2, which is 4,660.9 um2 over the 41,699 cells other
+than flops in the synthesis of the frozen RTL.
+
+===================================================  =====  =====  ==========
+Item                                                 Cells  Flops  Area (um2)
+===================================================  =====  =====  ==========
+tables, 2 x 16 x 16 bits                             512    512    186.6
+table load and reset value, shared by the pipes      256           28.6
+entry reads, 2 x two 16-bit 15-way multiplexers      680           76.0
+interpolation, 2 x (difference, product, clamp)      600           67.1
+products, 2 x (16 x 16 in place of 8 x 16)           600           67.1
+stage registers, 2 x 125                             250    250    91.1
+clock gates and kind 1 decode                        6             0.7
+total                                                2,904  762    517.2
+with 10% for buffers                                 3,190  762    569
+===================================================  =====  =====  ==========
+
+The lane's core held 13,360.5 um2 of cells, taps and macros in its 23,036.9
+um2 at RTL freeze (58.0%, Physical flow, section 4). The estimate adds 569
+um2 and gives 60.5%. If the final revision adds the planned 8% of the lane's
+cell area instead (777 um2 of 9,709.3 um2), it gives 61.4%. The base placed
+at 59.5% in run L10, so the placed final revision is expected near 62%. The
+added cells lie between the macro columns with the pipes, where the density
+will rise more than the average. The lane would hold about 58,730 cells
+against its limit of 114,000.
+
+At the top, setup's holding register (256 flops), the wider multiplexer for
+bits [255:0] of ``disp_data``, the kind 1 marker through 22 stages and the
+dispatch test add about 620 cells (est.). The top's own logic then stands
+near 77,480 cells against its limit of 78,000 (76,859 at freeze, run R3), a
+margin of about 500 cells.
