@@ -711,9 +711,9 @@ clamp. Cycle 4 is the base revision's cycle 2 without the byte select, with
 a 16 x 16 product kept as bits [31:8]. The accumulator reads depth, step_b2
 and threshold_b2 of the ray and tests the retired flag in cycle 4, so a
 sample of a retired ray in the table's stages is discarded there, as in the
-base revision. Cycle 3 holds the longest new path. If it misses timing, the
-difference can be formed in cycle 2 instead, whose path is shorter, with no
-change to any result. A ray has at most three samples in flight, well within
+base revision. Cycle 3 is expected to hold the longest new path. If it
+misses timing, the difference can be formed in cycle 2 instead, whose path is
+shorter, with no change to any result. A ray has at most three samples in flight, well within
 its 3-bit count.
 
 9.4  Reset
@@ -742,8 +742,8 @@ reference model extended by the Interface Specification, section 5.12.
   256 density bytes, so every segment and fraction is taken. Entries of 0
   and 0xFFFF appear, and the last segment is driven into the clamp at 0 and
   at 2^16 - 1. The results at bytes 0 and 255 are compared on their own.
-* A table with E[0] > 0 makes every occupied cell a hit, and a table that
-  maps bytes above 0 to 0 gives no hit.
+* A table with E[0] > 0 makes an occupied cell of density 0 a hit, and a
+  table that maps bytes above 0 to 0 gives no hit.
 * The largest entry meets the largest step_b2 without a wrong saturation.
 * A kind 1 packet is sent while every lane holds eight rays. Rays on both
   sides of it are checked against their own tables, and the time that
@@ -751,6 +751,8 @@ reference model extended by the Interface Specification, section 5.12.
 * Packet sequences cover kind 0 then kind 1, kind 1 then kind 0, two kind 1
   packets with and without rays between them, a kind 1 as the first packet
   after reset, and a kind 1 with its ignored bits set.
+* A bench of the lane alone sends a kind 1 broadcast only while the lane
+  holds no ray, as the top does.
 * A reset meets a kind 1 packet in the port buffer, in setup, in the drain,
   in each spine stage and in a lane's port register. Rays after the reset
   give the identity table's results.
@@ -766,8 +768,9 @@ reference model extended by the Interface Specification, section 5.12.
 
 The lane's added logic is estimated below, before synthesis. Flops are
 counted as scan flops (``SDFHx1``, 0.3645 um2). Other cells are taken at the
-lane's mean of 0.1118 um2, which is 4,660.9 um2 over the 41,699 cells other
-than flops in the synthesis of the frozen RTL.
+lane's mean of 0.1118 um2. The synthesis of the frozen RTL gave 55,549 cells
+in 8,699.6 um2, of which its 13,850 flops take 4,038.7 um2 at 0.2916 um2
+each.
 
 ===================================================  =====  =====  ==========
 Item                                                 Cells  Flops  Area (um2)
