@@ -256,6 +256,17 @@ rests on the rays' lengths and on the L1's fill latency, so the block gives
 no bound for it. With no walked ray in flight the packet passes setup with
 no wait. The table is therefore meant to be loaded between frames.
 
+The wait also needs ``result_ready``. The block sees the end of a walked ray
+only as its result, and the result path inside the block holds just a few
+results per lane. While ``result_ready`` is low the drain can therefore stop
+short, and ``ray_ready`` then stays low for as long as ``result_ready`` does.
+For example, with 32 walked rays ahead of the packet and ``result_ready``
+held low, at most 27 of their results can enter the result path, so the
+packet never leaves setup. The environment must keep taking results while a
+kind 1 packet is in the block, and must never make ``result_ready`` wait for
+``ray_ready``. In the base revision the same dependency arises only once
+every lane holds eight rays.
+
 =================
 3  Lane ports
 =================
@@ -825,7 +836,9 @@ any order.
 |                                    | place before the packet, and every ray after it with the packet's      |
 |                                    | table. ray_ready falls once the port buffer is full and rises after    |
 |                                    | the packet has left setup. NaN and empty rays ahead are not waited     |
-|                                    | for.                                                                   |
+|                                    | for. The drain ends only while results are taken at result_*, so       |
+|                                    | ray_ready can stay low for as long as result_ready is low, and         |
+|                                    | result_ready must never wait for ray_ready (section 2.9).              |
 +------------------------------------+------------------------------------------------------------------------+
 | A kind 0 packet and a kind 1       | Each applies to the rays after it. A kind 0 ahead of a kind 1 is       |
 | packet back to back (final         | broadcast with no wait. A kind 0 behind a kind 1 leaves setup after    |

@@ -595,8 +595,17 @@ registers the test from the counts of the next cycle, so the packet leaves in
 the first cycle in which every count is zero. NaN and empty rays ahead of the
 packet are not waited for, because they are never walked. While the packet
 waits, setup does not advance, and the ray port's ready falls once its
-buffer is full. The result channel must keep taking results during the
-drain, because the counts fall only as lane results reach the merge stage.
+buffer is full.
+
+The counts fall only as lane results reach the merge stage, so the drain
+needs the result channel to keep taking results. While ``result_ready`` is
+low, each lane can send three results against its credits, and the
+collector can free three more queue entries against the result port's
+credits, so at most 27 results are counted down. A drain behind more walked rays stops until results are taken,
+and ``ray_ready`` stays low meanwhile. No change inside the block can remove
+this, because the top sees a ray's end only as its result. The Interface
+Specification, section 2.9, therefore forbids an environment that makes
+``result_ready`` wait for ``ray_ready``.
 
 The packet is then broadcast as a kind 0 packet is, with all eight valids in
 one cycle through the three spine stages. Each lane takes it into its port
@@ -748,6 +757,9 @@ reference model extended by the Interface Specification, section 5.12.
 * A kind 1 packet is sent while every lane holds eight rays. Rays on both
   sides of it are checked against their own tables, and the time that
   ``ray_ready`` stays low is reported.
+* A kind 1 packet follows 32 walked rays while ``result_ready`` is held low.
+  ``ray_ready`` must stay low, and once ``result_ready`` rises the drain
+  must end and every ray's result must match its own table.
 * Packet sequences cover kind 0 then kind 1, kind 1 then kind 0, two kind 1
   packets with and without rays between them, a kind 1 as the first packet
   after reset, and a kind 1 with its ignored bits set.
