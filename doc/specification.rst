@@ -226,14 +226,16 @@ Cycle  Step
 1      bank returns the word (registered per pipe in the crossbar)
 2      byte selected and multiplied by step_b2
 3      depth accumulated and compared with threshold_b2
-4      retire reaches the pipe, and the ray's next S1 is cancelled
+4      retire reaches the pipe and removes the ray from S1 or S2
 =====  ===============================================================
 
 A ray thus stops stepping at most 5 cycles after its density address issues,
 without bank conflicts, against the bound of 7 cycles. An assertion in the RTL
 holds the bound (5 in the base revision). The two spare cycles hold the final
 revision's table lookup and interpolation. Every sample carries its ray-context
-index, and a retire cancels by index wherever the ray is. Samples of cells
+index, and a retire cancels by index wherever the ray is. A ray that a stall
+of the ring holds in S2 loses its valid there, so the held move is never
+committed and no stall can put a move after the retire. Samples of cells
 that the pipe stepped past the retiring cell are discarded. Two accumulators
 never work on the same ray at once, because a ray is in one pipe only.
 
@@ -572,8 +574,8 @@ lane   ``vtu_extinction``      one per pipe, 256 table flops, entry read,
                                interpolation, two stage registers
 lane   accumulator             16 x 16 product in place of 8 x 16, hit from the
                                extinction, both two cycles later
-lane   stepping pipe           early-exit assertion at 7 cycles, retire expected six
-                               cycles after its sample's grant
+lane   stepping pipe           early-exit assertion at 7 cycles on S2 moves, retire
+                               expected six cycles after its sample's grant
 =====  ======================  ======================================================
 
 9.2  Table load and drain
@@ -692,15 +694,31 @@ Cycle  Base                             Final                            Ray, ba
 
 In the base revision the retiring ray's last move is in cycle 3, and the
 testbench measured 3 over the 12 runs of R3. In the final revision it is in
-cycle 5, two cycles inside the bound of 7, and no cycle is left for a third
-stage. A stall of the ring after cycle 0 only delays the ray's moves, and the
-sample path after the bank never stalls, so the retire reaches the pipe in
-cycle 4 (base) or 6 (final) in every case and the last move can only come
-earlier. Section 4.4 gives 5 cycles for the base revision. That figure is the
+cycle 5, two cycles inside the bound of 7.
+
+The sample path after the bank never stalls, so the retire reaches the pipe
+in cycle 4 (base) or 6 (final) in every case. A stall of the ring after
+cycle 0 can leave the ray in S2 in that cycle instead of S1. This happens
+when a fill writes its eight occupancy words, one a cycle, because an
+occupancy write stalls the whole pipe. The retire then clears the ray's S2
+valid, in a stalled cycle as in a moving one, so the held move is never
+committed. The base RTL already does this with the retire's index compare
+against S2, and the final revision keeps it unchanged and adds no term to
+the stepping loop. The last move therefore comes no later than cycle 3
+(base) or 5 (final), with or without occupancy-write stalls. Only the cycles
+in which the retiring sample's density read waits for a bank before its
+grant are left out of the bound, since those are the bank conflicts that
+the requirement exempts.
+
+Section 4.4 gives 5 cycles for the base revision. That figure is the
 bound of the RTL assertion (``EXIT_BOUND``), which checks that a retired ray
 takes no S1 step more than that many cycles after the grant. The RTL puts
-the last move two cycles earlier. In the final revision ``EXIT_BOUND`` is 7
-and the retire is checked to come six cycles after its sample's grant.
+the last move two cycles earlier. The base assertion watches S1 steps only,
+so it would miss a late S2 move that ends the ray or takes it out of its
+brick. In the final revision ``EXIT_BOUND`` is 7 and the assertion is
+written on S2 moves, so that it fails when a retired ray moves later than
+``EXIT_BOUND`` cycles after its retiring sample's grant. The retire is
+checked to come six cycles after that grant.
 
 The registers that the final revision adds to each pipe's sample path are
 listed below.
@@ -770,6 +788,10 @@ reference model extended by the Interface Specification, section 5.12.
   give the identity table's results.
 * The early-exit figure is at most 7 (5 expected), and the RTL's assertion
   at 7 is active in every run.
+* A fill's eight occupancy-word writes fall in cycles 3 to 12 after the
+  grant of a retiring sample, so that the retire finds its ray held in S2.
+  The ray must make no move after the retire. The case runs on both
+  revisions.
 * Assertions hold that every pipe of a lane holds the same entries, that
   dispatch takes a kind 1 packet only with every count at zero, and that a
   lane takes a kind 1 broadcast only with every ray context free. Each of
