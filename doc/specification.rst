@@ -684,7 +684,7 @@ Cycle  Base                             Final                            Ray, ba
        the crossbar
 2      byte select, product with        byte select, entry read          S1            S1
        step_b2, headroom
-3      depth sum, threshold test,       interpolation                    S2, moves     S2, moves
+3      depth sum, threshold test,       interpolation, step_b2 read      S2, moves     S2, moves
        retire registered
 4      retire reaches the pipe          product with step_b2, headroom   S1, removed   S1
 5                                       depth sum, threshold test,                     S2, moves
@@ -728,20 +728,33 @@ After       Content                                           Flops
 ==========  ================================================  =====
 cycle 2     valid, ray index, t_cur, E[j], E[j+1], f, last    73
             segment flag
-cycle 3     valid, ray index, t_cur, extinction x             52
+cycle 3     valid, ray index, t_cur, extinction x, step_b2        68
 ==========  ================================================  =====
 
 Cycle 2 selects the byte from the registered word, decodes i and reads E[j]
 and E[j+1] (j = min(i, 14)) through two 15-way multiplexers. Cycle 3 forms
 the 17-bit difference, its product with f, the sum with 16 E[i] and the
-clamp. Cycle 4 is the base revision's cycle 2 without the byte select, with
-a 16 x 16 product kept as bits [31:8]. The accumulator reads depth, step_b2
-and threshold_b2 of the ray and tests the retired flag in cycle 4, so a
-sample of a retired ray in the table's stages is discarded there, as in the
-base revision. Cycle 3 is expected to hold the longest new path. If it
-misses timing, the difference can be formed in cycle 2 instead, whose path is
-shorter, with no change to any result. A ray has at most three samples in flight, well within
-its 3-bit count.
+clamp, and it reads step_b2 of the ray by index. Cycle 4 forms the 16 x 16
+product, kept as bits [31:8], from two operands in flops. In the base
+revision the byte select and the step_b2 read were parallel 8:1
+multiplexers in front of an 8 x 16 multiplier, so leaving out the byte
+select would not shorten cycle 4, while its multiplier doubles. step_b2 can
+be read a cycle early because it is constant for the ray's life, and no
+context is reallocated while a sample is in flight. The accumulator reads
+depth and threshold_b2 of the ray and tests the retired flag in cycle 4, so
+a sample of a retired ray in the table's stages is discarded there, as in
+the base revision. Depth must still be read in cycle 4, because the previous
+sample of the same ray writes it at the end of that sample's cycle 5.
+
+Cycles 3 and 4 are expected to hold the longest new paths. Two fallbacks
+keep every result unchanged, and are taken in this order if timing needs
+them. First, the difference can be formed in cycle 2, whose path is
+shorter. Last, the product can be split over cycles 4 and 5, which moves the
+accumulation to cycle 6. The retire then reaches the pipe in cycle 7 and
+finds the ray in S2, where it stops the move, so the last move stays in
+cycle 5 and the retire check expects seven cycles after the grant. A ray has
+at most three samples in flight, or four with that stage, well within its
+3-bit count.
 
 9.4  Reset
 ----------
@@ -814,19 +827,19 @@ table load and reset value, shared by the pipes      256           28.6
 entry reads, 2 x two 16-bit 15-way multiplexers      680           76.0
 interpolation, 2 x (difference, product, clamp)      600           67.1
 products, 2 x (16 x 16 in place of 8 x 16)           600           67.1
-stage registers, 2 x 125                             250    250    91.1
+stage registers, 2 x 141                             282    282    102.8
 clock gates and kind 1 decode                        6             0.7
-total                                                2,904  762    517.2
-with 10% for buffers                                 3,190  762    569
+total                                                2,936  794    528.9
+with 10% for buffers                                 3,230  794    582
 ===================================================  =====  =====  ==========
 
 The lane's core held 13,360.5 um2 of cells, taps and macros in its 23,036.9
-um2 at RTL freeze (58.0%, Physical flow, section 4). The estimate adds 569
+um2 at RTL freeze (58.0%, Physical flow, section 4). The estimate adds 582
 um2 and gives 60.5%. If the final revision adds the planned 8% of the lane's
 cell area instead (777 um2 of 9,709.3 um2), it gives 61.4%. The base placed
 at 59.5% in run L10, so the placed final revision is expected near 62%. The
 added cells lie between the macro columns with the pipes, where the density
-will rise more than the average. The lane would hold about 58,730 cells
+will rise more than the average. The lane would hold about 58,780 cells
 against its limit of 114,000.
 
 At the top, setup's holding register (256 flops), the wider multiplexer for
