@@ -567,8 +567,9 @@ Level  Unit                    Change
 =====  ======================  ======================================================
 top    ray setup               passes kind 1 in order, keeps its payload in a 256-bit
                                holding register, holds it at the output for the drain
-top    dispatch                registered test that every lane count is zero, takes
-                               a kind 1 only when it holds
+top    dispatch                registered test, made from the registered counts,
+                               that every lane count is zero, takes a kind 1 only
+                               when it holds
 lane   ports                   kind 1 decode and table load enable
 lane   ``vtu_extinction``      one per pipe, 256 table flops, entry read,
                                interpolation, two stage registers
@@ -589,12 +590,18 @@ left setup, as a second kind 0 packet does. Kind 0 and kind 1 packets keep
 separate registers and do not wait for each other in stage 1.
 
 At setup's output the packet waits until every lane count in dispatch is
-zero. A ray is counted from its dispatch until its lane's result reaches the
-merge stage, and a lane sends a result only when the ray has no sample in
+zero. A ray is counted from its dispatch until the merge stage takes its
+lane result, and a lane sends a result only when the ray has no sample in
 flight. With every count at zero, no ray context is in use and no pipe holds
-a sample, so no ray ahead of the packet can meet the new table. Dispatch
-registers the test from the counts of the next cycle, so the packet leaves in
-the first cycle in which every count is zero. NaN and empty rays ahead of the
+a sample, so no ray ahead of the packet can meet the new table.
+
+Each count takes its decrement straight from its lane's ``res_valid``,
+across the spine, as in the base revision. To keep the zero test off that
+path, dispatch forms the test from its registered counts and registers it.
+The packet therefore leaves in the cycle after the first in which every
+count is zero. The test also looks at the ray that dispatch sends in the
+same cycle, which is known inside dispatch, so a ray taken just ahead of
+the packet is never missed. NaN and empty rays ahead of the
 packet are not waited for, because they are never walked. While the packet
 waits, setup does not advance, and the ray port's ready falls once its
 buffer is full.
@@ -603,8 +610,9 @@ The counts fall only as lane results reach the merge stage, so the drain
 needs the result channel to keep taking results. While ``result_ready`` is
 low, each lane can send three results against its credits, and the
 collector can free three more queue entries against the result port's
-credits, so at most 27 results are counted down. A drain behind more walked rays stops until results are taken,
-and ``ray_ready`` stays low meanwhile. No change inside the block can remove
+credits, so at most 27 results are counted down. A drain behind more walked
+rays stops until results are taken, and ``ray_ready`` stays low meanwhile.
+No change inside the block can remove
 this, because the top sees a ray's end only as its result. The Interface
 Specification, section 2.9, therefore forbids an environment that makes
 ``result_ready`` wait for ``ray_ready``.
@@ -623,17 +631,18 @@ from the cycle L in which that ray's result is on its lane's ``res_valid``.
 Cycle  Event
 =====  ======================================================================
 L      the last earlier result leaves its lane and is counted down at the edge
-L + 1  every count is zero, dispatch takes the kind 1 packet, setup advances
-L + 2  the packet behind the kind 1 can be taken by dispatch
-L + 4  the broadcast is on every lane's ``disp_valid``
-L + 5  the broadcast is in each lane's port register, tables written at the edge
-L + 6  every pipe holds the new entries, and the earliest later ray is in its
+L + 1  every count is zero, and the zero test is registered at the edge
+L + 2  dispatch takes the kind 1 packet, and setup advances
+L + 3  the packet behind the kind 1 can be taken by dispatch
+L + 5  the broadcast is on every lane's ``disp_valid``
+L + 6  the broadcast is in each lane's port register, tables written at the edge
+L + 7  every pipe holds the new entries, and the earliest later ray is in its
        lane's port register
 =====  ======================================================================
 
-The fixed part of a drain is therefore six cycles from the last earlier
+The fixed part of a drain is therefore seven cycles from the last earlier
 result to the new tables, and ``ray_ready`` rises within a few cycles of
-L + 1. The variable part is the time that the walked rays ahead of the packet
+L + 2. The variable part is the time that the walked rays ahead of the packet
 need, at most 64 of them (eight a lane). It has no bound in the block,
 because those rays can wait on brick fills whose latency the L1 sets. Their
 walks alone can be long as well. A ray across the largest volume (512 cells
@@ -788,6 +797,9 @@ reference model extended by the Interface Specification, section 5.12.
 * A kind 1 packet is sent while every lane holds eight rays. Rays on both
   sides of it are checked against their own tables, and the time that
   ``ray_ready`` stays low is reported.
+* With one last walked ray ahead of a kind 1 packet, whose result is on its
+  lane's ``res_valid`` in cycle L, dispatch takes the packet in L + 2 and
+  every pipe holds the new entries in L + 7.
 * A kind 1 packet follows 32 walked rays while ``result_ready`` is held low.
   ``ray_ready`` must stay low, and once ``result_ready`` rises the drain
   must end and every ray's result must match its own table.
