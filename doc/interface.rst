@@ -254,7 +254,8 @@ the port buffer is full, and it rises again after the packet has left
 setup. The wait lasts as long as the slowest ray ahead of the packet, which
 rests on the rays' lengths and on the L1's fill latency, so the block gives
 no bound for it. With no walked ray in flight the packet passes setup with
-no wait. The table is therefore meant to be loaded between frames.
+no wait beyond four cycles in its first stage, which can lower ``ray_ready``
+for a few cycles. The table is therefore meant to be loaded between frames.
 
 The wait also needs ``result_ready``. The block sees the end of a walked ray
 only as its result, and the result path inside the block holds just a few

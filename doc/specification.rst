@@ -565,9 +565,11 @@ The units that the final revision adds or changes are listed below.
 =====  ======================  ======================================================
 Level  Unit                    Change
 =====  ======================  ======================================================
-top    ray setup               passes kind 1 in order, keeps its payload in a 256-bit
-                               holding register, holds it at the output for the drain
-top    dispatch                registered test, made from the registered counts,
+top    ray setup               holds a kind 1 in stage 1 for four cycles and sends
+                               its payload up the trunk in 64-bit quarters, passes it
+                               in order, holds it at the output for the drain
+top    dispatch                256-bit holding register written by quarters,
+                               registered test, made from the registered counts,
                                that every lane count is zero, takes a kind 1 only
                                when it holds
 lane   ports                   kind 1 decode and table load enable
@@ -582,12 +584,38 @@ lane   stepping pipe           early-exit assertion at 7 cycles on S2 moves, ret
 9.2  Table load and drain
 -------------------------
 
-Setup decodes a kind 1 packet in stage 1, as it decodes a kind 0, copies bits
-[271:16] of the packet into a 256-bit holding register there, and passes the
-packet on through its stages in order with the rays. Only one kind 1 packet
-is in setup at a time. A second one waits in stage 1 until the first has
-left setup, as a second kind 0 packet does. Kind 0 and kind 1 packets keep
-separate registers and do not wait for each other in stage 1.
+Setup decodes a kind 1 packet in stage 1, as it decodes a kind 0, and holds
+it there for four cycles. In each of them it sends one 64-bit quarter of
+bits [271:16] of the packet up the trunk, with a one-hot quarter enable, to
+a 256-bit holding register beside dispatch. Each quarter of that register
+has its own clock gate. The packet then passes on through setup's stages in
+order with the rays, and dispatch takes the payload from the holding
+register. Only one kind 1 packet is in setup at a time. A second one waits
+in stage 1 until the first has left setup, as a second kind 0 packet does.
+Kind 0 and kind 1 packets keep separate registers and do not otherwise wait
+for each other.
+
+The payload is sent in quarters to keep the trunk within its tracks. Stage 1
+takes the packet from the ray port in the south strip, and dispatch lies at
+the spine centre, about 141 um up the trunk, which is frozen at 36.018 um.
+The table below counts the trunk's wires by the rule of section 5.2, which
+plans 70% of the M5 and M7 tracks (25.5 wires per um), and gives the share
+of the frozen trunk's tracks that each count takes.
+
+================================================  =====  ===========  ===========
+Trunk                                             Wires  Needed (um)  Tracks used
+================================================  =====  ===========  ===========
+base, count of section 5.2                        827    32.4         63%
+final, payload sent whole                         1,083  42.5         82%
+final, payload in quarters (64 data, 4 enables)   895    35.1         68%
+================================================  =====  ===========  ===========
+
+The rule by which the outline was computed at freeze also counts M3 and
+keeps back the global router's 25%, which gives 33.7 wires per um, so the
+whole payload would fit by that rule in 32.1 um. Neither count holds the
+wires of setup's own stages, which were not counted on the placed top, so
+the stricter rule is kept. The quarter bus crosses the trunk in one cycle,
+a shorter distance than each spine stage covers.
 
 At setup's output the packet waits until every lane count in dispatch is
 zero. A ray is counted from its dispatch until the merge stage takes its
@@ -669,7 +697,9 @@ kind 1 first after a reset      no ray is ahead, so there is no drain
 ==============================  ==================================================
 
 While a second kind 1 packet waits in stage 1, setup takes no packet behind
-it, so ``ray_ready`` falls for that time as well.
+it, so ``ray_ready`` falls for that time as well. Each kind 1 packet also
+holds stage 1 for three cycles more than a ray does, which can lower
+``ray_ready`` for a few cycles even with no drain.
 
 9.3  Sample path and early exit
 -------------------------------
@@ -771,8 +801,9 @@ at most three samples in flight, or four with that stage, well within its
 The table flops have a synchronous reset to the identity (entry k = 4096 k)
 and a clock gate enabled by the table load or the reset, as the lane's
 configuration registers do. The reset takes precedence over a load in the
-same cycle. Setup's holding register needs no reset, because it is read only
-while a kind 1 packet is in setup. The outcome of a reset that meets a kind 1
+same cycle. The holding register beside dispatch needs no reset, because it
+is read only while a kind 1 packet is in setup. The quarter count in stage 1
+is reset with setup. The outcome of a reset that meets a kind 1
 packet is given in the Interface Specification, section 7.4. Whether or not
 a broadcast reaches the lanes before their own reset, which follows the
 top's by a few cycles, every table holds the identity once the reset has
@@ -854,8 +885,24 @@ added cells lie between the macro columns with the pipes, where the density
 will rise more than the average. The lane would hold about 58,780 cells
 against its limit of 114,000.
 
-At the top, setup's holding register (256 flops), the wider multiplexer for
-bits [255:0] of ``disp_data``, the kind 1 marker through 22 stages and the
-dispatch test add about 620 cells (est.). The top's own logic then stands
-near 77,480 cells against its limit of 78,000 (76,859 at freeze, run R3), a
-margin of about 500 cells.
+The top's added logic is estimated below, with the same allowance for
+buffers as the lane's.
+
+=====================================================================  =====
+Item                                                                   Cells
+=====================================================================  =====
+holding register (256 flops), multiplexer for bits [255:0] of          620
+``disp_data``, kind 1 marker through 22 stages, dispatch test
+quarter multiplexer in stage 1, 64 x 4:1                               192
+one-hot quarter count, stage 1 hold, three more clock gates            12
+repeaters on the quarter bus, about one a wire                         64
+total                                                                  888
+with 10% for buffers                                                   980
+=====================================================================  =====
+
+The top's own logic then stands near 77,840 cells against its limit of
+78,000 (76,859 at freeze, run R3), a margin of about 160 cells. That margin
+is thin, and the first synthesis of the final revision must check it before
+any layout. Sent whole, the payload would have needed about 256 repeaters in
+place of the quarter multiplexer and its 64, so the quarters cost about the
+same cells.
