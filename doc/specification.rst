@@ -848,6 +848,13 @@ reference model extended by the Interface Specification, section 5.12.
   grant of a retiring sample, so that the retire finds its ray held in S2.
   The ray must make no move after the retire. The case runs on both
   revisions.
+* The sustained workload runs on the final revision, with no kind 1 packet
+  inside its measured window. It reports the step rate against 12,000 steps
+  per 1,000 cycles, and its lane activity gives each lane's power for the
+  top's IR analysis (section 7). The base revision's 12,619 (run R3) does not
+  carry over, because every sample is accumulated two cycles later. A ray
+  that leaves its brick therefore waits two cycles longer in ENTRY, and
+  every result leaves two cycles later.
 * Assertions hold that every pipe of a lane holds the same entries, that
   dispatch takes a kind 1 packet only with every count at zero, and that a
   lane takes a kind 1 broadcast only with every ray context free. Each of
