@@ -199,3 +199,120 @@ The findings are listed below.
 |       | different values.                            |          | interval gives transmittance 1, first hit    |                                                          |
 |       |                                              |          | +inf and exit +inf.                          |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+
+==============================
+2  Final revision's plan
+==============================
+
+The plan of the final revision (extinction table) was reviewed by a reader
+who had no part in it, given only the requirements and the plan. The plan
+was read as sections 8 and 9 of the Design Specification, with the base
+sections that they rest on, and the final revision's sections of the
+Interface Specification. The review worked concrete cases through the plan
+and counted logic levels. It read no RTL, test, run record or tool report,
+so its timing statements come from logic levels alone. Rows F1 to F6 are its
+findings, with the severities that it gave. A finding is rated low when it
+gives no wrong result but leaves timing, size or verification short.
+
+Each accepted fix is part of the Design Specification and the Interface
+Specification. The final revision's bench has not been written, so no test
+named in the last column exists yet.
+
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+| ID    | Failing case                                 | Severity | Fix                                          | Covered by                                               |
++=======+==============================================+==========+==============================================+==========================================================+
+| F1    | A host sends 32 walked rays, then a kind 1   | medium   | Accepted. The Interface Specification states | Final bench, to be written with the final revision's     |
+|       | packet, then more rays, and holds            |          | that the drain needs results to be taken,    | bench: a kind 1 packet behind 32 walked rays with        |
+|       | result_ready low until its batch is sent. At |          | that ray_ready can stay low for as long as   | result_ready held low. It checks that ray_ready stays    |
+|       | most 27 results can reach the merge stage,   |          | result_ready is low, and that result_ready   | low, that the drain ends once result_ready rises, and    |
+|       | so the drain never ends and ray_ready stays  |          | must never wait for ray_ready. No design     | every result against its own table.                      |
+|       | low. A host that waits for ray_ready before  |          | change can remove the wait without new lane  |                                                          |
+|       | it takes results deadlocks.                  |          | pins, because the top sees a ray's end only  |                                                          |
+|       |                                              |          | as its result. In the base revision the same |                                                          |
+|       |                                              |          | dependency arises only once every lane holds |                                                          |
+|       |                                              |          | eight rays.                                  |                                                          |
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+| F2    | With no density-bank conflict, a fill writes | medium   | Accepted. A retire removes the ray from S1   | Final bench, to be written with the final revision's     |
+|       | its eight occupancy words, one a cycle, from |          | or S2, so a held move is never committed.    | bench: a fill's eight occupancy-word writes in cycles 3  |
+|       | cycle 5 after a retiring sample's grant. The |          | The frozen base RTL already does so. The     | to 12 after a retiring sample's grant, on both           |
+|       | stall holds the ray in S2 when the retire    |          | step pipe's retire compare against S2        | revisions, with no move after the retire. No base run    |
+|       | arrives in cycle 6. The plan cancelled only  |          | (cancel2) blocks the S2 commit in a moving   | was built for this case. The final revision's assertion  |
+|       | the ray's next S1, so the held move could    |          | cycle and clears the S2 valid in a stalled   | on S2 moves is to be seen to fail once on a copy of the  |
+|       | commit in cycle 13 against the bound of 7,   |          | one, so the base has no such fault, and its  | RTL without the S2 cancel.                               |
+|       | and the assertion on S1 steps would not see  |          | bound holds under occupancy-write stalls     |                                                          |
+|       | it. The base has the same case with the      |          | without reading them as bank conflicts. The  |                                                          |
+|       | retire in cycle 4.                           |          | final revision keeps that logic and adds no  |                                                          |
+|       |                                              |          | term to the stepping loop, so the early      |                                                          |
+|       |                                              |          | index compare that the review proposed is    |                                                          |
+|       |                                              |          | not needed. The final revision's assertion   |                                                          |
+|       |                                              |          | is written on S2 moves. The base assertion   |                                                          |
+|       |                                              |          | checks S1 steps only and would miss a late   |                                                          |
+|       |                                              |          | move that ends the ray or leaves its brick.  |                                                          |
+|       |                                              |          | This is listed as a weakness of the base     |                                                          |
+|       |                                              |          | (low).                                       |                                                          |
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+| F3    | Cycle 4 keeps the 8:1 read of step_b2 by ray | low      | Accepted. step_b2 is read by index in cycle  | Timing of the final revision's synthesis and layout, and |
+|       | index in front of a multiplier that grows    |          | 3 and registered (16 flops a pipe, about 12  | its early-exit figure. Neither exists yet.               |
+|       | from 8 x 16 to 16 x 16. The byte select that |          | um2 a lane), so both multiplier operands     |                                                          |
+|       | it drops ran in parallel, so the path grows. |          | come from flops. Depth is still read in      |                                                          |
+|       | The plan gave a fallback for cycle 3 only    |          | cycle 4. A product split over cycles 4 and   |                                                          |
+|       | and said that no stage was free.             |          | 5, with the accumulation in cycle 6, is the  |                                                          |
+|       |                                              |          | last fallback. The retire then finds the ray |                                                          |
+|       |                                              |          | in S2 and stops its move, so the last move   |                                                          |
+|       |                                              |          | stays in cycle 5.                            |                                                          |
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+| F4    | The 256-bit payload copied in setup's stage  | low      | Accepted. Stage 1 holds a kind 1 packet for  | A count of the nets that cross the trunk on the final    |
+|       | 1 reaches dispatch at the spine centre, so   |          | four cycles and sends the payload in 64-bit  | revision's placed top, and its global route. Neither     |
+|       | 256 more wires climb the trunk, frozen at    |          | quarters to a holding register beside        | exists yet, and the base's trunk was not counted on a    |
+|       | 36.018 um. By the rule of the Design         |          | dispatch. The trunk then carries 895 wires   | placed top either. The top's margin of about 160 cells   |
+|       | Specification, section 5.2, the trunk then   |          | on 68% of its tracks. The rule used at       | is to be checked by the final revision's first           |
+|       | carries 1,083 wires on 82% of its tracks     |          | freeze, which also counts M3, would fit the  | synthesis.                                               |
+|       | against 70%. The top's estimate had no       |          | whole bus, but neither rule counts setup's   |                                                          |
+|       | allowance for buffers or repeaters.          |          | own stages, so the stricter one is kept.     |                                                          |
+|       |                                              |          | Routing the whole bus on M7 over the lanes   |                                                          |
+|       |                                              |          | was not chosen, because the lanes' power     |                                                          |
+|       |                                              |          | straps already take 30% of those tracks and  |                                                          |
+|       |                                              |          | the fix would rest on the router's choice of |                                                          |
+|       |                                              |          | layer. A holding register shared by kind 0   |                                                          |
+|       |                                              |          | and kind 1 was not chosen, because it        |                                                          |
+|       |                                              |          | removes no trunk wire. The top's estimate    |                                                          |
+|       |                                              |          | now carries repeaters and 10% for buffers,   |                                                          |
+|       |                                              |          | near 77,840 cells against 78,000.            |                                                          |
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+| F5    | The drain table needs each lane's res_valid  | low      | Accepted. The base count already takes its   | Final bench, to be written with the final revision's     |
+|       | to reach a zero test over eight counts in    |          | decrement straight from res_valid. The zero  | bench: one last walked ray ahead of a kind 1 packet,     |
+|       | the same cycle, from up to 342.8 um along    |          | test is now formed from the registered       | with the packet taken in L + 2 and the tables in place   |
+|       | the spine, within the 50% of the period      |          | counts and registered, so it adds nothing to | in L + 7. The assertion that dispatch takes a kind 1     |
+|       | outside the lane.                            |          | that path, at one cycle a drain. The test    | only with every count at zero is to be seen to fail once |
+|       |                                              |          | also takes the ray that dispatch sends in    | on broken RTL.                                           |
+|       |                                              |          | the same cycle, so that a ray taken just     |                                                          |
+|       |                                              |          | ahead of the packet is not missed. The drain |                                                          |
+|       |                                              |          | table now gives the packet taken in L + 2    |                                                          |
+|       |                                              |          | and the tables in place in L + 7.            |                                                          |
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+| F6    | The final revision accumulates every sample  | low      | Accepted. The final revision's verification  | Final bench, to be written with the final revision's     |
+|       | two cycles later, which delays a ray's ENTRY |          | runs the sustained workload with no kind 1   | bench: the sustained workload on the final revision. The |
+|       | after it leaves its brick and every result.  |          | packet in its measured window. It reports    | base gave 12,619 steps per 1,000 cycles in R3.           |
+|       | Its verification had no sustained-workload   |          | the step rate and gives the lane activity to |                                                          |
+|       | run, so the 12,000 steps per 1,000 cycles    |          | the top's IR analysis.                       |                                                          |
+|       | and the lane activity for the top's IR       |          |                                              |                                                          |
+|       | analysis were not shown.                     |          |                                              |                                                          |
++-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
+
+The review also worked through the cases below and found them sound: table
+load with rays in several lanes, kind 0 and kind 1 packets in both orders,
+two kind 1 packets, a reset that meets a kind 1 packet anywhere, the ranges
+and values of the interpolation, the identity table, early exit without a
+bank conflict, samples in flight, the lane's area, the stepping loop, and
+the pins, credits and ordering. It put the lane's cell figure at about
+58,740, which the size estimate of the Design Specification, section 9.6,
+has since replaced with about 58,780.
+
+The review did not check the following:
+
+* gate-level timing of cycles 3 and 4 of the sample path and of the zero
+  test
+* the trunk's real net count
+* hold at the fast corner on the paths from a lane's port register to the
+  tables, which cross onto gated clocks
+* any figure that the plan takes from runs R3 and L10
