@@ -260,13 +260,13 @@ for a few cycles. The table is therefore meant to be loaded between frames.
 The wait also needs ``result_ready``. The block sees the end of a walked ray
 only as its result, and the result path inside the block holds just a few
 results per lane. While ``result_ready`` is low the drain can therefore stop
-short, and ``ray_ready`` then stays low for as long as ``result_ready`` does.
-For example, with 32 walked rays ahead of the packet and ``result_ready``
-held low, at most 27 of their results can enter the result path, so the
-packet never leaves setup. The environment must keep taking results while a
-kind 1 packet is in the block, and must never make ``result_ready`` wait for
-``ray_ready``. In the base revision the same dependency arises only once
-every lane holds eight rays.
+short, and ``ray_ready`` then stays low for as long as ``result_ready``
+does. For example, with 32 walked rays ahead of the packet and
+``result_ready`` held low, at most 27 of their results can enter the result
+path, so the packet stays in setup until results are taken. The environment
+must keep taking results while a kind 1 packet is in the block, and must
+never make ``result_ready`` wait for ``ray_ready``. In the base revision the
+same dependency arises only once every lane holds eight rays.
 
 =================
 3  Lane ports

@@ -628,22 +628,20 @@ across the spine, as in the base revision. To keep the zero test off that
 path, dispatch forms the test from its registered counts and registers it.
 The packet therefore leaves in the cycle after the first in which every
 count is zero. The test also looks at the ray that dispatch sends in the
-same cycle, which is known inside dispatch, so a ray taken just ahead of
-the packet is never missed. NaN and empty rays ahead of the
-packet are not waited for, because they are never walked. While the packet
-waits, setup does not advance, and the ray port's ready falls once its
-buffer is full.
+same cycle, which is known inside dispatch, so a ray taken just ahead of the
+packet is never missed. NaN and empty rays ahead of the packet are not
+waited for, because they are never walked. While the packet waits, setup
+does not advance, and the ray port's ready falls once its buffer is full.
 
 The counts fall only as lane results reach the merge stage, so the drain
 needs the result channel to keep taking results. While ``result_ready`` is
-low, each lane can send three results against its credits, and the
-collector can free three more queue entries against the result port's
-credits, so at most 27 results are counted down. A drain behind more walked
-rays stops until results are taken, and ``ray_ready`` stays low meanwhile.
-No change inside the block can remove
-this, because the top sees a ray's end only as its result. The Interface
-Specification, section 2.9, therefore forbids an environment that makes
-``result_ready`` wait for ``ray_ready``.
+low, each lane can send three results against its credits, and the collector
+can free three more queue entries against the result port's credits, so at
+most 27 results are counted down. A drain behind more walked rays stops
+until results are taken, and ``ray_ready`` stays low meanwhile. No change
+inside the block can remove this, because the top sees a ray's end only as
+its result. The Interface Specification, section 2.9, therefore forbids an
+environment that makes ``result_ready`` wait for ``ray_ready``.
 
 The packet is then broadcast as a kind 0 packet is, with all eight valids in
 one cycle through the three spine stages. Each lane takes it into its port
@@ -803,11 +801,11 @@ and a clock gate enabled by the table load or the reset, as the lane's
 configuration registers do. The reset takes precedence over a load in the
 same cycle. The holding register beside dispatch needs no reset, because it
 is read only while a kind 1 packet is in setup. The quarter count in stage 1
-is reset with setup. The outcome of a reset that meets a kind 1
-packet is given in the Interface Specification, section 7.4. Whether or not
-a broadcast reaches the lanes before their own reset, which follows the
-top's by a few cycles, every table holds the identity once the reset has
-drained, and the packet is lost.
+is reset with setup. The outcome of a reset that meets a kind 1 packet is
+given in the Interface Specification, section 7.4. Whether or not a
+broadcast reaches the lanes before their own reset, which follows the top's
+by a few cycles, every table holds the identity once the reset has drained,
+and the packet is lost.
 
 9.5  Verification
 -----------------
