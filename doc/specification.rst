@@ -329,14 +329,16 @@ Cycle  Step
 1      bank returns the word (registered per pipe in the crossbar)
 2      byte selected and multiplied by step_b2
 3      depth accumulated and compared with threshold_b2
-4      retire reaches the pipe, and the ray's next S1 is cancelled
+4      retire reaches the pipe and removes the ray from S1 or S2
 =====  ===============================================================
 
 A ray thus stops stepping at most 5 cycles after its density address issues,
 without bank conflicts, against the bound of 7 cycles. An assertion in the RTL
 holds the bound (5 in the base revision). The two spare cycles hold the final
 revision's table lookup and interpolation. Every sample carries its ray-context
-index, and a retire cancels by index wherever the ray is. Samples of cells
+index, and a retire cancels by index wherever the ray is. A ray that a stall
+of the ring holds in S2 loses its valid there, so the held move is never
+committed and no stall can put a move after the retire. Samples of cells
 that the pipe stepped past the retiring cell are discarded. Two accumulators
 never work on the same ray at once, because a ray is in one pipe only.
 
@@ -615,22 +617,25 @@ and fails when that figure is missing.
 8  Revisions
 =================
 
-Two revisions are delivered from the same sources, with the revision selected
-at elaboration. Their differences are listed below.
+Two revisions are delivered. The final revision's changes to the RTL, the
+reference model and the testbench are kept as patches in ``eco/``, which are
+applied to a copy of the base sources, and the base sources stay unchanged.
+The differences are listed below.
 
 =================================  ========================  ==================================
 Item                               Base                      Final
 =================================  ========================  ==================================
 extinction table                   none                      16 entries of 16 bits, linear
                                                              interpolation, in every pipe
+table after reset                                            identity, equal to the base
 kind 1 packet                      accepted and discarded    held in setup until every earlier
-                                                             ray has given its result, then
-                                                             broadcast to every pipe
-table position                                               two cycles between the density
-                                                             read and the multiply, taken
-                                                             from the spare cycles
-early-exit bound in the RTL        5 cycles                  at most 7 cycles
-logic                              reference                 about 8% more
+                                                             walked ray has given its result,
+                                                             then broadcast to every pipe
+table position                                               cycles 2 and 3 of the sample
+                                                             path, before the multiply
+early-exit assertion in the RTL    5 cycles                  7 cycles
+last move of a retiring ray        cycle 3                   cycle 5
+logic                              reference                 about 8% more (section 9.6)
 outlines and pins                  frozen here               unchanged, no pin moved
 =================================  ========================  ==================================
 
@@ -638,6 +643,374 @@ The base revision is signed off first and freezes the die outline, the lane
 outline and every top and lane pin. The final revision is implemented again
 inside them, and its sign-off configuration holds a frozen table against the
 base. ``disp_data`` already carries a 256-bit table payload, so the final
-revision moves no lane pin. The table format awaits the driver team's
-approval, and the Interface Specification will give it before the final
-revision's RTL.
+revision moves no lane pin. The Interface Specification gives the table
+format in its sections 2.9, 3.6 and 5.12. The format awaits the driver
+team's approval before the final revision's RTL is written.
+
+=================
+9  Final revision
+=================
+
+9.1  Extinction table
+---------------------
+
+In the final revision every stepping pipe holds an extinction table of 16
+entries of 16 bits in flops. It lies in a unit of its own, ``vtu_extinction``,
+between the crossbar's read word and the accumulator, and maps the density
+byte of each sample to an extinction by linear interpolation, with the format
+and rounding of the Interface Specification, section 5.12. Every table resets
+to the identity, which reproduces the base revision. The same kind 1
+broadcast loads every table of the block in the same cycle, so all tables
+hold the same entries at all times.
+
+The units that the final revision adds or changes are listed below.
+
+=====  ======================  ======================================================
+Level  Unit                    Change
+=====  ======================  ======================================================
+top    ray setup               holds a kind 1 in stage 1 for four cycles and sends
+                               its payload up the trunk in 64-bit quarters, passes it
+                               in order, holds it at the output for the drain
+top    dispatch                256-bit holding register written by quarters,
+                               registered test, made from the registered counts,
+                               that every lane count is zero, takes a kind 1 only
+                               when it holds
+lane   ports                   kind 1 decode and table load enable
+lane   ``vtu_extinction``      one per pipe, 256 table flops, entry read,
+                               interpolation, two stage registers
+lane   accumulator             16 x 16 product in place of 8 x 16, hit from the
+                               extinction, both two cycles later
+lane   stepping pipe           early-exit assertion at 7 cycles on S2 moves, retire
+                               expected six cycles after its sample's grant
+=====  ======================  ======================================================
+
+9.2  Table load and drain
+-------------------------
+
+Setup decodes a kind 1 packet in stage 1, as it decodes a kind 0, and holds
+it there for four cycles. In each of them it sends one 64-bit quarter of
+bits [271:16] of the packet up the trunk, with a one-hot quarter enable, to
+a 256-bit holding register beside dispatch. Each quarter of that register
+has its own clock gate. The packet then passes on through setup's stages in
+order with the rays, and dispatch takes the payload from the holding
+register. Only one kind 1 packet is in setup at a time. A second one waits
+in stage 1 until the first has left setup, as a second kind 0 packet does.
+Kind 0 and kind 1 packets keep separate registers and do not otherwise wait
+for each other.
+
+The payload is sent in quarters to keep the trunk within its tracks. Stage 1
+takes the packet from the ray port in the south strip, and dispatch lies at
+the spine centre, about 141 um up the trunk, which is frozen at 36.018 um.
+The table below counts the trunk's wires by the rule of section 5.2, which
+plans 70% of the M5 and M7 tracks (25.5 wires per um), and gives the share
+of the frozen trunk's tracks that each count takes.
+
+================================================  =====  ===========  ===========
+Trunk                                             Wires  Needed (um)  Tracks used
+================================================  =====  ===========  ===========
+base, count of section 5.2                        827    32.4         63%
+final, payload sent whole                         1,083  42.5         82%
+final, payload in quarters (64 data, 4 enables)   895    35.1         68%
+================================================  =====  ===========  ===========
+
+The rule by which the outline was computed at freeze also counts M3 and
+keeps back the global router's 25%, which gives 33.7 wires per um, so the
+whole payload would fit by that rule in 32.1 um. Neither count holds the
+wires of setup's own stages, which were not counted on the placed top, so
+the stricter rule is kept. The quarter bus crosses the trunk in one cycle,
+a shorter distance than each spine stage covers.
+
+At setup's output the packet waits until every lane count in dispatch is
+zero. A ray is counted from its dispatch until the merge stage takes its
+lane result, and a lane sends a result only when the ray has no sample in
+flight. With every count at zero, no ray context is in use and no pipe holds
+a sample, so no ray ahead of the packet can meet the new table.
+
+Each count takes its decrement straight from its lane's ``res_valid``,
+across the spine, as in the base revision. To keep the zero test off that
+path, dispatch forms the test from its registered counts and registers it.
+The packet therefore leaves in the cycle after the first in which every
+count is zero. The test also looks at the ray that dispatch sends in the
+same cycle, which is known inside dispatch, so a ray taken just ahead of the
+packet is never missed. NaN and empty rays ahead of the packet are not
+waited for, because they are never walked. While the packet waits, setup
+does not advance, and the ray port's ready falls once its buffer is full.
+
+The counts fall only as lane results reach the merge stage, so the drain
+needs the result channel to keep taking results. While ``result_ready`` is
+low, each lane can send three results against its credits, and the collector
+can free three more queue entries against the result port's credits, so at
+most 27 results are counted down. A drain behind more walked rays stops
+until results are taken, and ``ray_ready`` stays low meanwhile. No change
+inside the block can remove this, because the top sees a ray's end only as
+its result. The Interface Specification, section 2.9, therefore forbids an
+environment that makes ``result_ready`` wait for ``ray_ready``.
+
+The packet is then broadcast as a kind 0 packet is, with all eight valids in
+one cycle through the three spine stages. Each lane takes it into its port
+register and writes bits [255:0] of the payload into the table of every pipe
+at the next edge. The spine and the lane port keep every later ray behind the
+broadcast, so dispatch needs no hold of its own after it. A kind 1 broadcast
+clears no lookup-valid bit and changes no configuration register.
+
+The cycles of a drain that ends with one last ray are listed below, counted
+from the cycle L in which that ray's result is on its lane's ``res_valid``.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+L      the last earlier result leaves its lane and is counted down at the edge
+L + 1  every count is zero, and the zero test is registered at the edge
+L + 2  dispatch takes the kind 1 packet, and setup advances
+L + 3  the packet behind the kind 1 can be taken by dispatch
+L + 5  the broadcast is on every lane's ``disp_valid``
+L + 6  the broadcast is in each lane's port register, tables written at the edge
+L + 7  every pipe holds the new entries, and the earliest later ray is in its
+       lane's port register
+=====  ======================================================================
+
+The fixed part of a drain is therefore seven cycles from the last earlier
+result to the new tables, and ``ray_ready`` rises within a few cycles of
+L + 2. The variable part is the time that the walked rays ahead of the packet
+need, at most 64 of them (eight a lane). It has no bound in the block,
+because those rays can wait on brick fills whose latency the L1 sets. Their
+walks alone can be long as well. A ray across the largest volume (512 cells
+on each axis) can take about 1,530 fine steps, which need over 3,000 cycles
+at one cell every two cycles. With no walked ray in flight the drain is
+empty, and the packet leaves setup as a kind 0 packet does.
+
+The packet sequences around a kind 1 packet are listed below.
+
+==============================  ==================================================
+Sequence                        Behaviour
+==============================  ==================================================
+kind 0, then kind 1             the kind 0 is broadcast at once, and the kind 1
+                                waits for the walked rays ahead of both
+kind 1, then kind 0             the kind 0 stands behind the kind 1 in setup and
+                                is broadcast after it, in the next cycle at the
+                                earliest
+kind 1, then kind 1             the second waits in stage 1 until the first has
+                                left setup, then passes through setup and finds
+                                every lane empty, so it is broadcast with no
+                                drain. No ray is walked with the first table.
+kind 1, rays, kind 1            the second waits for the walked rays between them
+kind 1 first after a reset      no ray is ahead, so there is no drain
+==============================  ==================================================
+
+While a second kind 1 packet waits in stage 1, setup takes no packet behind
+it, so ``ray_ready`` falls for that time as well. Each kind 1 packet also
+holds stage 1 for three cycles more than a ray does, which can lower
+``ray_ready`` for a few cycles even with no drain.
+
+9.3  Sample path and early exit
+-------------------------------
+
+The table takes the two cycles that the base revision leaves between the
+read word and the multiply, and the multiply and the accumulation move two
+cycles later. The sample path of both revisions is listed below, counted
+from the grant of the density address of a sample that retires its ray
+(cycle 0), with no bank conflict. The ray's place in its pipe's ring is
+given as well, because the ray alternates between S1 and S2 while its sample
+passes.
+
+=====  ===============================  ===============================  ============  ============
+Cycle  Base                             Final                            Ray, base     Ray, final
+=====  ===============================  ===============================  ============  ============
+-1     S2 moves the ray into the cell   same                             S2, moves     S2, moves
+       and reads its occupancy
+0      occupancy bit tested, density    same                             S1            S1
+       address granted
+1      bank read, word registered in    same                             S2, moves     S2, moves
+       the crossbar
+2      byte select, product with        byte select, entry read          S1            S1
+       step_b2, headroom
+3      depth sum, threshold test,       interpolation, step_b2 read      S2, moves     S2, moves
+       retire registered
+4      retire reaches the pipe          product with step_b2, headroom   S1, removed   S1
+5                                       depth sum, threshold test,                     S2, moves
+                                        retire registered
+6                                       retire reaches the pipe                        S1, removed
+=====  ===============================  ===============================  ============  ============
+
+In the base revision the retiring ray's last move is in cycle 3, and the
+testbench measured 3 over the 12 runs of R3. In the final revision it is in
+cycle 5, two cycles inside the bound of 7.
+
+The sample path after the bank never stalls, so the retire reaches the pipe
+in cycle 4 (base) or 6 (final) in every case. A stall of the ring after
+cycle 0 can leave the ray in S2 in that cycle instead of S1. This happens
+when a fill writes its eight occupancy words, one a cycle, because an
+occupancy write stalls the whole pipe. The retire then clears the ray's S2
+valid, in a stalled cycle as in a moving one, so the held move is never
+committed. The base RTL already does this with the retire's index compare
+against S2, and the final revision keeps it unchanged and adds no term to
+the stepping loop. The last move therefore comes no later than cycle 3
+(base) or 5 (final), with or without occupancy-write stalls. Only the cycles
+in which the retiring sample's density read waits for a bank before its
+grant are left out of the bound, since those are the bank conflicts that
+the requirement exempts.
+
+Section 4.4 gives 5 cycles for the base revision. That figure is the
+bound of the RTL assertion (``EXIT_BOUND``), which checks that a retired ray
+takes no S1 step more than that many cycles after the grant. The RTL puts
+the last move two cycles earlier. The base assertion watches S1 steps only,
+so it would miss a late S2 move that ends the ray or takes it out of its
+brick. In the final revision ``EXIT_BOUND`` is 7 and the assertion is
+written on S2 moves, so that it fails when a retired ray moves later than
+``EXIT_BOUND`` cycles after its retiring sample's grant. The retire is
+checked to come six cycles after that grant.
+
+The registers that the final revision adds to each pipe's sample path are
+listed below.
+
+==========  ================================================  =====
+After       Content                                           Flops
+==========  ================================================  =====
+cycle 2     valid, ray index, t_cur, E[j], E[j+1], f, last    73
+            segment flag
+cycle 3     valid, ray index, t_cur, extinction x, step_b2        68
+==========  ================================================  =====
+
+Cycle 2 selects the byte from the registered word, decodes i and reads E[j]
+and E[j+1] (j = min(i, 14)) through two 15-way multiplexers. Cycle 3 forms
+the 17-bit difference, its product with f, the sum with 16 E[i] and the
+clamp, and it reads step_b2 of the ray by index. Cycle 4 forms the 16 x 16
+product, kept as bits [31:8], from two operands in flops. In the base
+revision the byte select and the step_b2 read were parallel 8:1
+multiplexers in front of an 8 x 16 multiplier, so leaving out the byte
+select would not shorten cycle 4, while its multiplier doubles. step_b2 can
+be read a cycle early because it is constant for the ray's life, and no
+context is reallocated while a sample is in flight. The accumulator reads
+depth and threshold_b2 of the ray and tests the retired flag in cycle 4, so
+a sample of a retired ray in the table's stages is discarded there, as in
+the base revision. Depth must still be read in cycle 4, because the previous
+sample of the same ray writes it at the end of that sample's cycle 5.
+
+Cycles 3 and 4 are expected to hold the longest new paths. Two fallbacks
+keep every result unchanged, and are taken in this order if timing needs
+them. First, the difference can be formed in cycle 2, whose path is
+shorter. Last, the product can be split over cycles 4 and 5, which moves the
+accumulation to cycle 6. The retire then reaches the pipe in cycle 7 and
+finds the ray in S2, where it stops the move, so the last move stays in
+cycle 5 and the retire check expects seven cycles after the grant. A ray has
+at most three samples in flight, or four with that stage, well within its
+3-bit count.
+
+9.4  Reset
+----------
+
+The table flops have a synchronous reset to the identity (entry k = 4096 k)
+and a clock gate enabled by the table load or the reset, as the lane's
+configuration registers do. The reset takes precedence over a load in the
+same cycle. The holding register beside dispatch needs no reset, because it
+is read only while a kind 1 packet is in setup. The quarter count in stage 1
+is reset with setup. The outcome of a reset that meets a kind 1 packet is
+given in the Interface Specification, section 7.4. Whether or not a
+broadcast reaches the lanes before their own reset, which follows the top's
+by a few cycles, every table holds the identity once the reset has drained,
+and the packet is lost.
+
+9.5  Verification
+-----------------
+
+The testbench of the final revision must cover the rules below, with the
+reference model extended by the Interface Specification, section 5.12.
+
+* Every case that carries no kind 1 packet gives the base revision's
+  expected results unchanged. The cases random and config carry kind 1
+  packets, so their results are generated again by the final model.
+* A table with 16 different slopes, rising and falling, is sampled at all
+  256 density bytes, so every segment and fraction is taken. Entries of 0
+  and 0xFFFF appear, and the last segment is driven into the clamp at 0 and
+  at 2^16 - 1. The results at bytes 0 and 255 are compared on their own.
+* A table with E[0] > 0 makes an occupied cell of density 0 a hit, and a
+  table that maps bytes above 0 to 0 gives no hit.
+* The largest entry meets the largest step_b2 without a wrong saturation.
+* A kind 1 packet is sent while every lane holds eight rays. Rays on both
+  sides of it are checked against their own tables, and the time that
+  ``ray_ready`` stays low is reported.
+* With one last walked ray ahead of a kind 1 packet, whose result is on its
+  lane's ``res_valid`` in cycle L, dispatch takes the packet in L + 2 and
+  every pipe holds the new entries in L + 7.
+* A kind 1 packet follows 32 walked rays while ``result_ready`` is held low.
+  ``ray_ready`` must stay low, and once ``result_ready`` rises the drain
+  must end and every ray's result must match its own table.
+* Packet sequences cover kind 0 then kind 1, kind 1 then kind 0, two kind 1
+  packets with and without rays between them, a kind 1 as the first packet
+  after reset, and a kind 1 with its ignored bits set.
+* A bench of the lane alone sends a kind 1 broadcast only while the lane
+  holds no ray, as the top does.
+* A reset meets a kind 1 packet in the port buffer, in setup, in the drain,
+  in each spine stage and in a lane's port register. Rays after the reset
+  give the identity table's results.
+* The early-exit figure is at most 7 (5 expected), and the RTL's assertion
+  at 7 is active in every run.
+* A fill's eight occupancy-word writes fall in cycles 3 to 12 after the
+  grant of a retiring sample, so that the retire finds its ray held in S2.
+  The ray must make no move after the retire. The case runs on both
+  revisions.
+* The sustained workload runs on the final revision, with no kind 1 packet
+  inside its measured window. It reports the step rate against 12,000 steps
+  per 1,000 cycles, and its lane activity gives each lane's power for the
+  top's IR analysis (section 7). The base revision's 12,619 (run R3) does not
+  carry over, because every sample is accumulated two cycles later. A ray
+  that leaves its brick therefore waits two cycles longer in ENTRY, and
+  every result leaves two cycles later.
+* Assertions hold that every pipe of a lane holds the same entries, that
+  dispatch takes a kind 1 packet only with every count at zero, and that a
+  lane takes a kind 1 broadcast only with every ray context free. Each of
+  them is seen to fail once on a copy of the RTL broken for it.
+
+9.6  Size
+---------
+
+The lane's added logic is estimated below, before synthesis. Flops are
+counted as scan flops (``SDFHx1``, 0.3645 um2). Other cells are taken at the
+lane's mean of 0.1118 um2. The synthesis of the frozen RTL gave 55,549 cells
+in 8,699.6 um2, of which its 13,850 flops take 4,038.7 um2 at 0.2916 um2
+each.
+
+===================================================  =====  =====  ==========
+Item                                                 Cells  Flops  Area (um2)
+===================================================  =====  =====  ==========
+tables, 2 x 16 x 16 bits                             512    512    186.6
+table load and reset value, shared by the pipes      256           28.6
+entry reads, 2 x two 16-bit 15-way multiplexers      680           76.0
+interpolation, 2 x (difference, product, clamp)      600           67.1
+products, 2 x (16 x 16 in place of 8 x 16)           600           67.1
+stage registers, 2 x 141                             282    282    102.8
+clock gates and kind 1 decode                        6             0.7
+total                                                2,936  794    528.9
+with 10% for buffers                                 3,230  794    582
+===================================================  =====  =====  ==========
+
+The lane's core held 13,360.5 um2 of cells, taps and macros in its 23,036.9
+um2 at RTL freeze (58.0%, Physical flow, section 4). The estimate adds 582
+um2 and gives 60.5%. If the final revision adds the planned 8% of the lane's
+cell area instead (777 um2 of 9,709.3 um2), it gives 61.4%. The base placed
+at 59.5% in run L10, so the placed final revision is expected near 62%. The
+added cells lie between the macro columns with the pipes, where the density
+will rise more than the average. The lane would hold about 58,780 cells
+against its limit of 114,000.
+
+The top's added logic is estimated below, with the same allowance for
+buffers as the lane's.
+
+=====================================================================  =====
+Item                                                                   Cells
+=====================================================================  =====
+holding register (256 flops), multiplexer for bits [255:0] of          620
+``disp_data``, kind 1 marker through 22 stages, dispatch test
+quarter multiplexer in stage 1, 64 x 4:1                               192
+one-hot quarter count, stage 1 hold, three more clock gates            12
+repeaters on the quarter bus, about one a wire                         64
+total                                                                  888
+with 10% for buffers                                                   980
+=====================================================================  =====
+
+The top's own logic then stands near 77,840 cells against its limit of
+78,000 (76,859 at freeze, run R3), a margin of about 160 cells. That margin
+is thin, and the first synthesis of the final revision must check it before
+any layout. Sent whole, the payload would have needed about 256 repeaters in
+place of the quarter multiplexer and its 64, so the quarters cost about the
+same cells.
