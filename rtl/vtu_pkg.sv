@@ -12,7 +12,7 @@ package vtu_pkg;
   localparam int REQUEST_CREDITS = 4;
   localparam int RESULT_CREDITS  = 3;
   localparam int FILL_CREDITS    = 8;
-  localparam int EXIT_BOUND      = 5;
+  localparam int EXIT_BOUND      = 3;
 
   // ------------------------------------------------------------------ ports
   localparam int RAY_W    = 288;

@@ -611,40 +611,68 @@ module vtu_step_pipe
   // Early-exit bound
   // ==========================================================================
 
-  // A retire arrives four cycles after its density address issued, because
-  // nothing after the bank stalls. From then on the ray must not reach S1
-  // later than EXIT_BOUND cycles after that issue.
+  // Cycle 0 is the first cycle in which dreq_valid offers the retiring
+  // sample's address. Nothing after the bank stalls, so the retire arrives
+  // four cycles after the grant, and the issue lies four cycles plus the
+  // read's wait at the crossbar before it. A step is an S2 move, the one
+  // that step_valid counts a cycle later. The ray's last step must fall in
+  // cycle EXIT_BOUND or earlier, later by the wait of a read that met a
+  // bank conflict or a fill write.
+  logic [31:0]             check_cycle;
+  logic [31:0]             request_wait;
   logic [4:1]              history_valid;
   logic [4:1][2:0]         history_ray;
+  logic [4:1][31:0]        history_wait;
+  logic [31:0]             retire_issue;
+  logic [31:0]             retire_wait;
+  logic [RAYS-1:0]         stepped;
+  logic [RAYS-1:0][31:0]   stepped_at;
   logic [RAYS-1:0]         bound_armed;
-  logic [RAYS-1:0][3:0]    bound_age;
-  logic                    s1_step;
+  logic [RAYS-1:0][31:0]   bound_issue;
+  logic [RAYS-1:0][31:0]   bound_wait;
+  logic                    s2_step;
 
-  assign s1_step = s1_valid && !s1_fresh && !stall && !cancel1;
+  assign s2_step      = s2_valid && !s2_fresh && !stall && !cancel2;
+  assign retire_wait  = history_wait[4];
+  assign retire_issue = check_cycle - 32'd4 - retire_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      check_cycle   <= '0;
+      request_wait  <= '0;
       history_valid <= '0;
+      stepped       <= '0;
       bound_armed   <= '0;
     end else begin
+      check_cycle   <= check_cycle + 32'd1;
+      request_wait  <= (dreq_valid && !dreq_grant) ? request_wait + 32'd1 : '0;
       history_valid <= {history_valid[3:1], granted};
       for (int ray = 0; ray < RAYS; ray++) begin
         if (load_fire && load_ray == 3'(ray)) begin
+          stepped[ray]     <= 1'b0;
           bound_armed[ray] <= 1'b0;
-        end else if (retire_valid && retire_ray == 3'(ray)) begin
-          bound_armed[ray] <= 1'b1;
+        end else begin
+          if (s2_step && s2_state.ray == 3'(ray)) begin
+            stepped[ray] <= 1'b1;
+          end
+          if (retire_valid && retire_ray == 3'(ray)) begin
+            bound_armed[ray] <= 1'b1;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    history_ray <= {history_ray[3:1], test_ray};
+    history_ray  <= {history_ray[3:1], test_ray};
+    history_wait <= {history_wait[3:1], request_wait};
     for (int ray = 0; ray < RAYS; ray++) begin
+      if (s2_step && s2_state.ray == 3'(ray)) begin
+        stepped_at[ray] <= check_cycle;
+      end
       if (retire_valid && retire_ray == 3'(ray)) begin
-        bound_age[ray] <= 4'd5;
-      end else if (bound_age[ray] != 4'hf) begin
-        bound_age[ray] <= bound_age[ray] + 4'd1;
+        bound_issue[ray] <= retire_issue;
+        bound_wait[ray]  <= retire_wait;
       end
     end
   end
@@ -657,14 +685,21 @@ module vtu_step_pipe
     .checking (checking)
   );
 
+  // steps before the retire, then any step after it
   always_ff @(posedge clk) begin
     if (checking && rst_n && retire_valid) begin
       assert (history_valid[4] && history_ray[4] == retire_ray)
         else $error("retire of ray %0d does not follow its sample issue by four cycles", retire_ray);
+      if (stepped[retire_ray] && stepped_at[retire_ray] >= retire_issue) begin
+        assert (stepped_at[retire_ray] - retire_issue <= 32'(EXIT_BOUND) + retire_wait)
+          else $error("ray %0d stepped %0d cycles after its retiring sample issued, %0d of them waiting for the bank",
+                      retire_ray, stepped_at[retire_ray] - retire_issue, retire_wait);
+      end
     end
-    if (checking && rst_n && s1_step && bound_armed[s1_state.ray]) begin
-      assert (int'(bound_age[s1_state.ray]) <= EXIT_BOUND)
-        else $error("ray %0d stepped %0d cycles after its retiring sample issued", s1_state.ray, bound_age[s1_state.ray]);
+    if (checking && rst_n && s2_step && bound_armed[s2_state.ray]) begin
+      assert (check_cycle - bound_issue[s2_state.ray] <= 32'(EXIT_BOUND) + bound_wait[s2_state.ray])
+        else $error("ray %0d stepped %0d cycles after its retiring sample issued, %0d of them waiting for the bank",
+                    s2_state.ray, check_cycle - bound_issue[s2_state.ray], bound_wait[s2_state.ray]);
     end
   end
 
