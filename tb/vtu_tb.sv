@@ -13,21 +13,29 @@
 // design, and its netlist runs have no pipe to bind to.
 `ifdef VTU_EARLY_EXIT
 
-// A ray is counted from the grant of its retiring sample's density read
-// (cycle 0) to the last cycle in which a pipe moves it to another cell.
+// A ray is counted from the issue of its retiring sample's density address
+// (cycle 0, the first cycle of dreq_valid for that sample) to its last
+// step, the last cycle in which a pipe moves it to another cell. The figure
+// is that cycle's number. Rays whose retiring read waited at the crossbar
+// are counted apart.
 package vtu_early_exit;
 
-  int     limit      = 7;
-  int     probes     = 0;
-  int     worst      = -1;
-  int     retires    = 0;
-  int     violations = 0;
-  int     unmatched  = 0;
+  int     limit          = 7;
+  int     probes         = 0;
+  int     retires        = 0;
+  int     clear_rays     = 0;
+  int     worst          = -1;
+  int     conflict_rays  = 0;
+  int     conflict_worst = -1;
+  int     longest_wait   = 0;
+  int     violations     = 0;
+  int     unmatched      = 0;
   string  lanes [$];
 
   // keyed by 8 * lane + ray context
-  longint granted_at [int];
-  longint moved_at   [int];
+  longint issued_at [int];
+  int     waited    [int];
+  longint moved_at  [int];
 
   function automatic int lane_number(string path);
     foreach (lanes[i])
@@ -55,11 +63,12 @@ endpackage
 // One probe sits in every stepping pipe. The retire that a pipe receives
 // must follow the grant of the same ray's read by exactly four cycles, as
 // the sample path never stalls, so the grant is found in a four-cycle
-// history. A ray may leave one pipe and be loaded into the other, so the
-// record is kept per lane.
+// history, with the cycles that the read waited before it. A ray may leave
+// one pipe and be loaded into the other, so the record is kept per lane.
 module vtu_early_exit_probe (
   input logic       clk,
   input logic       rst_n,
+  input logic       offered,
   input logic       granted,
   input logic [2:0] granted_ray,
   input logic       retire_valid,
@@ -79,8 +88,10 @@ module vtu_early_exit_probe (
   string           path;
   int              lane;
   longint          cycle = 0;
+  int              waiting = 0;
   logic [4:1]      history_valid = '0;
   logic [4:1][2:0] history_ray;
+  int              history_wait [4:1];
 
   initial begin
     path = $sformatf("%m");
@@ -90,35 +101,51 @@ module vtu_early_exit_probe (
 
   function automatic void note(int key, longint at);
     int cycles;
-    cycles = int'(at - granted_at[key]);
-    if (cycles > worst)
-      worst = cycles;
-    if (cycles > limit) begin
+    cycles = int'(at - issued_at[key]);
+    if (waited[key] == 0) begin
+      if (cycles > worst)
+        worst = cycles;
+    end else if (cycles > conflict_worst) begin
+      conflict_worst = cycles;
+    end
+    if (cycles > limit + waited[key]) begin
       violations++;
       if (violations <= SHOWN)
-        $display("ERROR %s: ray %0d moved %0d cycles after its retiring read was granted, limit %0d",
-                 lanes[lane], key % 8, cycles, limit);
+        $display("ERROR %s: ray %0d stepped in cycle %0d after its retiring read issued, %0d cycles waiting, limit %0d",
+                 lanes[lane], key % 8, cycles, waited[key], limit);
     end
   endfunction
 
   always @(posedge clk) begin
     int key;
+    int wait_cycles;
     cycle++;
     if (!rst_n) begin
       for (int ray = 0; ray < 8; ray++) begin
-        granted_at.delete(8 * lane + ray);
+        issued_at.delete(8 * lane + ray);
+        waited.delete(8 * lane + ray);
         moved_at.delete(8 * lane + ray);
       end
       history_valid = '0;
+      waiting = 0;
     end else begin
 
       // retire
       if (retire_valid) begin
         key = 8 * lane + int'(retire_ray);
         if (history_valid[RETIRE_DELAY] && history_ray[RETIRE_DELAY] == retire_ray) begin
-          granted_at[key] = cycle - RETIRE_DELAY;
+          wait_cycles    = history_wait[RETIRE_DELAY];
+          issued_at[key] = cycle - RETIRE_DELAY - wait_cycles;
+          waited[key]    = wait_cycles;
           retires++;
-          if (moved_at.exists(key) && moved_at[key] >= granted_at[key])
+          if (wait_cycles == 0) begin
+            clear_rays++;
+          end else begin
+            conflict_rays++;
+            if (wait_cycles > longest_wait)
+              longest_wait = wait_cycles;
+          end
+          if (moved_at.exists(key) && moved_at[key] >= issued_at[key])
             note(key, moved_at[key]);
         end else begin
           unmatched++;
@@ -132,19 +159,25 @@ module vtu_early_exit_probe (
       if (moved) begin
         key = 8 * lane + int'(moved_ray);
         moved_at[key] = cycle;
-        if (granted_at.exists(key))
+        if (issued_at.exists(key))
           note(key, cycle);
       end
 
       // a load starts a new ray in the context
       if (loaded) begin
         key = 8 * lane + int'(loaded_ray);
-        granted_at.delete(key);
+        issued_at.delete(key);
+        waited.delete(key);
         moved_at.delete(key);
       end
 
-      history_valid = {history_valid[3:1], granted};
-      history_ray   = {history_ray[3:1], granted_ray};
+      // wait at the crossbar
+      for (int i = RETIRE_DELAY; i > 1; i--)
+        history_wait[i] = history_wait[i - 1];
+      history_wait[1] = waiting;
+      history_valid   = {history_valid[3:1], granted};
+      history_ray     = {history_ray[3:1], granted_ray};
+      waiting         = (offered && !granted) ? waiting + 1 : 0;
     end
   end
 
@@ -154,6 +187,7 @@ endmodule
 bind vtu_step_pipe vtu_early_exit_probe u_early_exit_probe (
   .clk          (clk),
   .rst_n        (rst_n),
+  .offered      (dreq_valid),
   .granted      (dreq_valid && dreq_grant),
   .granted_ray  (test_ray),
   .retire_valid (retire_valid),
@@ -446,10 +480,18 @@ module vtu_tb;
     end else if (vtu_early_exit::retires == 0) begin
       $display("early exit not measured: no ray retired in a pipe");
     end else begin
-      $display("FIGURE early_exit_cycles %0d", vtu_early_exit::worst);
-      if (vtu_early_exit::worst > vtu_early_exit::limit) begin
-        $error("a ray moved %0d cycles after its retiring read was granted, beyond the limit of %0d (%0d moves over it)",
-               vtu_early_exit::worst, vtu_early_exit::limit, vtu_early_exit::violations);
+      if (vtu_early_exit::worst >= 0)
+        $display("FIGURE early_exit_cycles %0d", vtu_early_exit::worst);
+      else
+        $display("early exit not measured: no ray without a bank conflict stepped after its retiring read issued");
+      $display("early exit without bank conflict: worst %0d cycles, rays measured %0d",
+               vtu_early_exit::worst, vtu_early_exit::clear_rays);
+      if (vtu_early_exit::conflict_rays > 0)
+        $display("early exit with bank conflict: worst %0d cycles, longest wait %0d cycles, rays measured %0d",
+                 vtu_early_exit::conflict_worst, vtu_early_exit::longest_wait, vtu_early_exit::conflict_rays);
+      if (vtu_early_exit::violations > 0) begin
+        $error("%0d steps beyond the early-exit limit of %0d cycles plus the read's wait",
+               vtu_early_exit::violations, vtu_early_exit::limit);
         total++;
       end
     end
