@@ -138,6 +138,8 @@ fourstate-netlist: $(SIM_CELLS)
 # stepping pipes. Each run must end in BENCH PASS, because the simulator
 # exits 0 on a bench that fails without $error. The bench fails a run whose
 # figure is above the limit, and at least one run must print the figure.
+# Rays whose retiring read waited at the crossbar are summed on a line of
+# their own and never enter the figure.
 EARLY_EXIT_RUNS := $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ROOT)/design.json | tr ' ' '~')
 BENCH_SOURCES   := $(addprefix $(ROOT)/,$(TOP_SOURCES) tb/vtu_l1_model.sv tb/vtu_tb.sv)
 EARLY_EXIT_LIMIT ?= 7
@@ -154,5 +156,7 @@ early-exit: $(SIM_CELLS)
 	    grep -q '^BENCH PASS' $$log || { failed=$$((failed + 1)); echo "run $$run failed: $$args"; }; \
 	done; \
 	worst=$$(grep -h '^FIGURE early_exit_cycles' $(SIM_OUT)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
+	conflict=$$(grep -h '^early exit with bank conflict' $(SIM_OUT)/early_exit/run_*.log | awk '{print $$7}' | sort -n | tail -1); \
 	echo "early exit: $$run runs, $$failed fail, largest $${worst:-none} cycles (limit $(EARLY_EXIT_LIMIT))"; \
+	echo "early exit with bank conflict: largest $${conflict:-none} cycles"; \
 	test $$failed -eq 0 && test -n "$$worst"
