@@ -86,16 +86,17 @@ The findings are listed below.
 |       | in cycle 4 finds another ray in the pipe.    |          | until its last sample in flight has been     | resident or never fetched. The bench fails on a second   |
 |       | The first ray steps on and gives a second    |          | tested. Each ray gives exactly one result.   | result for a ray ID. The brick entry asserts that no     |
 |       | result, or leaves a pending slot that no ray |          |                                              | lookup or request is made for a retired ray. The step    |
-|       | releases until the lane runs out of slots.   |          |                                              | pipe asserts that a ray does no S1 more than 5 cycles    |
-|       |                                              |          |                                              | after the density address of its retiring sample was     |
-|       |                                              |          |                                              | issued, and that a retire follows the grant of its ray   |
-|       |                                              |          |                                              | by four cycles. The dispatch asserts that the top's      |
-|       |                                              |          |                                              | count per lane stays between 0 and 8. No assertion       |
-|       |                                              |          |                                              | compares that count with the ray table's occupancy. None |
-|       |                                              |          |                                              | checks that find-first-zero never sees 16 busy slots,    |
-|       |                                              |          |                                              | since the brick store asserts only that the chosen slot  |
-|       |                                              |          |                                              | is free. These two assertions and case dr2 in the final  |
-|       |                                              |          |                                              | revision are planned.                                    |
+|       | releases until the lane runs out of slots.   |          |                                              | pipe asserts that a ray takes its last step no later     |
+|       |                                              |          |                                              | than cycle 3 after the density address of its retiring   |
+|       |                                              |          |                                              | sample issued (Design Specification, section 4.4), and   |
+|       |                                              |          |                                              | that a retire follows the grant of its ray by four       |
+|       |                                              |          |                                              | cycles. The dispatch asserts that the top's count per    |
+|       |                                              |          |                                              | lane stays between 0 and 8. No assertion compares that   |
+|       |                                              |          |                                              | count with the ray table's occupancy. None checks that   |
+|       |                                              |          |                                              | find-first-zero never sees 16 busy slots, since the      |
+|       |                                              |          |                                              | brick store asserts only that the chosen slot is free.   |
+|       |                                              |          |                                              | These two assertions and case dr2 in the final revision  |
+|       |                                              |          |                                              | are planned.                                             |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | DR-3  | Two rays of one lane enter brick B, the      | high     | The tag is written with a pending bit at     | Run 5 runs case dr3 with +fill_latency=200. In each      |
 |       | second before B's fill returns. With the tag |          | allocation. A hit on a pending slot adds a   | burst of 16 rays, the two rays 8 apart are identical and |

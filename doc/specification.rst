@@ -222,20 +222,42 @@ sample passes the cycles listed below, counted from the density address.
 =====  ===============================================================
 Cycle  Step
 =====  ===============================================================
-0      density address issued to the crossbar
+0      density address issued to the crossbar (``dreq_valid``)
 1      bank returns the word (registered per pipe in the crossbar)
 2      byte selected and multiplied by step_b2
 3      depth accumulated and compared with threshold_b2
-4      retire reaches the pipe, and the ray's next S1 is cancelled
+4      retire reaches the pipe and cancels the ray in S1 or S2
 =====  ===============================================================
 
-A ray thus stops stepping at most 5 cycles after its density address issues,
-without bank conflicts, against the bound of 7 cycles. An assertion in the RTL
-holds the bound (5 in the base revision). The two spare cycles hold the final
-revision's table lookup and interpolation. Every sample carries its ray-context
-index, and a retire cancels by index wherever the ray is. Samples of cells
-that the pipe stepped past the retiring cell are discarded. Two accumulators
-never work on the same ray at once, because a ray is in one pipe only.
+Every sample carries its ray-context index, and a retire cancels by index
+wherever the ray is. Samples of cells that the pipe stepped past the retiring
+cell are discarded. Two accumulators never work on the same ray at once,
+because a ray is in one pipe only.
+
+The early-exit interval of a ray is counted from the density address of the
+sample that ends it. Cycle 0 is the first cycle in which the pipe raises
+``dreq_valid`` for that sample, before the crossbar arbitrates. A step is a
+cycle in which S2 holds the ray, the ring does not stall and the ray is not
+fresh from a load, so that the pipe moves it to another cell (``step_valid``
+counts it a cycle later). If the ray's last step is in cycle N, the interval
+is N cycles. The interval is taken with no bank conflict, that is, for a read
+granted in cycle 0. A read that waits W cycles, for the other pipe or for a
+fill write, moves the rest of the sample path by W.
+
+The base revision's interval follows from the table above. The ray's cell
+moved in S2 in the cycle before cycle 0, so the ray is in S1 in cycle 0 and
+in S2 in cycles 1 and 3, where it steps. The retire in cycle 4 clears both
+positions, so no step falls in cycle 4 or later, and a stall of the ring in
+cycles 0 to 3 only holds the ray in place. The interval is therefore 3
+cycles, against the bound of 7. The final revision's table lookup and
+interpolation add two cycles before the multiply, which moves the retire to
+cycle 6 and the interval to 5 cycles.
+
+An assertion in each stepping pipe holds the interval to ``EXIT_BOUND`` (3
+cycles in the base revision), plus W for a read that waited. The testbench
+measures the same interval from the same two events, reports its worst case
+over the rays with no bank conflict as the early-exit figure, and reports
+the rays with a conflict apart.
 
 4.5  Brick store
 ----------------
@@ -526,7 +548,7 @@ kind 1 packet                      accepted and discarded    held in setup until
 table position                                               two cycles between the density
                                                              read and the multiply, taken
                                                              from the spare cycles
-early-exit bound in the RTL        5 cycles                  at most 7 cycles
+early-exit interval (4.4)          3 cycles                  5 cycles (limit 7)
 logic                              reference                 about 8% more
 outlines and pins                  frozen here               unchanged, no pin moved
 =================================  ========================  ==================================
