@@ -631,10 +631,21 @@ module vtu_step_pipe
   logic [RAYS-1:0][31:0]   bound_issue;
   logic [RAYS-1:0][31:0]   bound_wait;
   logic                    s2_step;
+  logic                    s2_retiring;
+  logic                    retired_step;
+  logic [31:0]             retired_issue;
+  logic [31:0]             retired_wait;
 
   assign s2_step      = s2_valid && !s2_fresh && !stall && !cancel2;
   assign retire_wait  = history_wait[4];
   assign retire_issue = check_cycle - 32'd4 - retire_wait;
+
+  // A step in the retire's own cycle counts against that retire, so that a
+  // pipe which lets the retire slip by a cycle is caught.
+  assign s2_retiring   = retire_valid && retire_ray == s2_state.ray;
+  assign retired_step  = s2_step && (s2_retiring || bound_armed[s2_state.ray]);
+  assign retired_issue = s2_retiring ? retire_issue : bound_issue[s2_state.ray];
+  assign retired_wait  = s2_retiring ? retire_wait : bound_wait[s2_state.ray];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -685,7 +696,7 @@ module vtu_step_pipe
     .checking (checking)
   );
 
-  // steps before the retire, then any step after it
+  // steps before the retire, then any step from the retire on
   always_ff @(posedge clk) begin
     if (checking && rst_n && retire_valid) begin
       assert (history_valid[4] && history_ray[4] == retire_ray)
@@ -696,10 +707,10 @@ module vtu_step_pipe
                       retire_ray, stepped_at[retire_ray] - retire_issue, retire_wait);
       end
     end
-    if (checking && rst_n && s2_step && bound_armed[s2_state.ray]) begin
-      assert (check_cycle - bound_issue[s2_state.ray] <= 32'(EXIT_BOUND) + bound_wait[s2_state.ray])
+    if (checking && rst_n && retired_step) begin
+      assert (check_cycle - retired_issue <= 32'(EXIT_BOUND) + retired_wait)
         else $error("ray %0d stepped %0d cycles after its retiring sample issued, %0d of them waiting for the bank",
-                    s2_state.ray, check_cycle - bound_issue[s2_state.ray], bound_wait[s2_state.ray]);
+                    s2_state.ray, check_cycle - retired_issue, retired_wait);
     end
   end
 
