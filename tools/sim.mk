@@ -135,11 +135,12 @@ fourstate-netlist: $(SIM_CELLS)
 # ----------------------------------------------------------------------------
 
 # The twelve bench runs of design.json, built with the probes on the
-# stepping pipes. Each run must end in BENCH PASS, because the simulator
-# exits 0 on a bench that fails without $error. The bench fails a run whose
-# figure is above the limit, and at least one run must print the figure.
-# Rays whose retiring read waited at the crossbar are summed on a line of
-# their own and never enter the figure.
+# stepping pipes. Each run must exit 0 and end in BENCH PASS. The simulator
+# exits 1 on a failed assertion of the RTL while the bench may still print
+# BENCH PASS, and exits 0 on a bench that fails without $error. The bench
+# fails a run whose figure is above the limit, and at least one run must
+# print the figure. Rays whose retiring read waited at the crossbar are
+# summed on a line of their own and never enter the figure.
 EARLY_EXIT_RUNS := $(shell $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ROOT)/design.json | tr ' ' '~')
 BENCH_SOURCES   := $(addprefix $(ROOT)/,$(TOP_SOURCES) tb/vtu_l1_model.sv tb/vtu_tb.sv)
 EARLY_EXIT_LIMIT ?= 7
@@ -152,8 +153,8 @@ early-exit: $(SIM_CELLS)
 	    run=$$((run + 1)); log=$(SIM_OUT)/early_exit/run_$$run.log; \
 	    $(POPPY) sim $(SIM_OPTIONS) --top vtu_tb $(BENCH_SOURCES) $(SRAM_SIMS) $(SIM_CELLS) \
 	        +define+VTU_EARLY_EXIT $$(echo $$args | tr '~' ' ') +early_exit_limit=$(EARLY_EXIT_LIMIT) \
-	        +period_ns=0.8333 > $$log 2>&1; \
-	    grep -q '^BENCH PASS' $$log || { failed=$$((failed + 1)); echo "run $$run failed: $$args"; }; \
+	        +period_ns=0.8333 > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log || { failed=$$((failed + 1)); echo "run $$run failed: $$args"; }; \
 	done; \
 	worst=$$(grep -h '^FIGURE early_exit_cycles' $(SIM_OUT)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
 	conflict=$$(grep -h '^early exit with bank conflict' $(SIM_OUT)/early_exit/run_*.log | awk '{print $$7}' | sort -n | tail -1); \
