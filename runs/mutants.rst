@@ -23,33 +23,38 @@ The runs are listed below. Every sign-off run used four threads and its own
 output folder. M1 to M3, B1, B2, C1, C2 and E1 were made on the RTL of
 dfdc2f9, and M4, M5, B3, B4, C3 and C4 on the RTL of e27b9e6 with the bench
 of fc78905. B5, B6, C5, C6, M6 and M7 were made on the same RTL with the
-bench that sends stray fill beats in run 5 (section 7).
+bench that sends stray fill beats in run 5 (section 7). B7 and B8 were made
+on commit fe0380c, whose RTL differs from that of e27b9e6 only in the
+early-exit assertion, with the bench that counts early exit from the address
+issue (section 5).
 
-=====  ===============================================================  ======================  ========================
-Run    Command                                                          Output folder           Bench
-=====  ===============================================================  ======================  ========================
-M1     ``signoff run signoff/vtu.toml --only mutants``                  ``build/mut_1``         the bench of dfdc2f9
-M2     ``signoff run signoff/vtu.toml --only mutants``                  ``build/mut_2``         with case ``carries``
-M3     ``signoff run signoff/vtu_lane.toml --only mutants``             ``build/mut_3``         with case ``carries``
-B1     ``signoff run signoff/vtu.toml --only design,bench``             not recorded            with case ``carries``
-B2     ``signoff run signoff/vtu_lane.toml --only design,bench``        not recorded            with case ``carries``
-C1     ``signoff run signoff/vtu.toml --only coverage``                 ``build/cov_1``         with case ``carries``
-C2     ``signoff run signoff/vtu_lane.toml --only coverage``            ``build/cov_2``         with case ``carries``
-E1     the twelve bench runs in the simulator, built with               not recorded            with case ``carries``
+=====  ===============================================================  ========================  ========================
+Run    Command                                                          Output folder             Bench
+=====  ===============================================================  ========================  ========================
+M1     ``signoff run signoff/vtu.toml --only mutants``                  ``build/mut_1``           the bench of dfdc2f9
+M2     ``signoff run signoff/vtu.toml --only mutants``                  ``build/mut_2``           with case ``carries``
+M3     ``signoff run signoff/vtu_lane.toml --only mutants``             ``build/mut_3``           with case ``carries``
+B1     ``signoff run signoff/vtu.toml --only design,bench``             not recorded              with case ``carries``
+B2     ``signoff run signoff/vtu_lane.toml --only design,bench``        not recorded              with case ``carries``
+C1     ``signoff run signoff/vtu.toml --only coverage``                 ``build/cov_1``           with case ``carries``
+C2     ``signoff run signoff/vtu_lane.toml --only coverage``            ``build/cov_2``           with case ``carries``
+E1     the twelve bench runs in the simulator, built with               not recorded              with case ``carries``
        ``VTU_EARLY_EXIT``
-M4     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_1``    the bench of fc78905
-M5     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_1``     the bench of fc78905
-B3     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/bench_lane_1``  the bench of fc78905
-B4     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_1``   the bench of fc78905
-C3     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_1``    the bench of fc78905
-C4     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_1``     the bench of fc78905
-B5     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_3``   with stray beats
-B6     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/bench_lane_3``  with stray beats
-C5     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_2``     with stray beats
-C6     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_2``    with stray beats
-M6     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_2``    with stray beats
-M7     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_2``     with stray beats
-=====  ===============================================================  ======================  ========================
+M4     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_1``      the bench of fc78905
+M5     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_1``       the bench of fc78905
+B3     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/bench_lane_1``    the bench of fc78905
+B4     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_1``     the bench of fc78905
+C3     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_1``      the bench of fc78905
+C4     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_1``       the bench of fc78905
+B5     ``signoff run signoff/vtu.toml --only design,bench -j 4``        ``build/bench_top_3``     with stray beats
+B6     ``signoff run signoff/vtu_lane.toml --only design,bench -j 4``   ``build/bench_lane_3``    with stray beats
+C5     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/cov_top_2``       with stray beats
+C6     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_2``      with stray beats
+M6     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_2``      with stray beats
+M7     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_2``       with stray beats
+B7     ``signoff run signoff/vtu.toml --only bench -j 4``               ``build/so_bench_top``    early exit from the issue
+B8     ``signoff run signoff/vtu_lane.toml --only bench -j 4``          ``build/so_bench_lane``   early exit from the issue
+=====  ===============================================================  ========================  ========================
 
 1. Results
 ----------
@@ -72,8 +77,10 @@ LIFE_IN_PIPE`` stuck at 1 in ``wb_onehot``), and both were redrawn. The
 survivors of M5 and M7 are those of M2.
 
 Both levels' design and bench checks passed in B1 and B2, in B3 and B4,
-and again in B5 and B6. The workload gives 12,619 steps per 1,000 cycles in
-B3 to B6.
+and again in B5 and B6. The bench check passed at both levels in B7 and B8,
+and the design check passed at both levels on the same commit in runs of
+its own (``build/so_design_top`` and ``build/so_design_lane``, 14 of 14
+items each). The workload gives 12,619 steps per 1,000 cycles in B3 to B8.
 
 2. Survivors of the top
 -----------------------
@@ -238,29 +245,157 @@ with its first brick removed from ``mem.hex``.
 5. Early exit
 -------------
 
-The bench counts a ray from the grant of its retiring sample's density read
-at the crossbar (cycle 0) to the last cycle in which a pipe moves it to
-another cell. The probes sit in every stepping pipe and read the grant, the
-retire, the moves and the loads. They also check that each retire follows
-the same ray's grant by four cycles. Sign-off's design check fails a bench
-that binds into the design::
+The bench measures the early-exit interval that the Design Specification
+defines in section 4.4. A probe in every stepping pipe reads ``dreq_valid``,
+the grant, the retire, the pipe's steps and its loads. For each retire it
+finds the grant of the same ray's read four cycles before, with the cycles
+that the read waited at the crossbar, and so the cycle in which its address
+issued (cycle 0). The ray's last step in its lane, before or after the
+retire, gives the count. The worst count over the rays whose read was
+granted in cycle 0 is printed as ``FIGURE early_exit_cycles``. Rays whose
+read waited are printed on a line of their own, ``early exit with bank
+conflict``, with their worst count and longest wait. A run fails when a
+count exceeds the limit (7 by default), plus the wait for a ray that waited.
+The assertion in each stepping pipe counts the same two events against
+``EXIT_BOUND`` (3), plus the wait.
+
+Sign-off's design check fails a bench that binds into the design::
 
     fail bench/inside: 1 places where the bench reaches inside the design:
         tb/vtu_tb.sv:149 bind vtu_step_pipe
 
 The probes are therefore compiled only with ``VTU_EARLY_EXIT`` defined, and
-a sign-off bench run prints ``early exit not measured``. In E1 the figure
-was 3 cycles in ten runs, against the limit of 7. The runs with cases
-``dr8`` and ``evict,workload`` retire no ray, so they give no figure. Built
-with the define against a design without stepping pipes (the flattened
-netlist of M2 with no mutant on), the bench failed with ``no stepping pipe
-carries a probe``.
+a sign-off bench run prints ``early exit not measured``. Built with the
+define against a design without stepping pipes (the flattened netlist of M2
+with no mutant on), the bench failed with ``no stepping pipe carries a
+probe``.
 
-The check was seen to fail twice. ``+early_exit_limit=2`` on ``+case=config
-+seed=3`` gave ``FIGURE early_exit_cycles 3`` and ``BENCH FAIL``. A scratch
-copy of the RTL whose step pipe applied a retire six cycles late gave a
-figure of 9 and failed, while every result still matched. The RTL's own
-assertion also fired there.
+5.1  Change of the count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to commit d90440f the bench counted from the grant of the retiring read,
+and the assertion counted from that grant to the ray's next cycle in S1,
+against a bound of 5. The specification's 5 cycles and the bench's 3 thus
+named different intervals. Both now start in the first cycle of
+``dreq_valid`` for the retiring sample and end at the ray's last step. The
+runs that compare the two counts are listed below. Each early-exit run is
+``make early-exit`` with four threads, and each synthesis is ``make
+lane-synth`` with four threads.
+
+=====  ======================================  =======  ==============================
+Run    Command                                 Commit   Output folder
+=====  ======================================  =======  ==============================
+E2     ``make early-exit``                     d90440f  ``build/early_exit_e2``
+E3     ``make early-exit``                     fe0380c  ``build/early_exit_e3``
+Y1     ``make lane-synth``                     d90440f  ``build/syn_base``
+Y2     ``make lane-synth``                     aebda31  ``build/syn_new2``
+=====  ======================================  =======  ==============================
+
+The two ways of counting are compared below.
+
+=============================  ================================  ==================================
+Item                           E2                                E3
+=============================  ================================  ==================================
+cycle 0 of the bench           grant of the retiring read        first cycle of ``dreq_valid``
+end of the bench's count       last step                         last step
+cycle 0 of the assertion       grant of the retiring read        first cycle of ``dreq_valid``
+end of the assertion's count   the ray's next S1 cycle           last step, the retire's cycle
+                                                                 included
+bound of the assertion         5 cycles                          3 cycles, plus the read's wait
+rays whose read waited         counted from the grant, mixed in  reported apart
+early-exit figure              3 cycles in ten runs              3 cycles in ten runs
+=============================  ================================  ==================================
+
+The assertion's change touches check logic only, which drives nothing but
+assertions. Y1 and Y2 wrote the same lane netlist, byte for byte, whose
+synthesis log counts 55,549 cells, 13,850 of them registers. The top was not synthesized again, since
+it holds no stepping pipe and reads the lane as a macro.
+
+5.2  Figures of run E3
+~~~~~~~~~~~~~~~~~~~~~~
+
+E3 ended with::
+
+    early exit: 12 runs, 0 fail, largest 3 cycles (limit 7)
+    early exit with bank conflict: largest 15 cycles
+
+Its runs are listed below. Runs 10 (case ``dr8``) and 12 (``evict,workload``)
+retire no ray in a pipe and give no figure.
+
+===  ======================  ==========  ==========  ==========  ==========  ==========
+Run  Cases                   Rays, no    Worst, no   Rays with   Worst with  Longest
+                             conflict    conflict    conflict    conflict    wait
+===  ======================  ==========  ==========  ==========  ==========  ==========
+1    random                  41          3           3           10          7
+2    random                  42          3           2           8           5
+3    config, carries         55          3           5           7           4
+4    dr2, dr9, pending       154         3           2           15          12
+5    dr3, slots              119         3           5           11          8
+6    dr4, dr7, limits, ties  48          3           4           4           1
+7    dr5, sizes, lanes, dr6  79          3           1           4           1
+8    dr6                     35          3           2           7           4
+9    dr6                     65          3           1           6           3
+11   dr10, leaks             206         3           12          8           7
+all                          844         3           37          15          12
+===  ======================  ==========  ==========  ==========  ==========  ==========
+
+Counts and waits are in cycles. Every ray without a conflict stepped last
+in cycle 3 or earlier, as section 4.4 of the Design Specification derives,
+and the worst reached 3 in each of the ten runs. Every ray with a conflict
+stepped last within 3 cycles of its grant. The assertion held in all twelve
+runs, and ``make fourstate`` passed on the same commit with the new check
+logic.
+
+5.3  Failures on bad inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check was run on the bad inputs below, each with ``make early-exit``
+and its twelve runs. The RTL copies lie in ``build/scratch_exit`` and are
+not kept. The late copies delay the retire inside the step pipe, where it
+cancels the ray and suppresses the write-back, while the accumulator, the
+ray table and the pipe's check logic see it on time.
+
+=====  ===========================================  ============================================================
+Run    Input                                        Result
+=====  ===========================================  ============================================================
+E4     ``EARLY_EXIT_LIMIT=2``                       ``early exit: 12 runs, 10 fail, largest 3 cycles (limit 2)``,
+                                                    first error ``ray 0 stepped in cycle 3 after its retiring
+                                                    read issued, 0 cycles waiting, limit 2``
+E5     step pipe applies the retire 6 cycles late   ``early exit: 12 runs, 10 fail, largest 9 cycles (limit 7)``,
+                                                    the assertion fires first (``ray 0 stepped 5 cycles after its
+                                                    retiring sample issued``), then BENCH FAIL, and every result
+                                                    still matches
+E6     as E5, with the simulator's assertions off   the same 10 runs fail on the bench alone, figure 9 in each
+E7     step pipe applies the retire 1 cycle late    ``early exit: 12 runs, 5 fail, largest 4 cycles (limit 7)``,
+                                                    the five runs with a figure of 4 print BENCH PASS and fail
+                                                    on the assertion (``ray 0 stepped 4 cycles after ...``)
+E8     ``EXIT_BOUND`` = 2                           ``early exit: 12 runs, 10 fail, largest 3 cycles (limit 7)``,
+                                                    each failing on the assertion with BENCH PASS
+=====  ===========================================  ============================================================
+
+E7 found two holes, which were mended before E3. The assertion compared
+only the steps before the retire and after it, so a step in the retire's
+own cycle went unseen (commit aebda31). The target also read only the
+bench's last line, so a failed assertion of the RTL under a passing bench
+did not fail it, and the E1 record's assertion that fired was seen in the
+log only. The target now also needs the simulator's exit status to be 0
+(commit fe0380c). E7 and E8 above were run after both changes.
+
+5.4  Not checked
+~~~~~~~~~~~~~~~~
+
+Sign-off's Verilator runs of the bench (B7 and B8) compile the RTL without
+evaluating its immediate assertions, so the early-exit assertion is judged
+only in the simulator runs of ``make early-exit`` and ``make fourstate``.
+The figure comes from the twelve runs of ``design.json``, with 844 rays
+without a conflict. The final revision's 5 cycles are derived in the
+specification and not measured, since its RTL is not written. The
+requirement bounds only rays without a bank conflict, and the bench holds a
+ray with a conflict to the limit plus its wait, which no document requires.
+The mutants and coverage checks were not run again after the change. The
+sign-off bench is the same outside ``VTU_EARLY_EXIT`` and the lane's netlist
+is unchanged, but the new check lines of the step pipe can shift the
+coverage counts of that module.
 
 6. Coverage
 -----------
@@ -317,8 +452,8 @@ every result is compared with the reference model, and the watchdog ends a
 run that stops. A run with ``+stray`` set that sends no stray beat fails.
 In B5 and B6 run 5 sent 773 stray beats and took 10,462 cycles, against
 10,349 without them in B4. ``make early-exit`` with ``SIM_OUT=build/early_exit_2``
-ran the twelve runs in the simulator with the probes. All passed, run 5 sent
-the same 773 stray beats, and the largest early-exit figure was 3 cycles.
+ran the twelve runs in the simulator with the probes. All passed and run 5
+sent the same 773 stray beats.
 
 The checks were seen to fail on the scratch inputs below, none of which is
 kept. Each input ran in the simulator on the bench of this revision. The
@@ -356,7 +491,8 @@ stray beat to the same slot within five cycles.
 --------------
 
 Sign-off does not measure the early-exit figure. ``make early-exit`` runs
-the twelve bench runs of E1 in CI and in ``make signoff``. The gate-level
+the twelve bench runs of E3 in CI and in ``make signoff``, and section 5.4
+lists what it leaves out. The gate-level
 bench runs of sign-off were not made in the runs above. The three surviving mutants of the top stay, and so do the four of the lane.
 The reasons of the lane's survivors rest on reading the RTL, on the scratch
 runs and, for mutant 109 alone, on a proof. No proof covers 18, 29 or 96.

@@ -209,26 +209,20 @@ names the placed DEF.
 ``make early-exit`` (``tools/sim.mk``) runs the twelve bench runs of
 ``design.json`` in the simulator, built with ``VTU_EARLY_EXIT``. The bench
 then binds a probe to every stepping pipe and counts, for each retire, the
-cycles from the bank grant of the retiring sample's density read (cycle 0)
-to the last cycle in which a pipe moved that ray. It prints the largest
-count as ``FIGURE early_exit_cycles`` and fails the run above the limit
-(``EARLY_EXIT_LIMIT``, 7 by default). The target passes only if every run
-ends in ``BENCH PASS`` and at least one prints the figure. On the RTL of
-commit fc78905 it gave::
-
-    early exit: 12 runs, 0 fail, largest 3 cycles (limit 7)
-
-Ten runs printed 3, and the runs of cases ``dr8`` and ``evict,workload``
-retire no ray in a pipe. The RTL's own assertion (``EXIT_BOUND`` = 5 cycles
-from the issue to the next step that a ray could take) holds in every bench
-run as well. The count stops at the ray's last step, so it is lower than
-the bound, which counts to the step that the retire cancels.
+early-exit interval that the Design Specification defines in section 4.4.
+It prints the worst count of the rays whose read met no bank conflict as
+``FIGURE early_exit_cycles``, prints the rays with a conflict on a line of
+their own, and fails the run above the limit (``EARLY_EXIT_LIMIT``, 7 by
+default). The target passes only if every run exits 0 and ends in ``BENCH
+PASS`` and at least one prints the figure, so a failed assertion of the RTL
+fails it as well. Its figures and its failures on bad inputs are recorded
+in Mutants of both levels and the early-exit figure, section 5.
 
 7. Failures on bad inputs
 -------------------------
 
 Each check was run on the bad inputs below, and each run ended with exit
-code 1.
+code 1. The early-exit run E4 ended with make's code 2.
 
 ===============  ==========================================  ==============================================================
 Check            Bad input                                   Output
@@ -254,7 +248,7 @@ IR sum           early report with no ir check               ``FAIL  top: ... ho
 IR sum           top report edited to 1.2% on VDD            ``FAIL  VDD: top drop 1.200% over its share of 1%``
 IR sum           top report with a drop written in words     ``FAIL  top: unread drop ...: drop/VDD: about half a
                                                              percent``
-early exit       ``EARLY_EXIT_LIMIT=2``                      ``early exit: 12 runs, 10 fail, largest 3 cycles (limit 2)``
+early exit       ``EARLY_EXIT_LIMIT=2`` (run E4)             ``early exit: 12 runs, 10 fail, largest 3 cycles (limit 2)``
 ===============  ==========================================  ==============================================================
 
 Each check also passed once: flat timing in ``shift`` at the slow corner,

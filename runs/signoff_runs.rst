@@ -236,9 +236,9 @@ The own checks of that pass all passed. Flat timing with all eight lanes met in
 both modes at both corners (func SS setup +15.99 ps, hold +13.60 ps, func
 FF hold +10.10 ps). Scan shift passed 4 of 4 chains of the lane and 36 of
 36 of the top (136,806 flops). The four-state run and 8 random starts
-passed, the early-exit runs gave at most 3 cycles, both routed netlists
-were proved equal to the RTL, and the floorplan check passed on both
-routed levels. The SLVT share was 5.3% in the lane, 7.1% at the top and
+passed, the early-exit runs passed (their bench then counted from the
+grant of the retiring read), both routed netlists were proved equal to the
+RTL, and the floorplan check passed on both routed levels. The SLVT share was 5.3% in the lane, 7.1% at the top and
 5.6% over the block. The clock figures gave a register latency of 308.7 to
 387.2 ps in the lane and 557.9 to 742.1 ps at the top, at SS. The hand-off
 views were written (``make handoff``). The IR sum was left out of this
