@@ -373,13 +373,14 @@ E8     ``EXIT_BOUND`` = 2                           ``early exit: 12 runs, 10 fa
                                                     each failing on the assertion with BENCH PASS
 =====  ===========================================  ============================================================
 
-E7 found two holes, which were mended before E3. The assertion compared
-only the steps before the retire and after it, so a step in the retire's
-own cycle went unseen (commit aebda31). The target also read only the
+A first run of the E7 input, on commit d01f915, passed with a figure of 4
+and found two holes, both mended before E3. The assertion compared only the
+steps before the retire and after it, so a step in the retire's own cycle
+went unseen (mended in commit aebda31). The target also read only the
 bench's last line, so a failed assertion of the RTL under a passing bench
-did not fail it, and the E1 record's assertion that fired was seen in the
-log only. The target now also needs the simulator's exit status to be 0
-(commit fe0380c). E7 and E8 above were run after both changes.
+did not fail it, and the assertion that fired in E1 was seen in the log
+only. The target now also needs the simulator's exit status to be 0 (commit
+fe0380c). E4 to E8 were run at commit fe0380c.
 
 5.4  Not checked
 ~~~~~~~~~~~~~~~~
