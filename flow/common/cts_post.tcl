@@ -96,6 +96,119 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port registers
+# Registers that an input port reaches, or that reach an output port,
+# through logic alone. Sign-off holds each one's clock within 5% of the
+# period of the mean register arrival at every corner.
+proc port_registers {} {
+    set registers [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk scan_en}} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set todo [list $net]
+        set seen [dict create]
+        while {[llength $todo]} {
+            set todo [lassign $todo net]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+                    dict set registers [$inst getName] 1
+                    continue
+                }
+                if {[$master isBlock]} {
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    set turn [expr {$forward ? [$next isOutputSignal] : [$next isInputSignal]}]
+                    if {$turn && [$next getNet] ne "NULL"} {
+                        lappend todo [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc port_offsets {names corner} {
+    set mean [mean_clock_arrival clk $corner]
+    set offsets [dict create]
+    foreach name $names {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq ""} {
+            error "cts: port register $name has no CLK pin in the timer"
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> rise_early rise_late]} {
+            error "cts: no rising clock arrival at $name/CLK ($corner)"
+        }
+        dict set offsets $name [expr {($rise_early + $rise_late) / 2 - $mean}]
+    }
+    return $offsets
+}
+
+set period      [get_property [get_clocks clk] period]
+set port_limit  [expr {0.05 * $period - $::env(CTS_PORT_MARGIN)}]
+set port_names  [port_registers]
+if {[llength $port_names] == 0} {
+    error "cts: no port register found"
+}
+
+# Port register balance
+# The tree is balanced at the slow corner, so a port register can reach the
+# fast one 30 ps ahead of the mean. A register that is early by more than a
+# quarter of the limit at every corner, and by more than half of it at one,
+# is moved behind a buffer of its own on its leaf net. One that is early at
+# one corner only is left, because the buffer would move it late at the
+# other.
+set balanced 0
+for {set round 1} {$round <= 3} {incr round} {
+    set offsets [dict create]
+    foreach corner $::env(CORNERS) {
+        dict set offsets $corner [port_offsets $port_names $corner]
+    }
+    set groups [dict create]
+    foreach name $port_names {
+        set early  0
+        set timely 0
+        foreach corner $::env(CORNERS) {
+            set offset [dict get $offsets $corner $name]
+            if {$offset < -$port_limit / 2} {
+                set early 1
+            }
+            if {$offset > -$port_limit / 4} {
+                set timely 1
+            }
+        }
+        if {$early && !$timely} {
+            set net [[[$block findInst $name] findITerm CLK] getNet]
+            dict lappend groups [$net getName] $name/CLK
+        }
+    }
+    if {[dict size $groups] == 0} {
+        break
+    }
+    dict for {net pins} $groups {
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(CTS_PORT_BUFFER) \
+            -buffer_name port_clock_delay -net_name port_clock_delay
+        incr balanced [llength $pins]
+    }
+    puts "cts: round $round, [dict size $groups] leaf nets, [llength [concat {*}[dict values $groups]]] port registers put behind a buffer"
+    estimate_parasitics -placement
+}
+puts "cts: $balanced port register clock pins moved behind a buffer"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -141,6 +254,34 @@ report_clock_skew -hold -digits 1 >> $report
 report_wns >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
+
+# Port register check
+set out [open $report a]
+set port_misses {}
+foreach corner $::env(CORNERS) {
+    set offsets [port_offsets $port_names $corner]
+    set early {}
+    set late  {}
+    dict for {name offset} $offsets {
+        if {$early eq "" || $offset < [lindex $early 0]} {
+            set early [list $offset $name]
+        }
+        if {$late eq "" || $offset > [lindex $late 0]} {
+            set late [list $offset $name]
+        }
+    }
+    set line [format "%-5s port registers %4d  from mean %+6.1f (%s) to %+6.1f (%s) ps, limit +-%.1f ps" \
+        $corner [llength $port_names] [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1] $port_limit]
+    puts "cts: $line"
+    puts $out $line
+    if {max(-[lindex $early 0], [lindex $late 0]) > $port_limit} {
+        lappend port_misses $corner
+    }
+}
+close $out
+if {[llength $port_misses]} {
+    error "cts: port register clocks outside +-[format %.1f $port_limit] ps of the mean at $port_misses"
+}
 
 # The step's metrics were taken before this hook, so they are taken again
 report_metrics 4 "cts final"
