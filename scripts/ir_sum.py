@@ -41,12 +41,33 @@ def drops(level, path):
     return rails
 
 
+def lane_current(lane_path, top_path, lanes, tolerance):
+    # The top's drop counts only if its power check gave every lane the
+    # lane's own power; an --only run without it gives the lanes none.
+    with open(lane_path) as stream:
+        lane = json.load(stream)
+    with open(top_path) as stream:
+        top = json.load(stream)
+    lane_mw = lane.get("figures", {}).get("power_mw")
+    macro_mw = top.get("figures", {}).get("macro_power_mw")
+    if lane_mw is None:
+        raise ValueError(f"{lane_path} gives no power_mw")
+    if macro_mw is None:
+        raise ValueError(f"{top_path} gives no macro_power_mw, so its drop may lack the lanes' current")
+    need = lanes * lane_mw
+    print(f"lanes' power at the top: {macro_mw:.3f} mW, {lanes} lanes of {lane_mw:.3f} mW give {need:.3f} mW")
+    if macro_mw < need * (1 - tolerance):
+        raise ValueError(f"the top's run gives its lanes {macro_mw:.3f} mW, under {lanes} x {lane_mw:.3f} mW "
+                         f"of the lane's own run, so its drop lacks the lanes' current")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--lane", required=True, help="report.json of the lane's sign-off run")
 parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
 parser.add_argument("--limit", type=float, default=2.5, help="block limit per rail, in percent")
 parser.add_argument("--lane-share", type=float, default=1.5, help="the lane's share, in percent")
 parser.add_argument("--top-share", type=float, default=1.0, help="the top's share, in percent")
+parser.add_argument("--lanes", type=int, default=8, help="lane instances at the top")
 args = parser.parse_args()
 
 levels = {}
@@ -56,6 +77,11 @@ for level, path in (("lane", args.lane), ("top", args.top)):
         levels[level] = drops(level, path)
     except ValueError as error:
         failures.append(f"{level}: {error}")
+if not failures:
+    try:
+        lane_current(args.lane, args.top, args.lanes, 0.01)
+    except (OSError, ValueError) as error:
+        failures.append(f"top: {error}")
 if failures:
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -81,11 +81,13 @@ model = ["sim/fakeram_256x64.v"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+# The lane's own whole run gives each copy its power, in whole and --only runs
 [[macro]]
-name = "vtu_lane"
-lef  = "build/pnr_lane/$lane_views/vtu_lane.lef"
-gds  = "build/pnr_lane/$lane_views/vtu_lane.gds"
-lib  = { slow = "build/pnr_lane/$lane_views/vtu_lane_slow.lib", typical = "build/pnr_lane/$lane_views/vtu_lane_typical.lib", fast = "build/pnr_lane/$lane_views/vtu_lane_fast.lib" }
+name   = "vtu_lane"
+report = "build/signoff/vtu_lane/report.json"
+lef    = "build/pnr_lane/$lane_views/vtu_lane.lef"
+gds    = "build/pnr_lane/$lane_views/vtu_lane.gds"
+lib    = { slow = "build/pnr_lane/$lane_views/vtu_lane_slow.lib", typical = "build/pnr_lane/$lane_views/vtu_lane_typical.lib", fast = "build/pnr_lane/$lane_views/vtu_lane_fast.lib" }
 
 # ---------------------------------------------------------------- scan
 
