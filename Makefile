@@ -522,3 +522,7 @@ include $(ROOT)/tools/timing.mk
 # Cells of each unit, synthesized alone
 include $(ROOT)/tools/units.mk
 include $(ROOT)/mk/units.mk
+
+# Final revision: the patched copy of the sources, its synthesis and bench
+include $(ROOT)/mk/final.mk
+include $(ROOT)/tools/final.mk
