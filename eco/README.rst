@@ -27,18 +27,19 @@ whenever that key changes. Dates are not used.
 The patches are applied in the order below. Any other patch under
 ``eco/final`` follows them in name order.
 
-=====  ==============  ====================================================  ===========================
-Order  Patch           Content                                               Made by
-=====  ==============  ====================================================  ===========================
-1      ``rtl.patch``   RTL of both levels, with the new module               ``diff -ruN`` against the
-                       ``vtu_extinction``, and its file in ``design.json``   base
-                       and ``designs/vtu_lane.json``
-2      ``model.patch`` reference model: table state, kind 1 decode,          ``diff -ruN`` against the
-                       interpolation, model README                           base
-3      ``cases.patch`` expected results and step totals of the cases that    ``make final-cases-patch``
-                       the final model gives differently (random, config)
-4      ``tb.patch``    final revision's bench, when present                  the bench's author
-=====  ==============  ====================================================  ===========================
+=====  ===============  ====================================================  ==========================
+Order  Patch            Content                                               Made by
+=====  ===============  ====================================================  ==========================
+1      ``rtl.patch``    RTL of both levels, with the new module               ``diff -ruN`` against the
+                        ``vtu_extinction``, and its file in ``design.json``   base
+                        and ``designs/vtu_lane.json``
+2      ``model.patch``  reference model: table state, kind 1 decode,          ``diff -ruN`` against the
+                        interpolation, model README                           base
+3      ``cases.patch``  expected results and step totals of the cases that    ``make final-cases-patch``
+                        the final model gives differently (random, config)
+4      ``tb.patch``     final revision's bench, when present                  ``diff -ruN`` against the
+                                                                              copy of patches 1 to 3
+=====  ===============  ====================================================  ==========================
 
 The RTL and model patches are written with ``diff -ruN`` between a copy of
 the base and the edited copy, run from the folder that holds both as ``a/``
