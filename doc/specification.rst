@@ -960,8 +960,8 @@ reference model extended by the Interface Specification, section 5.12.
 * A reset meets a kind 1 packet in the port buffer, in setup, in the drain,
   in each spine stage and in a lane's port register. Rays after the reset
   give the identity table's results.
-* The early-exit figure is at most 7 (5 expected), and the RTL's assertion
-  at 7 is active in every run.
+* The early-exit figure is 5 against the limit of 7, and the RTL's
+  assertion at ``EXIT_BOUND`` = 5 is active in every run.
 * A fill's eight occupancy-word writes fall in cycles 3 to 12 after the
   grant of a retiring sample, so that the retire finds its ray held in S2.
   The ray must make no move after the retire. The case runs on both
