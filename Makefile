@@ -518,3 +518,6 @@ include $(ROOT)/mk/checks.mk
 
 # Flat timing and clock figures
 include $(ROOT)/tools/timing.mk
+
+# Proofs of the surviving mutants
+include $(ROOT)/mk/proofs.mk
