@@ -6,7 +6,7 @@ PROOF_DIR := $(ROOT)/tests/proofs
 PROOF_OUT ?= $(BUILD)/proofs
 SBY       ?= sby
 
-PROOFS ?= top_02_behind top_14_bank_enable top_17_drain lane_109_test_saved
+PROOFS ?= top_02_behind top_14_bank_enable top_17_drain lane_96_wake_slot lane_109_test_saved
 
 # Every task of a proof file runs. A task named proof must pass, and every
 # other task must end as its expect option says, which for a fault or a
