@@ -6,11 +6,12 @@ PROOF_DIR := $(ROOT)/tests/proofs
 PROOF_OUT ?= $(BUILD)/proofs
 SBY       ?= sby
 
-PROOFS ?= top_02_behind top_14_bank_enable top_17_drain lane_96_wake_slot lane_109_test_saved
+PROOFS ?= top_02_behind top_14_bank_enable top_17_drain lane_18_retired \
+          lane_29_resume lane_96_wake_slot lane_109_test_saved
 
-# Every task of a proof file runs. A task named proof must pass, and every
-# other task must end as its expect option says, which for a fault or a
-# missing assumption is a counterexample. sby exits non-zero on any other
+# Every task of a proof file runs, and each must end as its expect option
+# says: a proof passes, a reach task reaches every cover, and a fault or a
+# missing assumption gives a counterexample. sby exits non-zero on any other
 # end, an undecided proof or a time-out included.
 .PHONY: proofs
 proofs:

@@ -8,10 +8,11 @@ import re
 import sys
 
 # Each copy changes one text of one RTL file. A copy named after a survivor
-# (m02 to m109) repeats that mutant as runs/mutants.rst describes it, and
-# takes a module name of its own so that a miter can hold it beside the
-# original. A copy named fault_* keeps the module name and stands in for the
-# original, to see a proof fail.
+# repeats that mutant as runs/mutants.rst describes it, and takes a module
+# name of its own so that a miter can hold it beside the original. A fault
+# copy makes a proof fail: for a miter it takes the mutant's place with a
+# change that reaches a port, and for an invariant it stands in for the
+# original with a real fault.
 COPIES = {
     "m02": ("vtu_step_pipe.sv", "vtu_step_pipe_m02",
             "s2_behind    <= behind;",
@@ -38,9 +39,9 @@ COPIES = {
     "fault_m17": ("vtu.sv", None,
                   "drain_count <= '0;",
                   "drain_count <= 3'd7;"),
-    "fault_m18": ("vtu_ray_table.sv", None,
-                  "target <= RAYS'(1);",
-                  "target <= RAYS'(2);"),
+    "fault_m18": ("vtu_step_pipe.sv", None,
+                  "read_valid <= 1'b0;\n      smp_valid  <= 1'b0;",
+                  "read_valid <= 1'b0;"),
     "fault_m29": ("vtu_brick_entry.sv", None,
                   "candidates = wait_rays;",
                   "candidates = wait_rays | RAYS'(1 << 7);"),
