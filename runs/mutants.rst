@@ -19,11 +19,16 @@ result only when the L1 interleaves two fills, which the Interface
 Specification rules out. No case can catch them, so the bench of commit
 fc78905 is unchanged and the four stay.
 
+Run P1 proves by k-induction that none of the seven survivors of both levels
+changes a port of its level under traffic that the Interface Specification
+allows (section 9). Sign-off still counts them as survivors.
+
 The runs are listed below. Every sign-off run used four threads and its own
 output folder. M1 to M3, B1, B2, C1, C2 and E1 were made on the RTL of
 dfdc2f9, and M4, M5, B3, B4, C3 and C4 on the RTL of e27b9e6 with the bench
 of fc78905. B5, B6, C5, C6, M6 and M7 were made on the same RTL with the
-bench that sends stray fill beats in run 5 (section 7).
+bench that sends stray fill beats in run 5 (section 7). P1 was made on the
+same RTL with the proof files of this revision.
 
 =====  ===============================================================  ======================  ========================
 Run    Command                                                          Output folder           Bench
@@ -49,6 +54,7 @@ C5     ``signoff run signoff/vtu.toml --only coverage -j 4``            ``build/
 C6     ``signoff run signoff/vtu_lane.toml --only coverage -j 4``       ``build/cov_lane_2``    with stray beats
 M6     ``signoff run signoff/vtu_lane.toml --only mutants -j 4``        ``build/mut_lane_2``    with stray beats
 M7     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/mut_top_2``     with stray beats
+P1     ``make proofs``                                                  ``build/proofs``        none
 =====  ===============================================================  ======================  ========================
 
 1. Results
@@ -99,8 +105,8 @@ Mutant  Change                               Reason
 ======  ===================================  =====================================================
 
 Sign-off did not try the survivors for differences that no output uses,
-because the design is too large, so the three reasons above rest on reading
-the RTL. A bench assertion could not catch mutant 14 either. Mutants are
+because the design is too large. The three reasons above are proved in P1
+(section 9). A bench assertion could not catch mutant 14 either. Mutants are
 simulated on the flattened design, which has no crossbar to bind a check
 to, and the specification does not state when a bank must be enabled.
 
@@ -121,7 +127,8 @@ results in each copy, and ``+case=config +seed=3`` passed.
 
 The survivors of M4 are listed below with the reason each one lives. Line
 numbers refer to the RTL of e27b9e6. Sign-off's proofs of all four reached
-their bound of 8 frames without a decision, so each stays a survivor.
+their bound of 8 frames without a decision, so each stays a survivor. The
+four reasons are proved in P1 (section 9).
 
 ======  =====================================  =====================================================
 Mutant  Change                                 Reason
@@ -152,6 +159,7 @@ The reasons of 18 and 29 also rest on the assertions of the ray table and
 the entry unit, which pass in every bench run. They hold that a take, an
 entry outcome, a jump and a retire name only a context in the states that
 expect them, so no event other than a dispatch takes a context out of FREE.
+P1 proves this from invariants of the whole lane (section 9).
 The real design already leaves ``retired`` at 1 in a freed context after
 every retired ray, so mutant 18 adds no state that the design does not reach
 on its own.
@@ -197,7 +205,8 @@ never woken::
 A k-induction proof (SymbiYosys, smtbmc with Yices, depth 3) of the property
 that ``test_saved`` is 1 whenever ``test_valid`` is 1 and ``test_fresh`` is 0
 passed on a scratch copy of ``vtu_step_pipe``. It failed in the base case on
-a copy that loads ``test_saved`` from ``occupied && test_fresh``.
+a copy that loads ``test_saved`` from ``occupied && test_fresh``. The same
+proof now stands in ``tests/proofs`` and runs in P1.
 
 4. Case carries
 ---------------
@@ -357,9 +366,10 @@ stray beat to the same slot within five cycles.
 
 Sign-off does not measure the early-exit figure. ``make early-exit`` runs
 the twelve bench runs of E1 in CI and in ``make signoff``. The gate-level
-bench runs of sign-off were not made in the runs above. The three surviving mutants of the top stay, and so do the four of the lane.
-The reasons of the lane's survivors rest on reading the RTL, on the scratch
-runs and, for mutant 109 alone, on a proof. No proof covers 18, 29 or 96.
+bench runs of sign-off were not made in the runs above. The three surviving
+mutants of the top stay in sign-off's counts, and so do the four of the lane.
+P1 proves each of them unobservable, within the limits that section 9 lists.
+``make proofs`` is not part of ``make ci``.
 
 Stray beats go only to the slots that the rule of section 7 proves idle.
 A lane gets none once more than 8 of its fills have been sent since its
@@ -368,3 +378,142 @@ stray beat never meets a slot that has been allocated twice since the order
 restarted, and the later part of a long case sends none. Stray beats always carry
 ``fill_tag[7]`` at 0, none is sent while the block is idle, and only run 5
 sends them.
+
+9. Proofs of the survivors
+--------------------------
+
+Each survivor of both levels is proved unable to change a port of its level
+by k-induction (smtbmc with Yices) on the unchanged RTL. ``make proofs``
+writes the mutated and faulty copies under ``build/proofs/src`` with
+``tests/proofs/mutate.py``, then runs every task of the proof files in
+``tests/proofs`` one after the other. It exits non-zero when a proof fails
+or stays undecided, or when a fault or reach task does not end as its file
+expects. The copies repeat the changes of sections 2 and 3, since the
+mutated netlists of sign-off were not kept.
+
+Two forms are used. A miter holds the original module and the mutated copy
+on the same inputs and compares every output in every cycle. Both copies
+power up alike, and every register that reaches an output is paired with
+its copy, so that the induction starts from matched states. An invariant
+binds a property module into the original, which keeps a register that
+follows the mutant's rule for the changed flag. The proof shows that this
+register equals the design's own wherever the design reads the flag, so the
+mutant's state equals the original's in every cycle. Where a flag is read
+was found by reading the RTL, and the lines are named below. The ICG cell is
+modelled by a latch and an AND, and each flop behind it becomes a flop with
+an enable. The RTL's own assertions are removed, as sign-off removes them
+from the mutants.
+
+The proofs are listed below with their scope and assumptions. A proof that
+holds from the first reset makes no claim before it, when the mutant and
+the original hold the same power-up state anyway.
+
+======  =====  ============================  ===========================================  ============  ================================
+Mutant  Level  File in ``tests/proofs``      Form                                         Holds from    Assumption
+======  =====  ============================  ===========================================  ============  ================================
+2       top    ``top_02_behind.sby``         miter of ``vtu_step_pipe``                   power-up      none
+14      top    ``top_14_bank_enable.sby``    miter of the crossbar and its four banks     power-up      none
+17      top    ``top_17_drain.sby``          invariant of ``vtu``                         first reset   none
+18      lane   ``lane_18_retired.sby``       invariant of ``vtu_lane``                    first reset   none
+29      lane   ``lane_29_resume.sby``        invariant of ``vtu_lane``                    first reset   none
+96      lane   ``lane_96_wake_slot.sby``     miter of ``vtu_brick_store``                 first reset   fill order, sections 2.5 and 7.3
+109     lane   ``lane_109_test_saved.sby``   invariant of ``vtu_step_pipe``               first reset   none
+======  =====  ============================  ===========================================  ============  ================================
+
+The tasks of P1 ended as listed below. Depth is the induction length, and
+the seconds are the wall-clock time of each task, each with two solver
+processes. The whole run took 348 s. Every bad input gave a counterexample,
+found in the base case at the step named.
+
+======  ======  =====  =======  ===============================================  ===================================
+Mutant  Proof   Depth  Seconds  Bad input                                        Result
+======  ======  =====  =======  ===============================================  ===================================
+2       PASS    2      79       ``behind[0][1]`` inverted, which ``follow``      FAIL in 2 s, outputs differ at
+                                reads                                            step 1
+14      PASS    2      2        banks enabled only for fills                     FAIL in 2 s, read words differ at
+                                                                                 step 2
+17      PASS    2      1        ``drain_count`` reset to 7                       FAIL in 1 s at step 2
+18      PASS    2      18       step pipe whose ``smp_valid`` has no reset       FAIL in 20 s at step 1, in-flight
+                                                                                 count
+29      PASS    2      19       entry unit that offers context 7 in every        FAIL in 16 s at step 2, a picked
+                                cycle                                            context that does not wait
+96      PASS    3      51       wake slot loaded with ``fill_slot ^ 1``          FAIL in 2 s at step 20
+96                              the same miter without the fill order            FAIL in 3 s at step 20
+109     PASS    3      2        ``test_saved`` loaded from ``occupied &&         FAIL in 2 s at step 5
+                                test_fresh``
+======  ======  =====  =======  ===============================================  ===================================
+
+Mutant 2 inverts ``s2_behind[0][0]``, which the move mask reads only for two
+different axes (``vtu_step_pipe.sv`` line 283), so never. The miter pairs
+every register bar that bit, and needs no reset.
+
+Mutant 14 enables every density bank in every cycle. The miter holds both
+copies of the crossbar, the gold copy with the four banks of the macro's
+simulation model wired as in the lane. The mutant's banks read the same
+memory words, which is sound because the miter also proves that both copies
+write the same word to the same address in every cycle. A bank's read
+register may differ, but not in a cycle in which the crossbar takes its
+word. Grants and read words are equal, so the rest of the lane sees the
+same inputs, and only the banks' enable pins differ.
+
+Mutant 17 holds bit 0 of ``drain_count`` at 0 in the compare with 6. The
+lanes and the top's units are black boxes with free outputs, since the reset
+pipeline and the drain counter read none of them. The invariant shows that
+``drained`` as the mutant computes it equals the design's, and the count
+moves only while ``drained`` is 0, so the counts are equal too.
+
+Mutants 18 and 29 rest on invariants of the whole lane, which need no
+assumption on its inputs (``lane_contexts_props.sv``). A served context is
+held by exactly one stage of the entry unit, a staged one by one staged
+entry, and one in a pipe by one ring position or the write-back of one pipe.
+A picked context waits with no sample in flight. The in-flight count of
+each context equals its stalled tests, drops, reads, samples, adds and done
+pulses, and all of these lie in one pipe, the pipe that holds the ray if
+any. A free, served, parked, ready or staged context has no sample in
+flight, and the dispatch target is free. A pipe's write-back waits with s1
+empty, and a fresh test's ray is still in its ring.
+
+On these invariants, mutant 18's ``retired[1]``, which keeps its value
+through a reset, equals the design's whenever the context is not free, and
+whenever it is read. The flag is read by each accumulator for its sample and
+add stages (``vtu_accumulator.sv`` lines 57 and 96) and by the result capture
+(``vtu_ray_table.sv`` line 647). The add stage's discard bit is loaded in
+every cycle but used only with a valid add stage. The entry unit's copy of
+the flag (line 493) feeds only its assertion at ``vtu_brick_entry.sv`` line
+763, which the mutants leave out. Mutant 29's ``resume[7]``, set by its
+result, likewise equals the design's whenever the context is not free and
+whenever a take reads it (``vtu_ray_table.sv`` line 492,
+``vtu_brick_entry.sv`` lines 165 and 219).
+
+The reach tasks show that the proofs meet the mutated state. For mutant 29
+the flag differed at step 16, after eight dispatches and the result of
+context 7, and context 7 was dispatched again at step 17 (109 s). For
+mutant 18 the flag differed at step 1, from a power-up value that the mutant
+keeps through the first reset, and context 1 was dispatched at step 2
+(16 s). A cover of a retire of context 1 followed by a reset was stopped at
+step 27 after 10 minutes without an answer, and is not kept. The scratch
+probes of section 3 saw that state in the bench runs.
+
+Mutant 96 loads ``wake_slot`` in every cycle but that of the last beat. Its
+outputs are compared in every cycle, bar ``wake_slot`` while ``wake_valid``
+is 0, since the ray table's wake decode and the entry unit's woken test read
+it only with ``wake_valid`` (``vtu_ray_table.sv`` line 214,
+``vtu_brick_entry.sv`` line 505). The proof assumes that from the beat after
+the first of a fill to its last beat the slot input does not change. This
+follows from the fill order of the Interface Specification, section 2.5, from
+its section 7.3, under which no fill requested before a reset arrives after
+it, and from the top's column register, which loads only with a beat for one
+of its two lanes (``vtu_brick_fetch.sv`` lines 164 to 182). The lane starts
+with a reset (section 7.1). Without the assumption the miter fails at step
+20, where beats to several pending slots are interleaved and the slot
+changes just before the last counted beat.
+
+Mutant 109 holds ``test_saved`` at 1, which is read only for a stalled test
+(``vtu_step_pipe.sv`` line 528). The invariant is that of section 3.
+
+The proofs leave the following unchecked. Where each changed flag is read,
+and that no other logic reads it, rests on reading the RTL. The fill-order
+assumption of mutant 96 is stated at the brick store and was not proved from
+the top's ports. Mutants 2, 14, 96 and 109 are proved on one module, which
+covers every instance of it. The copies repeat the written descriptions of
+the mutants, not sign-off's own netlists.
