@@ -30,8 +30,8 @@ module lane_contexts_props
   // Holders of each context
   // ==========================================================================
 
-  logic [2:0] life     [RAYS];
-  logic [2:0] inflight [RAYS];
+  logic [2:0] life         [RAYS];
+  logic [2:0] inflight     [RAYS];
   logic [2:0] entry_count  [RAYS];
   logic [2:0] staged_count [RAYS];
   logic [2:0] ring_count   [RAYS];
