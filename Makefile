@@ -526,3 +526,6 @@ include $(ROOT)/mk/units.mk
 # Final revision: the patched copy of the sources, its synthesis and bench
 include $(ROOT)/mk/final.mk
 include $(ROOT)/tools/final.mk
+
+# Proofs of the surviving mutants
+include $(ROOT)/mk/proofs.mk
