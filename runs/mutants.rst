@@ -60,7 +60,8 @@ M7     ``signoff run signoff/vtu.toml --only mutants -j 4``             ``build/
 B7     ``signoff run signoff/vtu.toml --only bench -j 4``               ``build/so_bench_top``    early exit from the issue
 B8     ``signoff run signoff/vtu_lane.toml --only bench -j 4``          ``build/so_bench_lane``   early exit from the issue
 P1     ``make proofs``                                                  ``build/proofs``          none
-=====  ===============================================================  ========================  =================
+=====  ===============================================================  ========================  ========================
+
 1. Results
 ----------
 
