@@ -33,3 +33,30 @@ final-bench: final-sources $(SIM_CELLS)
 
 final-bench-identity: final-identity-cases $(SIM_CELLS)
 	$(call final_bench,$(FINAL_IDENTITY),$(FINAL_SIM)/identity,final bench on identity tables)
+
+# ----------------------------------------------------------------------------
+# Early exit and table probes on the copy
+# ----------------------------------------------------------------------------
+
+# Every run of the copy's design.json with the bench's probes bound into the
+# stepping pipes, the extinction tables and the lane ports. A run passes
+# when poppy exits 0 and the bench prints BENCH PASS, and at least one run
+# must print the early-exit figure.
+FINAL_EXIT_LIMIT ?= 7
+
+.PHONY: final-early-exit
+final-early-exit: final-sources $(SIM_CELLS)
+	mkdir -p $(FINAL_SIM)/early_exit
+	cd $(FINAL_SRC) && failed=0; run=0; \
+	for args in $(final_bench_runs); do \
+	    run=$$((run + 1)); log=$(FINAL_SIM)/early_exit/run_$$run.log; \
+	    $(POPPY) sim $(SIM_OPTIONS) --top vtu_tb $(call design_files,$(FINAL_SRC)/design.json) $(final_bench_files) \
+	        sim/fakeram_256x64.v sim/fakeram7_128x64.v $(SIM_CELLS) +define+VTU_EARLY_EXIT \
+	        $$(echo $$args | tr '~' ' ') +early_exit_limit=$(FINAL_EXIT_LIMIT) +period_ns=0.8333 > $$log 2>&1 \
+	        && grep -q '^BENCH PASS' $$log || { failed=$$((failed + 1)); echo "run $$run failed: $$(echo $$args | tr '~' ' ')"; }; \
+	done; \
+	worst=$$(grep -h '^FIGURE early_exit_cycles' $(FINAL_SIM)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
+	drain=$$(grep -h '^FIGURE drain_broadcast_cycles' $(FINAL_SIM)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
+	echo "final early exit: $$run runs, $$failed fail, largest $${worst:-none} cycles (limit $(FINAL_EXIT_LIMIT))"; \
+	echo "final drains: broadcast at the lanes L + $${drain:-none} at the latest"; \
+	test $$failed -eq 0 && test -n "$$worst"
