@@ -50,6 +50,16 @@ export CTS_SDC_FILE           = $(SDC_FILE)
 export CTS_GATE_BUFFER        = BUFx4_ASAP7_75t_L
 export CTS_SRAM_LEAF_BUFFER   = BUFx16f_ASAP7_75t_R
 
+# The tree is built on estimates that follow the extraction rules, and its
+# port registers are judged on a trial global route (runs/top_routed.rst,
+# section 9). The hook stops when one lies further from the mean arrival
+# than the sign-off limit, 5% of the period, less a margin in ps. On T31
+# and T32 the routed and extracted port registers lay within 4 ps of the
+# trial route's figures.
+export CTS_ESTIMATE_TCL       = $(FLOW_DIR)/../tools/hooks/estimates.tcl
+export CTS_PORT_MARGIN        = 5
+export CTS_PORT_BUFFER        = BUFx2_ASAP7_75t_R
+
 # Global route
 # The SDC is read again on the parasitics of a first global route, and slew
 # and load are repaired once more after the timing repairs.

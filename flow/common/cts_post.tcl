@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_post.tcl: SRAM clocks, small gated clocks, repair on the tree
+# cts_post.tcl: SRAM clocks, gated clocks, port registers, repair
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -95,6 +95,158 @@ set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Port registers
+# Registers that an input port reaches, or that reach an output port,
+# through logic alone. Sign-off holds each one's clock within 5% of the
+# period of the mean register arrival at every corner.
+proc port_registers {} {
+    set registers [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk scan_en}} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set todo [list $net]
+        set seen [dict create]
+        while {[llength $todo]} {
+            set todo [lassign $todo net]
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+                    dict set registers [$inst getName] 1
+                    continue
+                }
+                if {[$master isBlock]} {
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    set turn [expr {$forward ? [$next isOutputSignal] : [$next isInputSignal]}]
+                    if {$turn && [$next getNet] ne "NULL"} {
+                        lappend todo [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc port_offsets {names corner} {
+    set mean [mean_clock_arrival clk $corner]
+    set offsets [dict create]
+    foreach name $names {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq ""} {
+            error "cts: port register $name has no CLK pin in the timer"
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> rise_early rise_late]} {
+            error "cts: no rising clock arrival at $name/CLK ($corner)"
+        }
+        dict set offsets $name [expr {($rise_early + $rise_late) / 2 - $mean}]
+    }
+    return $offsets
+}
+
+set period      [get_property [get_clocks clk] period]
+set port_limit  [expr {0.05 * $period - $::env(CTS_PORT_MARGIN)}]
+set port_names  [port_registers]
+if {[llength $port_names] == 0} {
+    error "cts: no port register found"
+}
+
+# Trial global route
+# Clock nets that cross the spine or the lanes can be routed far beyond
+# their estimated length. In T30 that made one half of the tree 80 ps later
+# after routing than at the tree. The port registers are therefore
+# judged and balanced on a trial global route, with the estimate that
+# follows extraction. The route stage routes again from the start.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+# Port register balance
+# A register that is early by more than half the limit at some corner, and
+# late by more than a quarter of it at none, is moved behind a buffer of its
+# own on its leaf net, once a round.
+set balanced 0
+for {set round 1} {$round <= 5} {incr round} {
+    set offsets [dict create]
+    foreach corner $::env(CORNERS) {
+        dict set offsets $corner [port_offsets $port_names $corner]
+    }
+    set groups [dict create]
+    foreach name $port_names {
+        set early 0
+        set late  0
+        foreach corner $::env(CORNERS) {
+            set offset [dict get $offsets $corner $name]
+            if {$offset < -$port_limit / 2} {
+                set early 1
+            }
+            if {$offset > $port_limit / 4} {
+                set late 1
+            }
+        }
+        if {$early && !$late} {
+            set net [[[$block findInst $name] findITerm CLK] getNet]
+            dict lappend groups [$net getName] $name/CLK
+        }
+    }
+    if {[dict size $groups] == 0} {
+        break
+    }
+    global_route -start_incremental
+    dict for {net pins} $groups {
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(CTS_PORT_BUFFER) \
+            -buffer_name port_clock_delay -net_name port_clock_delay
+        incr balanced [llength $pins]
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "cts: round $round, [dict size $groups] leaf nets, [llength [concat {*}[dict values $groups]]] port registers put behind a buffer"
+}
+puts "cts: $balanced port register clock pins put behind a buffer"
+
+# Port register check
+# Judged on the trial global route, before the repairs, which leave the
+# tree alone.
+set out [open $::env(REPORTS_DIR)/4_clock_ports.rpt w]
+set port_misses {}
+foreach corner $::env(CORNERS) {
+    set offsets [port_offsets $port_names $corner]
+    set early {}
+    set late  {}
+    dict for {name offset} $offsets {
+        if {$early eq "" || $offset < [lindex $early 0]} {
+            set early [list $offset $name]
+        }
+        if {$late eq "" || $offset > [lindex $late 0]} {
+            set late [list $offset $name]
+        }
+    }
+    set line [format "%-5s port registers %4d  from mean %+6.1f (%s) to %+6.1f (%s) ps, limit +-%.1f ps" \
+        $corner [llength $port_names] [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1] $port_limit]
+    puts "cts: $line"
+    puts $out $line
+    if {max(-[lindex $early 0], [lindex $late 0]) > $port_limit} {
+        lappend port_misses $corner
+    }
+}
+close $out
+if {[llength $port_misses]} {
+    error "cts: port register clocks outside +-[format %.1f $port_limit] ps of the mean at $port_misses"
+}
 
 repair_timing_helper
 detailed_placement

@@ -1,10 +1,12 @@
 # ============================================================================
-# cts_pre.tcl: clock wires on M5, SRAM clock pins set aside
+# cts_pre.tcl: wire estimates, SRAM clock pins set aside
 # ============================================================================
 
-# The platform estimates clock wires at 51 ohm/um, where the tree runs on M5
-# at 19.
-set_wire_rc -clock -layer M5
+# Estimates from the extraction rules
+# On the platform's layer values the tree of T28 was balanced to within
+# 17 ps at its port registers, and extraction after routing spread them by
+# 87 ps, because branches with long wires read too slow.
+source $::env(CTS_ESTIMATE_TCL)
 
 # The tree builder would put the SRAMs on a tree of their own and clock them
 # far ahead of the flops. Their clock pins are taken off before the tree and
