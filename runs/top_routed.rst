@@ -223,9 +223,79 @@ takes 30% of the M7 tracks over the lanes, where the top's wires to the
 spine cross the lower lanes on M7, and it was built as T29. The spine's own
 drop of 0.80% on VSS stays.
 
-9. Not done
------------
+9. Port registers' clock spread (T28 to T32)
+---------------------------------------------
+
+Sign-off holds every port register's clock within 5% of the period (41.7
+ps) of the mean register arrival, at every corner. R3 on T28 failed that::
+
+    fail port_skew/func/SS/clk: 0.066063 ns (at most 0.041665), u_ray_port.g_input_side.pin_data_q[30]$_DFF_P_/CLK at 0.6106, mean 0.6766; 125 of 767 port registers over
+
+The tree stage had put the same registers within 17 ps of the mean, on the
+platform's layer values. The arrivals were read again at each stage by a
+scratch script that finds the port registers as sign-off counts them (767
+at the top, 788 in the lane), on the flow's estimates and on the routed
+design's extracted SPEF. Along the clock path of ``pin_data_q[30]`` every
+stage of T28 read faster once extracted, and the register came out at 600.2
+ps against an estimate of 679.3. The gated branch of the ray port runs 200
+um along the south edge with BUFx2 and INVx1 stages, and lost 79 ps, where
+the mean lost 21. With the extraction rules loaded (``set_extraction_rules_file``,
+in the tool's hook of ``tools/``) the estimate on the same database read
+599.7 ps, so the error lay in the estimate that the tree was built on.
+
+The first fix built the tree on the extraction-rule estimates and checked
+the port registers at the end of the tree stage, against the limit less a
+margin. On T28's grid (F28) the routed registers then lay within 18 ps of
+the mean. On T29's grid (T30) the tree stage read 32 ps at most, but the
+routed tree spread them to 76 ps. Its west half came out 75 to 85 ps later
+than estimated and its east half within 5, which moved the mean by 51 ps.
+One net behind the root's third level, ``clknet_5_1_0_clk``, was routed 285
+um for a span of 203 um, mostly on M7 across the spine, and took 40 ps more
+than its estimate, with a slower edge into the next buffer. The placement
+estimate cannot see such a route. A global route can: on T30's own global
+route, with the extraction rules, the mean read 610.8 ps against 613.3 once
+routed, and the spread 57 and 72 ps against 58 and 76.
+
+The tree stage therefore now runs a trial global route after the tree, with
+the extraction-rule estimates, and judges the port registers on it. A port
+register that is early by more than half the limit at some corner, and late
+by more than a quarter of it at none, is moved behind a BUFx2 of its own on
+its leaf net, in up to five rounds with an incremental global route each.
+The stage then stops if a port register lies further from the mean than 5%
+of the period less 5 ps (36.7 ps) at either corner. The route stage routes
+again from the start. T31 and T32 were built with it on T29's and T28's
+grids.
+
+The figures below give the extremes of the port registers' offsets from the
+mean (slow corner / fast corner), in ps. The tree stage's figures are those
+the stage judged, and the routed ones come from the flow's extracted SPEF.
+
+=====  ===================  ===============================  =============================  =============================
+Run    Grid, tree           Tree stage                       Routed, slow                   Routed, fast
+=====  ===================  ===============================  =============================  =============================
+T28    T28, platform RC     -4.3 to +12.8 / -13.7 to +13.1   -61.0 to +26.4                 -43.4 to +9.8
+T29    T29, platform RC     -8.5 to +11.6 / -17.7 to +10.7   -31.1 to +20.2                 -32.1 to +8.3
+F28    T28, rules           -5.7 to +12.1 / -14.1 to +17.1   -3.9 to +7.6                   -18.1 to +17.7
+T30    T29, rules           -9.3 to +16.8 / -32.1 to +9.1    -58.1 to +30.2                 -76.0 to +29.3
+T31    T29, rules, trial    -9.6 to +11.8 / -8.7 to +11.8    -2.0 to +11.1                  -4.5 to +11.3
+T32    T28, rules, trial    -6.0 to +26.6 / -18.3 to +11.6   -7.7 to +25.4                  -19.4 to +15.3
+=====  ===================  ===============================  =============================  =============================
+
+In T32 the stage moved 14 registers behind buffers in three rounds, and in
+T31 none. On both the routed figures lay within 4 ps of the trial route's,
+which sets the margin of 5 ps. The lane's 788 port registers read -5.6 to
++4.8 ps and -8.2 to +7.7 ps at its tree stage. The flow's final slack was
++16.00 ps setup and +10.33 ps hold in T31, +20.39 and +11.47 ps in T32, and
++23.63 and +11.72 ps in the lane built with the same stage, against +19.26
+and +12.20 ps in T29. T31 has 134,481 cells against T29's 133,689.
+
+R4, the release run of this revision, was started on T29's tree before the
+trial route was written, and its layout is T29's. T31 has had a sign-off
+run of the clocks check only (section 10).
+
+10. Not done
+------------
 
 Shift-mode timing of the scan ports was not reported in the flow. The hold
 buffers that the global route's clock estimate calls for were not removed
-after routing.
+after routing. T31 and T32 have had no whole sign-off run.
