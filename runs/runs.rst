@@ -69,6 +69,23 @@ T28  top    global rt.  -41.58    -107.86     -66.29     0         --   127,499,
 T28  top    repair      +15.99    0           +11.17     --        0    134,974, 80.1%     built again by R3
 T29  top    global rt.  -108.64   -674.69     -27.32     0         --   128,368, 79.9%     M7 over lanes at 3.6 um
 T29  top    repair      +19.26    0           +12.20     --        0    133,689, 80.1%
+L11  lane   clock tree  +8.56     0           +10.01     --        --   74,623, 63.7%      tree on extraction-rule estimates
+L11  lane   repair      +20.07    0           +10.04     --        0    75,784, 64.1%      lane of F28 and T30
+F28  top    clock tree  +12.41    0           +9.97      --        --   108,135, 79.2%     T28's grid, lane L11
+F28  top    global rt.  -60.42    -60.42      -5.64      0         --   118,030, 79.5%
+F28  top    repair      +19.03    0           +12.16     --        0    122,722, 79.7%     port registers within 18 ps
+T30  top    clock tree  +9.23     0           +10.00     --        --   108,164, 79.2%     T29's grid, lane L11
+T30  top    global rt.  -168.72   -1,048.21   -89.35     0         --   117,155, 79.5%
+T30  top    repair      +20.62    0           +11.11     --        0    126,515, 79.8%     port registers 76 ps out
+L12  lane   clock tree  -5.59     -5.59       +7.33      --        --   75,402, 64.1%      trial global route at the tree
+L12  lane   global rt.  +12.43    0           +7.31      0         --   75,381, 64.2%
+L12  lane   repair      +23.63    0           +11.72     --        0    76,548, 64.5%
+T31  top    clock tree  -33.01    -37.52      -2.67      --        --   120,822, 79.7%     T29's grid, trial route, L12
+T31  top    global rt.  -134.54   -213.70     -0.11      0         --   131,041, 80.0%
+T31  top    repair      +16.00    0           +10.33     --        0    134,481, 80.1%     port registers within 12 ps
+T32  top    clock tree  +9.19     0           -2.22      --        --   117,179, 79.5%     T28's grid, trial route, L12
+T32  top    global rt.  -122.96   -802.81     -0.14      0         --   126,105, 79.8%
+T32  top    repair      +20.39    0           +11.47     --        0    128,595, 79.9%     port registers within 26 ps
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
