@@ -81,13 +81,22 @@ model = ["sim/fakeram_256x64.v"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
-# The lane's own whole run gives each copy its power, in whole and --only runs
+# The lane's own whole run, which the levels check reads
 [[macro]]
 name   = "vtu_lane"
 report = "build/signoff/vtu_lane/report.json"
 lef    = "build/pnr_lane/$lane_views/vtu_lane.lef"
 gds    = "build/pnr_lane/$lane_views/vtu_lane.gds"
 lib    = { slow = "build/pnr_lane/$lane_views/vtu_lane_slow.lib", typical = "build/pnr_lane/$lane_views/vtu_lane_typical.lib", fast = "build/pnr_lane/$lane_views/vtu_lane_fast.lib" }
+
+# ---------------------------------------------------------------- power
+# Each lane draws the power of the lane's own workload run in release run R4
+# (runs/signoff.csv). An --only run gives a hardened block no power unless
+# it is named here, and the IR sum fails when the top's macro power is not
+# eight times that of the lane's latest run.
+
+[power]
+macro_mw = { vtu_lane = 57.765 }
 
 # ---------------------------------------------------------------- scan
 
