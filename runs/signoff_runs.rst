@@ -32,6 +32,11 @@ top R3    T28, 73679cd  whole           FAIL, 27 passed          ir, clocks
 top T29   T29, a043ce6  routed,         PASS, 11 passed          none
                         clocks, power,
                         ir
+lane R4   L10, 795c7d6  whole           PASS, 28 passed          none
+top R4    T29, 795c7d6  whole, killed   killed at 2,900 s        out of memory; drc and 10 others not judged
+top T30   T30, 2be51ba  power, ir       PASS, 2 passed           none (lanes' power 0 without macro_mw)
+top T30   T30, 2be51ba  power, ir       PASS, 2 passed           none (lanes at 462.12 mW)
+top T31   T31, d81b934  clocks          PASS, 1 passed           none (port registers within 14.9 ps)
 top T29   T29, a043ce6  drc             not finished             --
 ========  ============  ==============  =======================  ==============================================
 
@@ -255,10 +260,58 @@ and 0.681% on VSS at a clock buffer in the spine. Setup was +10.6 ps, hold
 passed. The flow does not hold that spread, and a later tree may miss. Its
 drc check had not finished when this record was written.
 
-5. Not run
+5. Release run R4
+-----------------
+
+R4 is ``make signoff`` on a clean clone of commit 795c7d6 at 8 threads,
+placed beside the other work folders. That commit takes the clock tree back
+to the platform's estimates, so R4 rebuilt the lane of L10 and the top of
+T29, to the last digit of the flow's figures (top +19.26 ps setup and +12.20
+ps hold, 133,689 cells), in about 17 minutes. The lane's run took 77 minutes
+beside other work and gave::
+
+    SIGNOFF PASS vtu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +32.8 ps, hold +9.5 ps, 57.765 mW and 55,543 synthesized cells,
+as in R3. The goal on the die area, new in the locked limits, passed at
+23,700 um2 against a maximum of 23,700.
+
+The top's run passed lock, size, design, structure, placement, crossings,
+grid, equiv, macros, coverage, bench, power, rtl, lvs, electrical,
+parasitics, slack and corners. After 48 minutes, with 14 of the 541 drc
+windows done, the machine ran out of memory and the kernel ended the
+run's main process::
+
+    Out of memory: Killed process 32466 (python3) total-vm:15779780kB, anon-rss:12017856kB
+    make[1]: *** [Makefile:488: signoff-top] Killed
+
+Three ``--only`` runs of the clock tree study and the final revision's
+layout runs were on the machine beside it. The top's drc, ir, clocks, sdc,
+constrained, exceptions, routing, gatesim, mutants, levels and goals checks
+were therefore not judged in R4, and the top has no verdict from it. The
+own-check steps of ``make signoff`` then ran on the same layouts.
+
+The lane's power of R4 is named in the top's configuration (``[power]
+macro_mw``), because an ``--only`` run gives a hardened block no power
+otherwise. On T30 such a run, with the lane's run named only as the macro's
+report, gave each lane 0 mW, and the IR sum failed on its report::
+
+    FAIL  top: the top's run gives its lanes 0.000 mW, under 8 x 57.765 mW of the lane's own run, so its drop lacks the lanes' current
+
+The same run with ``macro_mw`` gave the lanes 462.12 mW and read 0.70% at
+the lanes' supply pins. Its worst node stayed at a clock buffer of the
+trunk, 0.991% on VDD and 0.933% on VSS in both runs, against the top's share
+of 1.0%.
+
+The trial global route of the tree stage (``top_routed.rst``, section 9)
+came after R4 had started. Its layout T31 passed sign-off's clocks check in
+an ``--only`` run, with the port registers within 14.9 ps of the mean at
+every corner (limit 41.7 ps)::
+
+    port_skew/func/TT/clk 0.014916 ns (at most 0.041665), fill_data_q[69]$_DFF_P_/CLK at 0.4433, mean 0.4284; 0 of 767 port registers over
+
+6. Not run
 ----------
 
-No whole run of the top has been made on T29, and its drc check had not
-finished. The IR sum of T29 with the lane has not been run; the lane's
-0.615% and 0.563% and the top's ``--only`` figures add to 1.32% on VDD and
-1.24% on VSS.
+No whole run of the top has finished on T29 or T31, so the top is not
+signed off. The IR sum over the levels needs that run's report.
