@@ -34,7 +34,7 @@ top T29   T29, a043ce6  routed,         PASS, 11 passed          none
                         ir
 lane R4   L10, 795c7d6  whole           PASS, 28 passed          none
 top R4    T29, 795c7d6  whole, killed   killed at 2,900 s        out of memory; drc and 10 others not judged
-top T30   T30, 2be51ba  power, ir       PASS, 2 passed           none (lanes' power 0 without macro_mw)
+top T30   T30, 795c7d6  power, ir       PASS, 2 passed           none (lanes' power 0 without macro_mw)
 top T30   T30, 2be51ba  power, ir       PASS, 2 passed           none (lanes at 462.12 mW)
 top T31   T31, d81b934  clocks          PASS, 1 passed           none (port registers within 14.9 ps)
 top T29   T29, a043ce6  drc             not finished             --
