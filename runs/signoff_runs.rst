@@ -289,7 +289,20 @@ Three ``--only`` runs of the clock tree study and the final revision's
 layout runs were on the machine beside it. The top's drc, ir, clocks, sdc,
 constrained, exceptions, routing, gatesim, mutants, levels and goals checks
 were therefore not judged in R4, and the top has no verdict from it. The
-own-check steps of ``make signoff`` then ran on the same layouts.
+own-check steps of ``make signoff`` then ran on the same layouts and all
+passed but the IR sum, which found no report of the top's run::
+
+    make signoff: failed: signoff-top ir-sum
+
+The floorplan check met every target at both routed levels. Both routed
+netlists were proved equal to the RTL. Flat timing with all eight lanes met
+in both modes at both corners (func SS setup +9.24 ps and hold +9.19 ps,
+func FF hold +10.10 ps). The top's register latency at SS lay between
+576.97 and 731.03 ps and the lanes' between 308.67 and 387.22 ps. The SLVT
+share was 5.3% in the lane, 12.0% at the top and 6.5% over the block. Scan shift passed every chain of the lane and
+all 36 of the top (136,806 flops), the four-state run and 8 random starts
+passed, the early-exit runs gave 3 cycles in 12 runs, and ``make handoff``
+wrote both levels' views.
 
 The lane's power of R4 is named in the top's configuration (``[power]
 macro_mw``), because an ``--only`` run gives a hardened block no power
