@@ -50,10 +50,18 @@ GRT_LIMITS ?= -25
 
 SYNTH_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_KEEP_MODULES)
 
+# Flow settings and floorplan scripts of each level. Another revision built
+# inside the same outlines names its own here and keeps the order.
+LANE_CONFIG          ?= flow/lane/config.mk
+LANE_FLOORPLAN_FILES ?= $(LANE_CONFIG) flow/lane/outline.mk flow/lane/macros.tcl flow/lane/pdn.tcl
+LANE_PLACE_FILES     ?= flow/lane/place.mk flow/lane/pins.tcl
+TOP_CONFIG           ?= flow/top/config.mk
+TOP_FLOORPLAN_FILES  ?= $(TOP_CONFIG) flow/top/outline.mk flow/top/lanes.tcl flow/top/pins.tcl \
+                        flow/top/south_pins.txt flow/top/pdn.tcl
+
 LANE_SYNTH_KEY := $(call key,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
-LANE_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) flow/lane/config.mk flow/lane/outline.mk \
-    flow/lane/macros.tcl flow/lane/pdn.tcl,$(LANE_SYNTH_KEY) $(PNR_DONT_USE))
-LANE_PLACE_KEY := $(call key,$(PLACE_FLOW) flow/lane/place.mk flow/lane/pins.tcl,$(LANE_FLOORPLAN_KEY))
+LANE_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) $(LANE_FLOORPLAN_FILES),$(LANE_SYNTH_KEY) $(PNR_DONT_USE))
+LANE_PLACE_KEY := $(call key,$(PLACE_FLOW) $(LANE_PLACE_FILES),$(LANE_FLOORPLAN_KEY))
 LANE_VIEWS_KEY := $(call key,$(LANE_SDC),$(LANE_PLACE_KEY))
 LANE_CTS_KEY   := $(call key,$(CTS_FLOW),$(LANE_PLACE_KEY))
 LANE_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(LANE_CTS_KEY))
@@ -67,8 +75,7 @@ LANE_ABSTRACT ?= 3_place
 TOP_LANE_KEY  := $(if $(filter 6_final,$(LANE_ABSTRACT)),$(LANE_FINAL_KEY),$(LANE_VIEWS_KEY))
 
 TOP_SYNTH_KEY := $(call key,$(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS) $(TOP_LANE_KEY))
-TOP_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) flow/top/config.mk flow/top/outline.mk \
-    flow/top/lanes.tcl flow/top/pins.tcl flow/top/south_pins.txt flow/top/pdn.tcl,$(TOP_SYNTH_KEY) $(PNR_DONT_USE))
+TOP_FLOORPLAN_KEY := $(call key,$(COMMON_FLOW) $(TOP_FLOORPLAN_FILES),$(TOP_SYNTH_KEY) $(PNR_DONT_USE))
 TOP_PLACE_KEY := $(call key,$(PLACE_FLOW) flow/top/place.mk,$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY   := $(call key,$(CTS_FLOW),$(TOP_PLACE_KEY))
 TOP_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(TOP_CTS_KEY))
@@ -102,7 +109,7 @@ LANE_RESULTS := $(LANE)/results/asap7/vtu_lane/base
 LANE_VIEWS   := $(LANE)/views
 LANE_NETLIST := $(LANE)/synth/vtu_lane.v
 LANE_LOGS    := $(LANE)/logs/asap7/vtu_lane/base
-LANE_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/lane/config.mk WORK_HOME=$(LANE) \
+LANE_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/$(LANE_CONFIG) WORK_HOME=$(LANE) \
                 SDC_FILE=$(ROOT)/$(LANE_SDC) SYNTH_NETLIST_FILES=$(LANE_NETLIST)
 SRAM_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
@@ -244,7 +251,7 @@ TOP_NETLIST := $(TOP)/synth/vtu.v
 TOP_LOGS    := $(TOP)/logs/asap7/vtu/base
 TOP_LANE_VIEWS := $(if $(filter 6_final,$(LANE_ABSTRACT)),$(LANE_FINAL_VIEWS),$(LANE_VIEWS))
 TOP_LANE_STAMP := $(if $(filter 6_final,$(LANE_ABSTRACT)),$(LANE)/stamps/final.$(LANE_FINAL_KEY),$(LANE)/stamps/views.$(LANE_VIEWS_KEY))
-TOP_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/flow/top/config.mk WORK_HOME=$(TOP) \
+TOP_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/$(TOP_CONFIG) WORK_HOME=$(TOP) \
                SDC_FILE=$(ROOT)/$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-outline
