@@ -534,5 +534,8 @@ include $(ROOT)/mk/units.mk
 include $(ROOT)/mk/final.mk
 include $(ROOT)/tools/final.mk
 
+# Final revision: its layout inside the base's outlines, and its pins
+include $(ROOT)/mk/final_flow.mk
+
 # Proofs of the surviving mutants
 include $(ROOT)/mk/proofs.mk

@@ -1,0 +1,79 @@
+# ============================================================================
+# final_flow.mk: final revision laid out inside the base's outlines
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Frozen pins and macros
+# ----------------------------------------------------------------------------
+
+# The final revision keeps the base's outlines, macros and pins. They are
+# read from the base's routed layouts into flow/final, and the files are
+# committed, so that the final revision builds without the base's layouts.
+FROZEN_LANE_DEF ?= $(BUILD)/pnr_lane/results/asap7/vtu_lane/base/6_final.def
+FROZEN_TOP_DEF  ?= $(BUILD)/pnr_top/results/asap7/vtu/base/6_final.def
+FROZEN_OUT      ?= $(ROOT)/flow/final
+
+# frozen_layout: DEF, macro options, pins file, macros file
+frozen_layout = $(PYTHON) $(ROOT)/scripts/frozen_layout.py --def $(1) --source $(patsubst $(ROOT)/%,%,$(1)) \
+    $(2) --pins-out $(3) --macros-out $(4)
+
+FROZEN_LANE_MACROS = --master fakeram_256x64 --master fakeram7_128x64 --macros 6
+FROZEN_TOP_MACROS  = --master vtu_lane --macros 8
+
+.PHONY: final-frozen final-frozen-check
+final-frozen:
+	$(call frozen_layout,$(FROZEN_LANE_DEF),$(FROZEN_LANE_MACROS),$(FROZEN_OUT)/lane_pins.tcl,$(FROZEN_OUT)/lane_macros.tcl)
+	$(call frozen_layout,$(FROZEN_TOP_DEF),$(FROZEN_TOP_MACROS),$(FROZEN_OUT)/top_pins.tcl,$(FROZEN_OUT)/top_lanes.tcl)
+
+# The committed files against those that the base's layouts give now
+FROZEN_CHECK := $(BUILD)/final/frozen_check
+
+final-frozen-check:
+	rm -rf $(FROZEN_CHECK) && mkdir -p $(FROZEN_CHECK)
+	$(MAKE) --no-print-directory final-frozen FROZEN_OUT=$(FROZEN_CHECK)
+	cd $(ROOT)/flow/final && for file in lane_pins.tcl lane_macros.tcl top_pins.tcl top_lanes.tcl; do \
+	    diff -q $$file $(FROZEN_CHECK)/$$file || exit 1; \
+	done
+	echo "frozen pins and macros: flow/final equals the base's routed layouts"
+
+# ----------------------------------------------------------------------------
+# Layout of the final revision
+# ----------------------------------------------------------------------------
+
+# The Makefile's own stages run on the patched copy, with their own folders
+# under build/final and keys by content as the base's. Only the floorplan
+# scripts differ, and the top reads the final lane's views.
+FINAL_REL = $(patsubst $(ROOT)/%,%,$(FINAL_SRC))
+
+final_sources_of = $(addprefix $(FINAL_REL)/,$(call design_files,$(FINAL_SRC)/$(1)))
+
+FINAL_LANE_FLOORPLAN = flow/lane/config.mk flow/final/lane.mk flow/lane/outline.mk \
+                       flow/final/lane_macros.tcl flow/lane/pdn.tcl
+FINAL_LANE_PLACE     = flow/lane/place.mk flow/final/lane_pins.tcl
+FINAL_TOP_FLOORPLAN  = flow/top/config.mk flow/final/top.mk flow/top/outline.mk \
+                       flow/final/top_lanes.tcl flow/final/top_pins.tcl flow/top/pdn.tcl
+
+# Expanded in the recipe, after final-sources has written the copy
+final_flow = $(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(FINAL) FINAL=$(FINAL) \
+    LANE_SOURCES='$(call final_sources_of,designs/vtu_lane.json)' \
+    TOP_SOURCES='$(call final_sources_of,design.json)' \
+    LANE_SDC=$(FINAL_REL)/$(LANE_SDC) TOP_SDC=$(FINAL_REL)/$(TOP_SDC) \
+    LANE_CONFIG=flow/final/lane.mk TOP_CONFIG=flow/final/top.mk \
+    LANE_FLOORPLAN_FILES='$(FINAL_LANE_FLOORPLAN)' LANE_PLACE_FILES='$(FINAL_LANE_PLACE)' \
+    TOP_FLOORPLAN_FILES='$(FINAL_TOP_FLOORPLAN)'
+
+.PHONY: final-copy-inside final-lane final-route
+final-copy-inside: final-sources
+	test "$(FINAL_REL)" != "$(FINAL_SRC)" || { echo "final flow: the copy $(FINAL_SRC) lies outside $(ROOT)"; exit 1; }
+
+# Both levels to GDS, the top against the final lane's routed views
+final-route: final-copy-inside
+	+$(final_flow) route
+
+final-lane: final-copy-inside
+	+$(final_flow) lane-final LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS)
+
+# Any target of the Makefile on the final revision, such as
+# final-flow-check-routed or final-flow-vt-share
+final-flow-%: final-copy-inside
+	+$(final_flow) $* LANE_ABSTRACT=6_final
