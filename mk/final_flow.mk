@@ -77,3 +77,35 @@ final-lane: final-copy-inside
 # final-flow-check-routed or final-flow-vt-share
 final-flow-%: final-copy-inside
 	+$(final_flow) $* LANE_ABSTRACT=6_final
+
+# ----------------------------------------------------------------------------
+# Pin comparison
+# ----------------------------------------------------------------------------
+
+PIN_BASE_LANE  ?= $(FROZEN_LANE_DEF)
+PIN_BASE_TOP   ?= $(FROZEN_TOP_DEF)
+PIN_FINAL_LANE ?= $(FINAL)/pnr_lane/results/asap7/vtu_lane/base/6_final.def
+PIN_FINAL_TOP  ?= $(FINAL)/pnr_top/results/asap7/vtu/base/6_final.def
+PIN_REPORT     ?= $(ROOT)/runs/pin_compare.rst
+PIN_RUN        ?=
+
+.PHONY: pin-compare pin-compare-bad
+pin-compare:
+	$(PYTHON) $(ROOT)/scripts/compare_pins.py --report $(PIN_REPORT) --run '$(PIN_RUN)' \
+	    --level lane $(patsubst $(ROOT)/%,%,$(PIN_BASE_LANE) $(PIN_FINAL_LANE)) \
+	    --level top $(patsubst $(ROOT)/%,%,$(PIN_BASE_TOP) $(PIN_FINAL_TOP))
+
+# Bad input
+# A copy of the final lane's DEF with one pin moved by one M5 track (0.048 um) to the
+# west must fail the comparison. Any other end fails this target.
+PIN_BAD := $(FINAL)/pin_compare_bad
+
+pin-compare-bad:
+	rm -rf $(PIN_BAD) && mkdir -p $(PIN_BAD)
+	$(PYTHON) $(ROOT)/scripts/move_pin.py $(PIN_FINAL_LANE) $(PIN_BAD)/6_final.def --pin 'disp_data[0]' --dx -0.048
+	$(PYTHON) $(ROOT)/scripts/compare_pins.py --report $(PIN_BAD)/pin_compare.rst \
+	    --level lane $(PIN_BASE_LANE) $(PIN_BAD)/6_final.def > $(PIN_BAD)/compare.log 2>&1; \
+	status=$$?; cat $(PIN_BAD)/compare.log; \
+	test $$status -eq 1 && grep -q 'moved disp_data\[0\]: shape' $(PIN_BAD)/compare.log \
+	    || { echo "pin compare: a moved pin was not caught"; exit 1; }
+	echo "pin compare: the moved pin was caught"
