@@ -109,3 +109,37 @@ pin-compare-bad:
 	test $$status -eq 1 && grep -q 'moved disp_data\[0\]: shape' $(PIN_BAD)/compare.log \
 	    || { echo "pin compare: a moved pin was not caught"; exit 1; }
 	echo "pin compare: the moved pin was caught"
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final revision
+# ----------------------------------------------------------------------------
+
+# Sign-off reads every path of a design file from the project's root, so
+# the copy's design files are written again with paths into the copy.
+FINAL_DESIGNS := $(FINAL)/designs
+
+.PHONY: final-designs
+final-designs: final-copy-inside
+	$(PYTHON) $(ROOT)/scripts/rooted_design.py $(FINAL_SRC)/designs/vtu_lane.json $(FINAL_DESIGNS)/vtu_lane.json \
+	    --copy $(FINAL_REL) --root $(ROOT) --flow-config flow/final/lane.mk
+	$(PYTHON) $(ROOT)/scripts/rooted_design.py $(FINAL_SRC)/design.json $(FINAL_DESIGNS)/vtu.json \
+	    --copy $(FINAL_REL) --root $(ROOT) --flow-config flow/final/top.mk
+
+# Checks of sign-off that need no whole run, each level in its own folder,
+# because a run empties the folder it writes
+FINAL_SIGNOFF         := $(FINAL)/signoff
+FINAL_FUNCTION_CHECKS  = lock,design,bench
+FINAL_ROUTED_CHECKS    = placement,macros,grid,routing,constrained,sdc,slack,frozen
+
+.PHONY: final-signoff-function final-signoff-routed
+final-signoff-function: final-designs
+	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_lane_final.toml --only $(FINAL_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(FINAL_SIGNOFF)/lane_function
+	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_final.toml --only $(FINAL_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(FINAL_SIGNOFF)/top_function
+
+final-signoff-routed: final-designs
+	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_lane_final.toml --only $(FINAL_ROUTED_CHECKS) -j $(THREADS) \
+	    --out $(FINAL_SIGNOFF)/lane_routed
+	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_final.toml --only $(FINAL_ROUTED_CHECKS) -j $(THREADS) \
+	    --out $(FINAL_SIGNOFF)/top_routed
