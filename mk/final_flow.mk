@@ -74,9 +74,11 @@ final-lane: final-copy-inside
 	+$(final_flow) lane-final LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS)
 
 # Any target of the Makefile on the final revision, such as
-# final-flow-check-routed or final-flow-vt-share
+# final-flow-check-routed or final-flow-vt-share. The routed lane and the
+# global route's limit are those of final-route, since with other settings
+# the stage keys differ and the levels would be built again.
 final-flow-%: final-copy-inside
-	+$(final_flow) $* LANE_ABSTRACT=6_final
+	+$(final_flow) $* LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS)
 
 # ----------------------------------------------------------------------------
 # Pin comparison
