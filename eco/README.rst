@@ -72,6 +72,15 @@ Target                    Result
 ``final-verilate``        the copy's bench and RTL built in Verilator
 ``final-bench``           the runs of the copy's ``design.json`` on its RTL, bench and cases
 ``final-bench-identity``  the same runs on the identity cases, whose results are the base's
+``final-early-exit``      the copy's runs with the bench's probes, and the early-exit figure
+``final-route``           both levels of the copy laid out to GDS inside the base's outlines
+``final-lane``            the lane alone, to GDS and its routed views
+``final-flow-TARGET``     any target of the Makefile on the copy's layouts
+``final-designs``         the copy's design files with paths from the project's root
+``final-signoff-*``       sign-off's checks ``lock,design,bench`` (``function``) or the routed
+                          ones (``routed``) of both levels of the final revision
 ========================  ===================================================================
 
-The synthesis and bench calls are described in Tools, section 3.
+The synthesis and bench calls are described in Tools, section 3. The layout
+of the final revision, the generated placement of its macros and pins, and
+the pin comparison with the base are described in Physical flow, section 11.
