@@ -107,3 +107,11 @@ gave the same figures at every stage of both levels.
 
 Run U1 synthesized each unit of both levels alone at commit 5cc2b6b
 (``make unit-cells``). It is recorded in Cell counts of the units.
+
+Runs FL1 and FT1 laid out the final revision inside the base's outlines
+(``make final-route``, commit e68363c), against run FB1, the base built
+again with ``make route`` at commit d81b934, and run P1 compared their pins.
+They are recorded in Final revision layout and Pin comparison. Their final
+stages gave +17.32 ps of setup and +10.22 ps of hold for the lane and
++13.22 ps and +11.47 ps for the top, with no router violation and no pin
+moved.
