@@ -24,6 +24,9 @@ P1     ``make pin-compare``                             pin comparison of FL1 an
 
 ``flow/final`` was written by ``make final-frozen`` from the routed DEFs of
 FB1, and ``make final-frozen-check`` later found it equal to a fresh copy.
+With the place of ``disp_data[0]`` edited in a scratch change of
+``lane_pins.tcl``, the same check failed (``Files lane_pins.tcl and
+.../lane_pins.tcl differ``).
 The keys of the base did not move. ``make -n route`` with an empty build
 folder printed the same 24 stamp names and the same commands in clean
 clones of commits d81b934 and f7116e5, and after FB1 it had nothing to do.
