@@ -37,6 +37,7 @@ top R4    T29, 795c7d6  whole, killed   killed at 2,900 s        out of memory; 
 top T30   T30, 795c7d6  power, ir       PASS, 2 passed           none (lanes' power 0 without macro_mw)
 top T30   T30, 2be51ba  power, ir       PASS, 2 passed           none (lanes at 462.12 mW)
 top T31   T31, d81b934  clocks          PASS, 1 passed           none (port registers within 14.9 ps)
+top T31   T31, d81b934  routed          PASS, 8 passed           none (setup +12.1 ps, hold +10.1 ps)
 top T29   T29, a043ce6  drc             not finished             --
 ========  ============  ==============  =======================  ==============================================
 
@@ -322,6 +323,10 @@ an ``--only`` run, with the port registers within 14.9 ps of the mean at
 every corner (limit 41.7 ps)::
 
     port_skew/func/TT/clk 0.014916 ns (at most 0.041665), fill_data_q[69]$_DFF_P_/CLK at 0.4433, mean 0.4284; 0 of 767 port registers over
+
+The routed checks that CI runs (placement, macros, grid, routing,
+constrained, sdc, exceptions, slack) also passed on T31 in an ``--only``
+run, with setup +12.1 ps and hold +10.1 ps.
 
 6. Not run
 ----------
