@@ -342,6 +342,27 @@ $(TOP)/stamps/final.$(TOP_FINAL_KEY): | $(TOP)/stamps/eco.$(TOP_ECO_KEY)
 HANDOFF := $(BUILD)/handoff
 TOP_FINAL_VIEW_RESULTS := $(TOP)/results/asap7/vtu/final_views
 
+# Each level's limits, configuration and whole sign-off report go beside its
+# views. The revision's configurations are named here; a missing report
+# fails the target, since the views would then go out without a verdict.
+SIGNOFF_REPORTS   ?= $(BUILD)/signoff
+SIGNOFF_NAME_LANE ?= vtu_lane
+SIGNOFF_NAME_TOP  ?= vtu
+HANDOFF_MODES      = func shift
+
+# handoff_level: level folder, sign-off name, limits, SDC
+# The SDC reads its mode from SIGNOFF_MODE, so each mode's copy sets it first.
+define handoff_level
+	for mode in $(HANDOFF_MODES); do \
+	    { echo "# $(notdir $(4)) in mode $$mode, written by make handoff"; echo "set SIGNOFF_MODE $$mode"; \
+	      cat $(ROOT)/$(4); } > $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+	done
+	cp $(ROOT)/signoff/$(3) $(ROOT)/signoff/$(2).toml $(HANDOFF)/$(1)/
+	test -f $(SIGNOFF_REPORTS)/$(2)/report.json \
+	    || { echo "handoff: no sign-off report $(SIGNOFF_REPORTS)/$(2)/report.json"; exit 1; }
+	cp $(SIGNOFF_REPORTS)/$(2)/report.json $(HANDOFF)/$(1)/$(2)_report.json
+endef
+
 .PHONY: handoff
 handoff: | $(if $(filter 6_final,$(LANE_ABSTRACT)),$(TOP)/stamps/final.$(TOP_FINAL_KEY))
 	test "$(LANE_ABSTRACT)" = 6_final || { echo "handoff needs the routed lane: LANE_ABSTRACT=6_final"; exit 1; }
@@ -359,7 +380,7 @@ handoff: | $(if $(filter 6_final,$(LANE_ABSTRACT)),$(TOP)/stamps/final.$(TOP_FIN
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vtu/vtu.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/vtu/vtu.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vtu/vtu.spef
-	cp $(ROOT)/$(TOP_SDC) $(HANDOFF)/vtu/vtu.sdc
+	$(call handoff_level,vtu,$(SIGNOFF_NAME_TOP),vtu.limits.toml,$(TOP_SDC))
 	cp $(LANE_FINAL_VIEWS)/vtu_lane.lef $(LANE_FINAL_VIEWS)/vtu_lane.gds $(HANDOFF)/vtu_lane/
 	for corner in slow typical fast; do \
 	    sed 's/^library (vtu_lane)/library (vtu_lane_'$$corner')/' $(LANE_FINAL_VIEWS)/vtu_lane_$$corner.lib \
@@ -367,7 +388,7 @@ handoff: | $(if $(filter 6_final,$(LANE_ABSTRACT)),$(TOP)/stamps/final.$(TOP_FIN
 	done
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vtu_lane/vtu_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vtu_lane/vtu_lane.spef
-	cp $(ROOT)/$(LANE_SDC) $(HANDOFF)/vtu_lane/vtu_lane.sdc
+	$(call handoff_level,vtu_lane,$(SIGNOFF_NAME_LANE),vtu_lane.limits.toml,$(LANE_SDC))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # Pictures of the routed levels for the documents, reduced in width

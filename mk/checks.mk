@@ -23,8 +23,8 @@ vt-share:
 # ----------------------------------------------------------------------------
 
 # Each level's sign-off run gives its drop per rail
-IR_LANE_REPORT ?= $(BUILD)/signoff/vtu_lane/report.json
-IR_TOP_REPORT  ?= $(BUILD)/signoff/vtu/report.json
+IR_LANE_REPORT ?= $(BUILD)/signoff/$(or $(SIGNOFF_NAME_LANE),vtu_lane)/report.json
+IR_TOP_REPORT  ?= $(BUILD)/signoff/$(or $(SIGNOFF_NAME_TOP),vtu)/report.json
 
 .PHONY: ir-sum
 ir-sum:

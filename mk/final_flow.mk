@@ -55,6 +55,8 @@ FINAL_TOP_FLOORPLAN  = flow/top/config.mk flow/final/top.mk flow/top/outline.mk 
 
 # Expanded in the recipe, after final-sources has written the copy
 final_flow = $(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(FINAL) FINAL=$(FINAL) \
+    SIGNOFF_REPORTS=$(BUILD)/signoff SIGNOFF_NAME_LANE=vtu_lane_final SIGNOFF_NAME_TOP=vtu_final \
+    IR_LANE_REPORT=$(BUILD)/signoff/vtu_lane_final/report.json IR_TOP_REPORT=$(BUILD)/signoff/vtu_final/report.json \
     LANE_SOURCES='$(call final_sources_of,designs/vtu_lane.json)' \
     TOP_SOURCES='$(call final_sources_of,design.json)' \
     LANE_SDC=$(FINAL_REL)/$(LANE_SDC) TOP_SDC=$(FINAL_REL)/$(TOP_SDC) \
@@ -145,3 +147,33 @@ final-signoff-routed: final-designs
 	    --out $(FINAL_SIGNOFF)/lane_routed
 	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_final.toml --only $(FINAL_ROUTED_CHECKS) -j $(THREADS) \
 	    --out $(FINAL_SIGNOFF)/top_routed
+
+# Whole sign-off runs of the final revision, the lane first, since the top's
+# run reads the lane's. Each writes to build/signoff/NAME_final.
+.PHONY: signoff-final-lane signoff-final-top signoff-final
+signoff-final-lane: final-designs
+	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_lane_final.toml -j $(SIGNOFF_LANE_THREADS) --record
+
+signoff-final-top: final-designs
+	cd $(ROOT) && $(SIGNOFF) run signoff/vtu_final.toml -j $(SIGNOFF_TOP_THREADS) --record
+
+# The final revision from its patched sources to GDS, then its sign-off runs
+# and the project's own checks, as make signoff does for the base. The base
+# is routed first, since the frozen check and sign-off's [frozen] tables
+# read its layouts. Each step runs whatever the others give, and the steps
+# that failed are listed at the end.
+FINAL_SIGNOFF_STEPS = signoff-final-lane signoff-final-top final-frozen-check pin-compare \
+                      final-flow-check-routed final-flow-equiv-lane final-flow-equiv-top \
+                      final-flow-flat-timing final-flow-clock-figures final-flow-vt-share \
+                      final-flow-ir-sum final-flow-scan-shift-lane final-flow-scan-shift-top \
+                      final-flow-fourstate final-flow-fourstate-random final-early-exit \
+                      final-flow-handoff
+
+signoff-final:
+	$(MAKE) --no-print-directory route final-route
+	@failed=""; \
+	for step in $(FINAL_SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-final: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-final: every step passed"
