@@ -126,7 +126,8 @@ keep  = ["ports", "pins", "pin_order", "outline"]
 # ---------------------------------------------------------------- early exit
 # Design Specification, section 9.3: 5 cycles against the limit of 7. The
 # bench prints the figure only when built with its early-exit probes, which
-# sign-off's bench runs leave out, so make final-early-exit judges it.
+# sign-off's bench runs leave out, so make final-early-exit judges it and
+# the goal stands open under its row in signoff/pending.
 
 [[goal]]
 figure = "bench_early_exit_cycles"
