@@ -428,13 +428,14 @@ setting = $(shell $(1) -s print-$(2) | sed -n 's/^$(2): //p')
 
 # The check reads the placed DEFs, or the routed ones with CHECK_STAGE = 6_final
 CHECK_STAGE ?= 3_place
+CHECK_REVISION ?= base
 
 .PHONY: check-routed
 check-routed:
 	$(MAKE) --no-print-directory check CHECK_STAGE=6_final LANE_ABSTRACT=6_final
 
 check-lane: lane-place
-	CHECK_LEVEL=lane CHECK_STAGE=$(CHECK_STAGE) CHECK_PENDING=$(ROOT)/signoff/pending CHECK_DEF=$(LANE_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(SRAM_LEFS)' \
+	CHECK_LEVEL=lane CHECK_STAGE=$(CHECK_STAGE) CHECK_REVISION=$(CHECK_REVISION) CHECK_PENDING=$(ROOT)/signoff/pending CHECK_DEF=$(LANE_RESULTS)/$(CHECK_STAGE).def CHECK_LEFS='$(SRAM_LEFS)' \
 	CHECK_SCAN_CHAINS='$(call setting,$(LANE_PNR),SCAN_CHAINS)' \
 	CHECK_MAX_ROUTING_LAYER='$(call setting,$(LANE_PNR),MAX_ROUTING_LAYER)' \
 	CHECK_MIN_ROUTING_LAYER='$(call setting,$(LANE_PNR),MIN_ROUTING_LAYER)' \

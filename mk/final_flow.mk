@@ -55,7 +55,7 @@ FINAL_TOP_FLOORPLAN  = flow/top/config.mk flow/final/top.mk flow/top/outline.mk 
 
 # Expanded in the recipe, after final-sources has written the copy
 final_flow = $(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(FINAL) FINAL=$(FINAL) \
-    SIGNOFF_REPORTS=$(BUILD)/signoff SIGNOFF_NAME_LANE=vtu_lane_final SIGNOFF_NAME_TOP=vtu_final \
+    SIGNOFF_REPORTS=$(BUILD)/signoff SIGNOFF_NAME_LANE=vtu_lane_final SIGNOFF_NAME_TOP=vtu_final CHECK_REVISION=final \
     IR_LANE_REPORT=$(BUILD)/signoff/vtu_lane_final/report.json IR_TOP_REPORT=$(BUILD)/signoff/vtu_final/report.json \
     LANE_SOURCES='$(call final_sources_of,designs/vtu_lane.json)' \
     TOP_SOURCES='$(call final_sources_of,design.json)' \
@@ -163,7 +163,7 @@ signoff-final-top: final-designs
 # read its layouts. Each step runs whatever the others give, and the steps
 # that failed are listed at the end.
 FINAL_SIGNOFF_STEPS = signoff-final-lane signoff-final-top final-frozen-check pin-compare \
-                      final-flow-check-routed final-flow-equiv-lane final-flow-equiv-top \
+                      final-flow-check final-flow-check-routed final-flow-equiv-lane final-flow-equiv-top \
                       final-flow-flat-timing final-flow-clock-figures final-flow-vt-share \
                       final-flow-ir-sum final-flow-scan-shift-lane final-flow-scan-shift-top \
                       final-flow-fourstate final-flow-fourstate-random final-early-exit \

@@ -504,8 +504,12 @@ if {$level eq "lane"} {
     if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "3_place"} {
         puts [format "INFO  utilization %.1f%% at %s" $utilization $::env(CHECK_STAGE)]
     } else {
+        # The final revision keeps the base's outline and adds cells, so its
+        # miss is listed under a key of its own.
+        set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+        set key [expr {$revision eq "base" ? "lane_utilization" : "${revision}_lane_utilization"}]
         expect_or_open {abs($utilization - 58.0) <= 3.0} [format "utilization %.1f%% within 3 points of 58%%" $utilization] \
-            lane_utilization
+            $key
     }
 
     # Columns: banks 0 and 1 west (MY), 2 and 3 east (R0), copies below
