@@ -526,6 +526,9 @@ include $(ROOT)/mk/checks.mk
 # Flat timing and clock figures
 include $(ROOT)/tools/timing.mk
 
+# Hold buffers by class
+include $(ROOT)/mk/hold.mk
+
 # Cells of each unit, synthesized alone
 include $(ROOT)/tools/units.mk
 include $(ROOT)/mk/units.mk
