@@ -398,7 +398,7 @@ proc write_links {file column rows} {
         set check [link_check $si [plain [$launch getName]]]
         if {[dict size $check]} {
             set fields [list [dict get $check launch] [dict get $check capture] [expr {-[dict get $check crpr]}] \
-                [dict get $check margin] [expr {[dict get $check data_arrival_time] - [dict get $check launch]}] \
+                [expr {-[dict get $check margin]}] [expr {[dict get $check data_arrival_time] - [dict get $check launch]}] \
                 [dict get $check slack]]
         } else {
             set fields [list "" "" "" "" "" [get_property $si slack_min]]
