@@ -88,6 +88,155 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gated gated clocks given a buffer"
 
+# Scan chains by clock leaf
+# The chains were stitched by location before the tree. A link between two
+# clock gates keeps the derates of the clock paths that its flops do not
+# share, and 87% of such links needed a hold buffer in the lane. Each chain
+# keeps its flops and its two ends, and takes the others leaf by leaf, in
+# the order in which it first reached each leaf.
+proc scan_source {iterm trail} {
+    upvar $trail passed
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return "port [$bterm getName]"
+                }
+            }
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            return ""
+        }
+        lappend passed $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc clock_crossings {order} {
+    set count 0
+    foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+        incr count [expr {[[$launch findITerm CLK] getNet] ne [[$capture findITerm CLK] getNet]}]
+    }
+    return $count
+}
+
+set next   {}
+set passed {}
+set flops  0
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr flops
+    set source [scan_source [$inst findITerm SI] passed]
+    if {$source eq ""} {
+        error "cts: scan input of [$inst getName] traced to no flop or port"
+    }
+    if {[dict exists $next $source]} {
+        error "cts: two scan inputs read $source"
+    }
+    dict set next $source $inst
+}
+
+set chained 0
+foreach chain $::env(SCAN_CHAINS) {
+    set key "port scan_in\[$chain\]"
+    if {![dict exists $next $key]} {
+        error "cts: no flop reads scan_in\[$chain\]"
+    }
+    set order [list [dict get $next $key]]
+    while {[dict exists $next [lindex $order end]]} {
+        lappend order [dict get $next [lindex $order end]]
+    }
+    incr chained [llength $order]
+
+    set first {}
+    set keyed {}
+    foreach inst [lrange $order 0 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $first $leaf]} {
+            dict set first $leaf [dict size $first]
+        }
+        lappend keyed [list $inst [dict get $first $leaf] [llength $keyed]]
+    }
+    set keyed  [lsort -integer -index 2 $keyed]
+    set keyed  [lsort -integer -index 1 $keyed]
+    set leafed [concat [lmap entry $keyed {lindex $entry 0}] [list [lindex $order end]]]
+
+    set from  [[[lindex $order 0] findITerm SI] getNet]
+    set moved 0
+    foreach inst $leafed {
+        set input [$inst findITerm SI]
+        if {[$input getNet] ne $from} {
+            $input disconnect
+            $input connect $from
+            incr moved
+        }
+        set from [[$inst findITerm QN] getNet]
+        if {$from eq "NULL"} {
+            set from [odb::dbNet_create $block [$inst getName]_scan_loop]
+            [$inst findITerm QN] connect $from
+        }
+    }
+    puts [format "cts: chain %s, %d flops, leaf changes %d before and %d after, %d scan inputs moved" \
+        $chain [llength $order] [clock_crossings $order] [clock_crossings $leafed] $moved]
+}
+if {$chained != $flops} {
+    error "cts: the chains hold $chained of $flops scan flops"
+}
+
+# Buffers and inverters left without loads
+set passed  [lsort -unique $passed]
+set removed 1
+set unloaded 0
+while {$removed} {
+    set removed 0
+    set kept {}
+    foreach inst $passed {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    $iterm disconnect
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            incr unloaded
+        } else {
+            lappend kept $inst
+        }
+    }
+    set passed [lsort -unique $kept]
+}
+puts "cts: $unloaded buffers and inverters of old scan links taken out"
+
 # Constraints on the built tree
 # The port budgets count from the mean arrival at the registers once the tree
 # is built, so the SDC is read again before repair.
