@@ -86,6 +86,15 @@ T31  top    repair      +16.00    0           +10.33     --        0    134,481,
 T32  top    clock tree  +9.19     0           -2.22      --        --   117,179, 79.5%     T28's grid, trial route, L12
 T32  top    global rt.  -122.96   -802.81     -0.14      0         --   126,105, 79.8%
 T32  top    repair      +20.39    0           +11.47     --        0    128,595, 79.9%     port registers within 26 ps
+H1   lane   clock tree  +15.01    0           +10.01     --        --   67,759, 61.6%      chains by clock leaf, 676bc38
+H1   lane   global rt.  +13.21    0           +0.89      0         --   67,970, 61.7%
+H1   lane   repair      +19.40    0           +11.84     --        0    69,010, 62.0%      3,625 hold buffers
+H1   top    clock tree  +2.17     0           +10.00     --        --   112,222, 79.4%     lane H1, chains by clock leaf
+H1   top    global rt.  -60.90    -213.66     -98.82     0         --   126,469, 79.8%
+H1   top    repair      +22.30    0           +12.22     --        0    131,583, 80.0%     19,640 hold buffers
+H2   top    clock tree  +4.80     0           +10.27     --        --   113,852, 79.4%     T29 placed, chains by leaf
+H2   top    global rt.  -186.39   -3,621.62   -10.20     0         --   128,055, 79.9%
+H2   top    repair      +23.73    0           +11.09     --        0    131,638, 80.0%     19,502 hold buffers
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
@@ -121,6 +130,10 @@ between runs of unchanged logic (``top_timing.rst``), and T16, T18 and T19
 place the same RTL at -41.18, -54.61 and +2.29 ps. L9 and T19 were built at
 6 threads; a clean-clone run of ``make ci`` at 8 threads (commit 167dbc9)
 gave the same figures at every stage of both levels.
+
+Runs H1 and H2 reorder each scan chain by clock leaf after the tree, and
+are recorded in Hold buffers by class, section 5. H2 built the top from the
+netlist and placement of T29 against the lane of L10.
 
 Run U1 synthesized each unit of both levels alone at commit 5cc2b6b
 (``make unit-cells``). It is recorded in Cell counts of the units.
