@@ -273,6 +273,9 @@ DEFs) met every target on H1, among them::
     pass  every scan flop on exactly one chain (26006 of 26006, 0 twice)
     pass  chains 0 to 31 pass through their lanes (broken: )
 
+The equivalence proofs of H1's routed lane and top against the RTL
+(``make equiv-lane equiv-top``, scan held off) passed in 35 and 43 s.
+
 Since setup, hold and the chains held at both levels, the reorder is kept
 in the flow. The release layouts L10 and T29 predate it, and no whole
 sign-off run has been made with it.
