@@ -275,6 +275,9 @@ DEFs) met every target on H1, among them::
 
 The equivalence proofs of H1's routed lane and top against the RTL
 (``make equiv-lane equiv-top``, scan held off) passed in 35 and 43 s.
+Sign-off's other routed checks that CI runs (placement, macros, grid,
+routing, constrained, sdc and exceptions) passed on H1's lane and top, 7
+of 7 at each level.
 
 Since setup, hold and the chains held at both levels, the reorder is kept
 in the flow. The release layouts L10 and T29 predate it, and no whole
