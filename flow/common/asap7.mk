@@ -59,6 +59,9 @@ export CTS_SRAM_LEAF_BUFFER   = BUFx16f_ASAP7_75t_R
 export CTS_ESTIMATE_TCL       = $(FLOW_DIR)/../tools/hooks/estimates.tcl
 export CTS_PORT_MARGIN        = 5
 export CTS_PORT_BUFFER        = BUFx2_ASAP7_75t_R
+# Scan chains reordered by clock leaf after the tree (1) or kept in the
+# order of placement (0); see flow/README.rst, section 10
+export CTS_SCAN_BY_LEAF       = 0
 
 # Global route
 # The SDC is read again on the parasitics of a first global route, and slew

@@ -138,104 +138,110 @@ proc clock_crossings {order} {
     return $count
 }
 
-set next   {}
-set passed {}
-set flops  0
-foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
-        continue
-    }
-    incr flops
-    set source [scan_source [$inst findITerm SI] passed]
-    if {$source eq ""} {
-        error "cts: scan input of [$inst getName] traced to no flop or port"
-    }
-    if {[dict exists $next $source]} {
-        error "cts: two scan inputs read $source"
-    }
-    dict set next $source $inst
-}
-
-set chained 0
-foreach chain $::env(SCAN_CHAINS) {
-    set key "port scan_in\[$chain\]"
-    if {![dict exists $next $key]} {
-        error "cts: no flop reads scan_in\[$chain\]"
-    }
-    set order [list [dict get $next $key]]
-    while {[dict exists $next [lindex $order end]]} {
-        lappend order [dict get $next [lindex $order end]]
-    }
-    incr chained [llength $order]
-
-    set first {}
-    set keyed {}
-    foreach inst [lrange $order 0 end-1] {
-        set leaf [[[$inst findITerm CLK] getNet] getName]
-        if {![dict exists $first $leaf]} {
-            dict set first $leaf [dict size $first]
+# CTS_SCAN_BY_LEAF = 1 reorders the chains; with 0 they stay in the order of
+# placement, as in the layouts that were signed off.
+if {$::env(CTS_SCAN_BY_LEAF)} {
+    set next   {}
+    set passed {}
+    set flops  0
+    foreach inst [$block getInsts] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+            continue
         }
-        lappend keyed [list $inst [dict get $first $leaf] [llength $keyed]]
-    }
-    set keyed  [lsort -integer -index 2 $keyed]
-    set keyed  [lsort -integer -index 1 $keyed]
-    set leafed [concat [lmap entry $keyed {lindex $entry 0}] [list [lindex $order end]]]
-
-    set from  [[[lindex $order 0] findITerm SI] getNet]
-    set moved 0
-    foreach inst $leafed {
-        set input [$inst findITerm SI]
-        if {[$input getNet] ne $from} {
-            $input disconnect
-            $input connect $from
-            incr moved
+        incr flops
+        set source [scan_source [$inst findITerm SI] passed]
+        if {$source eq ""} {
+            error "cts: scan input of [$inst getName] traced to no flop or port"
         }
-        set from [[$inst findITerm QN] getNet]
-        if {$from eq "NULL"} {
-            set from [odb::dbNet_create $block [$inst getName]_scan_loop]
-            [$inst findITerm QN] connect $from
+        if {[dict exists $next $source]} {
+            error "cts: two scan inputs read $source"
         }
+        dict set next $source $inst
     }
-    puts [format "cts: chain %s, %d flops, leaf changes %d before and %d after, %d scan inputs moved" \
-        $chain [llength $order] [clock_crossings $order] [clock_crossings $leafed] $moved]
-}
-if {$chained != $flops} {
-    error "cts: the chains hold $chained of $flops scan flops"
-}
 
-# Buffers and inverters left without loads
-set passed  [lsort -unique $passed]
-set removed 1
-set unloaded 0
-while {$removed} {
-    set removed 0
-    set kept {}
-    foreach inst $passed {
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    set chained 0
+    foreach chain $::env(SCAN_CHAINS) {
+        set key "port scan_in\[$chain\]"
+        if {![dict exists $next $key]} {
+            error "cts: no flop reads scan_in\[$chain\]"
+        }
+        set order [list [dict get $next $key]]
+        while {[dict exists $next [lindex $order end]]} {
+            lappend order [dict get $next [lindex $order end]]
+        }
+        incr chained [llength $order]
+
+        set first {}
+        set keyed {}
+        foreach inst [lrange $order 0 end-1] {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $first $leaf]} {
+                dict set first $leaf [dict size $first]
+            }
+            lappend keyed [list $inst [dict get $first $leaf] [llength $keyed]]
+        }
+        set keyed  [lsort -integer -index 2 $keyed]
+        set keyed  [lsort -integer -index 1 $keyed]
+        set leafed [concat [lmap entry $keyed {lindex $entry 0}] [list [lindex $order end]]]
+
+        set from  [[[lindex $order 0] findITerm SI] getNet]
+        set moved 0
+        foreach inst $leafed {
+            set input [$inst findITerm SI]
+            if {[$input getNet] ne $from} {
+                $input disconnect
+                $input connect $from
+                incr moved
+            }
+            set from [[$inst findITerm QN] getNet]
+            if {$from eq "NULL"} {
+                set from [odb::dbNet_create $block [$inst getName]_scan_loop]
+                [$inst findITerm QN] connect $from
             }
         }
-        if {$loads == 0} {
+        puts [format "cts: chain %s, %d flops, leaf changes %d before and %d after, %d scan inputs moved" \
+            $chain [llength $order] [clock_crossings $order] [clock_crossings $leafed] $moved]
+    }
+    if {$chained != $flops} {
+        error "cts: the chains hold $chained of $flops scan flops"
+    }
+
+    # Buffers and inverters left without loads
+    set passed  [lsort -unique $passed]
+    set removed 1
+    set unloaded 0
+    while {$removed} {
+        set removed 0
+        set kept {}
+        foreach inst $passed {
+            set loads 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                     set net [$iterm getNet]
-                    $iterm disconnect
-                    odb::dbNet_destroy $net
+                    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
                 }
             }
-            odb::dbInst_destroy $inst
-            incr removed
-            incr unloaded
-        } else {
-            lappend kept $inst
+            if {$loads == 0} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        set net [$iterm getNet]
+                        $iterm disconnect
+                        odb::dbNet_destroy $net
+                    }
+                }
+                odb::dbInst_destroy $inst
+                incr removed
+                incr unloaded
+            } else {
+                lappend kept $inst
+            }
         }
+        set passed [lsort -unique $kept]
     }
-    set passed [lsort -unique $kept]
+    puts "cts: $unloaded buffers and inverters of old scan links taken out"
+} else {
+    puts "cts: scan chains kept in the order of placement (CTS_SCAN_BY_LEAF = 0)"
 }
-puts "cts: $unloaded buffers and inverters of old scan links taken out"
 
 # Constraints on the built tree
 # The port budgets count from the mean arrival at the registers once the tree
