@@ -279,9 +279,63 @@ Sign-off's other routed checks that CI runs (placement, macros, grid,
 routing, constrained, sdc and exceptions) passed on H1's lane and top, 7
 of 7 at each level.
 
-Since setup, hold and the chains held at both levels, the reorder is kept
-in the flow. The release layouts L10 and T29 predate it, and no whole
-sign-off run has been made with it.
+Since setup, hold and the chains held at both levels, the reorder was kept
+for the flow. The release layouts L10 and T29 predate it.
+
+5a. The reorder on the tree with a trial route: run H3
+------------------------------------------------------
+
+The tree stage then changed (Top against the routed lane, section 9): it judges the
+port registers on a trial global route and moves early ones behind a
+buffer. Run H3 built both levels with ``make route`` on 8 threads, from
+synthesis, at commit c00ab6c with the reorder on that stage,
+against L12 and T31, the layouts that the same stage gives without it. L12
+and T31 were counted by ``make hold-classes`` on the release build of
+commit 7fba377, which rebuilt them to the last digit. The lane's hook
+printed::
+
+    cts: chain 0, 3462 flops, leaf changes 2792 before and 269 after, 2808 scan inputs moved
+    cts: chain 1, 3463 flops, leaf changes 2436 before and 302 after, 2500 scan inputs moved
+    cts: chain 2, 3462 flops, leaf changes 2480 before and 335 after, 2539 scan inputs moved
+    cts: chain 3, 3463 flops, leaf changes 2496 before and 296 after, 2524 scan inputs moved
+
+=================================  ===========  ===========  ===========  ===========
+Figure                             Lane L12     Lane H3      Top T31      Top H3
+=================================  ===========  ===========  ===========  ===========
+hold buffers, routed               11,901       3,830        22,957       19,653
+on scan links                      9,682        1,091        2,392        267
+functional                         649          747          17,929       17,305
+port                               1,570        1,992        2,636        2,081
+hold buffers of the tree stage     10,723       3,302        19,387       17,437
+hold buffer area (um2)             951.8        311.7        1,911.7      1,659.1
+hold buffer power, typical (uW)    2,543.0      960.9        8,339.2      7,331.1
+share of the power estimate        1.9%         0.7%         4.7%         3.9%
+cells, routed                      76,548       68,811       134,481      131,773
+cell area, routed (um2)            14,869.1     14,258.4     208,772      208,614
+setup WNS, routed (ps)             +23.63       +25.33       +16.00       +14.46
+hold WNS, routed (ps)              +11.72       +12.81       +10.33       +12.18
+=================================  ===========  ===========  ===========  ===========
+
+The lane lost 8,071 hold buffers, 7,737 cells and 611 um2 of cell area
+(4.1%), and its routed setup and hold both rose. The top lost 3,304 hold
+buffers, 2,125 of them on scan links, and its setup fell by 1.5 ps while
+its hold rose by 1.9 ps. The top's H3 was placed against H3's lane, whose
+views differ from L12's, so its other classes moved too. The tree stage's
+port register check passed at both levels.
+
+Sign-off's routed checks of H3's lane (``--only placement, macros, grid,
+routing, constrained, sdc, exceptions, slack, clocks``) all passed, 9 of 9,
+with setup +31.4 ps and hold +12.6 ps, against +30.8 ps and +11.4 ps in
+the lane's whole run of L12 (release run R5). The port registers lay
+within 8.8 ps of the mean. The top of H3 had no sign-off run, and neither
+level of H3 had a whole run.
+
+The reorder is under ``CTS_SCAN_BY_LEAF`` in ``flow/common/asap7.mk``, and
+the default is 0. The release runs of this revision judged L12 and T31,
+which the flow gives with the reorder off: with the switch at 0, ``make
+route`` gave a lane netlist and a top DEF byte for byte equal to those of
+the release build. The reorder becomes the default only after a whole
+sign-off run of both levels with it.
 
 6. Not done
 -----------

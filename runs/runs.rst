@@ -95,6 +95,12 @@ H1   top    repair      +22.30    0           +12.22     --        0    131,583,
 H2   top    clock tree  +4.80     0           +10.27     --        --   113,852, 79.4%     T29 placed, chains by leaf
 H2   top    global rt.  -186.39   -3,621.62   -10.20     0         --   128,055, 79.9%
 H2   top    repair      +23.73    0           +11.09     --        0    131,638, 80.0%     19,502 hold buffers
+H3   lane   clock tree  -5.50     -5.50       +10.11     --        --   68,013, 61.5%      chains by leaf, trial route
+H3   lane   global rt.  +13.55    0           +2.48      0         --   68,290, 61.7%
+H3   lane   repair      +25.33    0           +12.81     --        0    68,811, 61.9%      3,830 hold buffers
+H3   top    clock tree  -174.75   -227.90     +2.93      --        --   118,445, 79.6%     lane H3, chains by leaf
+H3   top    global rt.  -87.01    -985.20     -19.77     0         --   130,367, 80.0%
+H3   top    repair      +14.46    0           +12.18     --        0    131,773, 80.0%     19,653 hold buffers
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
@@ -131,8 +137,10 @@ place the same RTL at -41.18, -54.61 and +2.29 ps. L9 and T19 were built at
 6 threads; a clean-clone run of ``make ci`` at 8 threads (commit 167dbc9)
 gave the same figures at every stage of both levels.
 
-Runs H1 and H2 reorder each scan chain by clock leaf after the tree, and
-are recorded in Hold buffers by class, section 5. H2 built the top from the
+Runs H1, H2 and H3 reorder each scan chain by clock leaf after the tree,
+and are recorded in Hold buffers by class, sections 5 and 5a. H3 ran on
+the tree stage with the trial route, at commit c00ab6c, where the reorder
+was always on. H2 built the top from the
 netlist and placement of T29 against the lane of L10.
 
 Run U1 synthesized each unit of both levels alone at commit 5cc2b6b
