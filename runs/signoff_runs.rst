@@ -39,6 +39,11 @@ top T30   T30, 2be51ba  power, ir       PASS, 2 passed           none (lanes at 
 top T31   T31, d81b934  clocks          PASS, 1 passed           none (port registers within 14.9 ps)
 top T31   T31, d81b934  routed          PASS, 8 passed           none (setup +12.1 ps, hold +10.1 ps)
 top T29   T29, a043ce6  drc             not finished             --
+lane R5   L12, 7fba377  whole           PASS, 28 passed          none
+top R5    T31, 7fba377  whole, stopped  stopped after about 3 h  ir; drc stopped at 109 of 541 windows
+lane H3   H3, c00ab6c   routed, clocks  PASS, 9 passed           none (setup +31.4 ps, hold +12.6 ps)
+top T33   T33, 24b8f40  power, ir       not finished             --
+lane RF1  FL1, 076f687  whole           OPEN, 28 passed          goals (early-exit figure, pending as tool)
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -328,8 +333,113 @@ The routed checks that CI runs (placement, macros, grid, routing,
 constrained, sdc, exceptions, slack) also passed on T31 in an ``--only``
 run, with setup +12.1 ps and hold +10.1 ps.
 
-6. Not run
+6. Release run R5
+-----------------
+
+R5 is ``make signoff`` on a clean clone of commit 7fba377 at 8 threads. It
+rebuilt the lane of L12 and the top of T31 to the last digit of the flow's
+figures (lane +23.63 ps setup, +11.72 ps hold, 76,548 cells; top +16.00 ps,
++10.33 ps, 134,481 cells). The lane's run took about 70 minutes beside other
+work and gave::
+
+    SIGNOFF PASS vtu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +30.8 ps and hold +11.4 ps, IR drop 0.615% on VDD, 57.44 mW,
+coverage 99.4% of lines and 98.9% of branches, 28 of 30 and 18 of 20
+mutants, 24 of 24 gate-level runs, and a die of 23,699.9 um2 against the
+goal of 23,700 um2.
+
+The top's run passed 25 checks: lock, size, design, structure, crossings,
+placement, equiv, grid, macros, power, parasitics, electrical, slack
+(setup +12.1 ps at func SS, hold +10.1 ps at func FF), corners, bench,
+coverage, lvs, rtl, exceptions, clocks, constrained, sdc, gatesim (24 of
+24), routing and mutants (27 of 30 and 20 of 20, as in R3). It failed ir::
+
+    FAIL  ir           0 of 2 items passed, 3200 s
+            fail drop/VDD: 1.4934 % (at most 1), 10.5 mV at clkbuf_15_3__f_clk (377.892, 120.69)
+            fail drop/VSS: 1.5137 % (at most 1), 10.6 mV at clkbuf_15_3__f_clk (377.892, 120.96)
+
+The drc check had judged 109 of its 541 windows after 150 minutes, about
+1.5 windows a minute at 4 jobs, so it needed about five hours more. The run
+was stopped by hand after about 180 minutes to free the machine for the checks of the
+IR fix below. Its drc, levels, goals, faults and record checks were
+therefore not judged, it wrote no report, and the top has no verdict from
+R5. The lanes drew the 57.765 mW of ``[power] macro_mw`` (run R4) in the
+top's run; R5's lane run gives 57.44 mW.
+
+All 17 nodes over 1% on VDD lie in one place, the east end of the spine's
+rows at y = 120.69 um, where a chain of the trunk's clock buffers (levels
+11 to 15 of the tree, ``clkbuf_11_12_0_clk`` to ``clkbuf_15_3__f_clk``)
+stands between x = 375.4 and 377.9 um against lane 2's grid halo. The top's
+M5 straps, pitch 10.8 um from an offset of 0.3 um, put one at x = 368.6 and
+368.8 um, and the next one at 379.4 and 379.6 um fell into the halo (from
+378.84 um) and was not drawn. The rows' east ends were therefore fed over
+up to 10 um of the 18 nm M1 and M2 rails from one side only, and the
+trunk's largest buffers sat at their far end. T30's ``--only`` run had its
+worst node at a trunk buffer too (0.991%). An offset of 9.9 um moves the
+straps by -1.2 um and puts one at each end of the spine's rows (345.8 and
+378.2 um for VDD), and keeps one in each channel between lanes (173.0 and
+551.0 um). The change is in ``flow/top/pdn.tcl``; its layout is T33.
+
+T33 was built with ``make route`` at 8 threads from a copy of commit
+24b8f40 with that offset, against R5's lane (L12, equal to the last digit):
+setup +15.50 ps, hold +11.19 ps, 131,501 cells, no router violation. An
+``--only power,ir,clocks,slack`` run on it had not finished when this
+record was written, so the fix is not judged and is not in this revision's
+flow: ``flow/top/pdn.tcl`` keeps the offset of 0.3 um, and the top's ir
+stays open in ``signoff/pending``. The change is this one line::
+
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 9.9
+
+The project's own checks of ``make signoff`` were run in the same clone on
+R5's layouts while the top's run was in its drc check, each as its own make
+target. All passed: flat timing of both modes and corners with the eight
+lanes (func SS setup +21.67 ps and hold +17.90 ps, func FF hold +6.42 ps),
+equivalence of the routed lane (19 s) and top (31 s), scan shift of 4 of 4
+lane chains and 36 of 36 top chains, the SLVT share (5.4% lane, 4.5% top,
+5.2% block), the clock figures (lane registers 294.73 to 371.09 ps at SS,
+top registers 494.55 to 606.09 ps, lanes' clock pins 193.88 to 238.97 ps),
+the four-state run and 8 random starts, and the early-exit runs (3 cycles
+in 12 runs, 15 with a bank conflict). The floorplan and scan check of both routed levels (``make check-routed``)
+met every target, in 4,403 s. The IR sum found no report of the top's
+run and failed, as ``make signoff`` listed::
+
+    make signoff: failed: signoff-top ir-sum
+
+7. Final revision, release clone RF1
+------------------------------------
+
+RF1 is a clean clone of commit 076f687, with ``signoff/pending`` of commit
+24b8f40, built with ``make route final-route`` at 8 threads. It rebuilt the
+base's L12 and T31 and the final revision's FL1 and FT1 to the last digit
+(lane +17.32 ps, +10.22 ps, 77,105 cells; top +13.22 ps, +11.47 ps, 128,401
+cells). The final lane's whole run (``make signoff-final-lane``) gave::
+
+    SIGNOFF OPEN vtu_lane_final (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed, frozen and drc among them, and the one open item is
+the early-exit goal, which sign-off cannot read (``signoff/pending``, a
+row whose reason starts with 'tool:'). Its figures: 58,994 synthesized
+cells, 58.363 mW, die 23,700 um2, workload 12,454 steps per 1,000 cycles.
+Two earlier starts of this run were ended by a memory guard when the base
+top's run and other checks shared the machine. The final top had no whole
+run.
+
+The own checks ran on RF1's layouts as ``make final-flow-...`` targets.
+All passed: the frozen files against the base's routed layouts, the pin
+comparison (0 pins moved, lane 794 and top 828 signal pins), the routed
+floorplan and scan check, the placed check with its utilization open
+(61.9%, ``final_lane_utilization`` in ``signoff/pending``), equivalence of
+both routed netlists (39 s and 49 s), flat timing (func SS setup +9.94 ps
+and hold +26.31 ps, func FF hold +10.22 ps), scan shift (4 of 4 and 36 of
+36 chains), the clock figures, the four-state run and 8 random starts, and
+the early-exit runs with probes (``make final-early-exit``, 5 cycles, limit
+7). The SLVT share, the IR sum and the hand-off views need the final top's
+run or were not run.
+
+8. Not run
 ----------
 
-No whole run of the top has finished on T29 or T31, so the top is not
-signed off. The IR sum over the levels needs that run's report.
+No whole run of the top has finished on T29, T31 or T33, so the top is not
+signed off. The drc check at the top needs about seven hours at 4 jobs on
+T31's grid, where R3 needed 167 minutes on T28's.
