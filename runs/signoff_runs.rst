@@ -42,7 +42,7 @@ top T29   T29, a043ce6  drc             not finished             --
 lane R5   L12, 7fba377  whole           PASS, 28 passed          none
 top R5    T31, 7fba377  whole, stopped  stopped after about 3 h  ir; drc stopped at 109 of 541 windows
 lane H3   H3, c00ab6c   routed, clocks  PASS, 9 passed           none (setup +31.4 ps, hold +12.6 ps)
-top T33   T33, 24b8f40  power, ir       not finished             --
+top T33   T33, 24b8f40  slack, ir       slack PASS               ir not finished (setup +14.0, hold +10.2 ps)
 lane RF1  FL1, 076f687  whole           OPEN, 28 passed          goals (early-exit figure, pending as tool)
 ========  ============  ==============  =======================  ==============================================
 
@@ -384,9 +384,11 @@ straps by -1.2 um and puts one at each end of the spine's rows (345.8 and
 T33 was built with ``make route`` at 8 threads from a copy of commit
 24b8f40 with that offset, against R5's lane (L12, equal to the last digit):
 setup +15.50 ps, hold +11.19 ps, 131,501 cells, no router violation. An
-``--only power,ir,clocks,slack`` run on it had not finished when this
-record was written, so the fix is not judged and is not in this revision's
-flow: ``flow/top/pdn.tcl`` keeps the offset of 0.3 um, and the top's ir
+``--only slack`` run on it passed with setup +14.0 ps at func SS and hold
++10.2 ps at func FF. Its ir check had not finished when this record was
+written (a first ``--only`` run stopped with an error, since it found no
+lane report in its build folder), so the fix is not judged for IR and is
+not in this revision's flow: ``flow/top/pdn.tcl`` keeps the offset of 0.3 um, and the top's ir
 stays open in ``signoff/pending``. The change is this one line::
 
     add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 9.9
