@@ -15,7 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# The M5 straps stand 9.9 um from the core's west edge, so that each end of
+# the spine's rows (x 345.006 to 378.810 um) has a strap within 1 um. With an
+# offset of 0.3 um the spine's east strap fell into the lanes' grid halo and
+# the rows' east ends were fed over 10 um of M1 and M2 rails alone, where
+# the trunk's last clock buffers dropped 1.49% on VDD and 1.51% on VSS
+# (release run R5, layout T31, limit 1.0%).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 9.9
 add_pdn_stripe -grid top -layer M8 -width 1.8  -spacing 1.2   -pitch 6.0  -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.8  -spacing 1.2   -pitch 6.0  -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
