@@ -503,12 +503,14 @@ route:
 	$(MAKE) --no-print-directory lane-final top-final LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS)
 
 # Whole sign-off runs, the lane first, since the top's run reads the lane's.
-# Each writes to build/signoff/NAME. Memory allows one run at a time, and the
-# top's run with at most four jobs. Each run records its main figures in
-# runs/signoff.csv, which is committed after a release run, so that later
-# runs are held to them.
-SIGNOFF_LANE_THREADS ?= 6
-SIGNOFF_TOP_THREADS  ?= 4
+# Each writes to build/signoff/NAME. Memory allows one run at a time. The
+# top's drc judges 541 windows of its GDS at a few minutes each and is most
+# of its run, so the top's run takes ten jobs; its simulations share one
+# build, and the run stays under about 25 GB. Each run records its main
+# figures in runs/signoff.csv, which is committed after a release run, so
+# that later runs are held to them.
+SIGNOFF_LANE_THREADS ?= 8
+SIGNOFF_TOP_THREADS  ?= 10
 
 signoff-lane:
 	$(SIGNOFF) run signoff/vtu_lane.toml -j $(SIGNOFF_LANE_THREADS) --record
@@ -517,18 +519,31 @@ signoff-top:
 	$(SIGNOFF) run signoff/vtu.toml -j $(SIGNOFF_TOP_THREADS) --record
 
 # Every level from its sources to GDS, then the sign-off runs and the
-# project's own checks. Each step runs whatever the others give, and the
+# project's own checks. The own checks that read only the layouts run beside
+# the sign-off runs (one job, at most a few GB), since the top's run alone
+# takes about three hours; the IR sum and the hand-off, which read the runs'
+# reports, follow them. Each step runs whatever the others give, and the
 # steps that failed are listed at the end.
-SIGNOFF_STEPS = signoff-lane signoff-top check-routed equiv-lane equiv-top flat-timing \
-                clock-figures vt-share ir-sum scan-shift-lane scan-shift-top \
-                fourstate fourstate-random early-exit handoff
+SIGNOFF_RUN_STEPS   = signoff-lane signoff-top ir-sum handoff
+SIGNOFF_CHECK_STEPS = check-routed equiv-lane equiv-top flat-timing clock-figures vt-share \
+                      scan-shift-lane scan-shift-top fourstate fourstate-random early-exit
+SIGNOFF_STEPS = $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
+SIGNOFF_FAILED = $(BUILD)/signoff_failed
+
+.PHONY: signoff-run-steps signoff-check-steps
+signoff-run-steps signoff-check-steps:
+	@mkdir -p $(SIGNOFF_FAILED); : > $(SIGNOFF_FAILED)/$@; \
+	for step in $(if $(filter signoff-run-steps,$@),$(SIGNOFF_RUN_STEPS),$(SIGNOFF_CHECK_STEPS)); do \
+	    $(MAKE) --no-print-directory -j1 $$step LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS) \
+	        > $(SIGNOFF_FAILED)/$$step.log 2>&1 || echo " $$step" >> $(SIGNOFF_FAILED)/$@; \
+	    tail -3 $(SIGNOFF_FAILED)/$$step.log | sed "s|^|$$step: |"; \
+	done
 
 signoff:
 	$(MAKE) --no-print-directory route
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step LANE_ABSTRACT=6_final GRT_LIMITS=$(ROUTE_GRT_LIMITS) || failed="$$failed $$step"; \
-	done; \
+	rm -rf $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j2 signoff-run-steps signoff-check-steps
+	@failed="$$(cat $(SIGNOFF_FAILED)/signoff-run-steps $(SIGNOFF_FAILED)/signoff-check-steps | tr -d '\n')"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
