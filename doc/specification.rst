@@ -877,6 +877,16 @@ revision and 5 in the final one, the figures derived above, so a move one
 cycle late fails it. The retire is checked to come six cycles after the
 retiring sample's grant in the final revision.
 
+In the final revision the same check also keeps the longest interval of a
+ray whose retiring read met no bank conflict or fill write, and at the end
+of a simulation each pipe merges its own into one figure for the whole
+design and prints it as ``FIGURE early_exit_cycles``. This code is left out
+of synthesis (``ifndef SYNTHESIS``). The final revision's early-exit goal is
+judged on this figure, since sign-off's bench runs carry no probe into the
+design. In the runs of ``make final-early-exit`` the bench's probes print
+the figure first and the pipes print theirs after, and the target fails a
+run in which the two differ.
+
 The registers that the final revision adds to each pipe's sample path are
 listed below.
 

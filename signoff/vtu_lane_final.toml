@@ -78,9 +78,10 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- early exit
 # Design Specification, section 9.3: 5 cycles against the limit of 7. The
-# bench prints the figure only when built with its early-exit probes, which
-# sign-off's bench runs leave out, so make final-early-exit judges it and
-# the goal stands open under its row in signoff/pending.
+# stepping pipes' own early-exit check prints the figure at the end of every
+# bench run that measures it (final revision RTL only, left out of
+# synthesis), and make final-early-exit holds it equal to the figure of the
+# bench's probes.
 
 [[goal]]
 figure = "bench_early_exit_cycles"

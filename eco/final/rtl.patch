@@ -620,6 +620,18 @@ diff -ruN a/rtl/vtu_pkg.sv b/rtl/vtu_pkg.sv
    typedef enum logic [1:0] {
      OUTCOME_PARK  = 2'd0,
      OUTCOME_READY = 2'd1,
+@@ -67,4 +80,11 @@
+   // ------------------------------------------------------------------ top reset
+   localparam int          RESET_DRAIN      = 7;
+ 
++`ifndef SYNTHESIS
++  // Largest early-exit interval without a bank conflict over every stepping
++  // pipe of a simulation, in cycles, or -1 before the first. Each pipe merges
++  // its own figure into it at the end of the simulation (vtu_step_pipe).
++  int early_exit_worst = -1;
++`endif
++
+ endpackage
 diff -ruN a/rtl/vtu_ray_setup.sv b/rtl/vtu_ray_setup.sv
 --- a/rtl/vtu_ray_setup.sv
 +++ b/rtl/vtu_ray_setup.sv
@@ -948,6 +960,35 @@ diff -ruN a/rtl/vtu_step_pipe.sv b/rtl/vtu_step_pipe.sv
        if (stepped[retire_ray] && stepped_at[retire_ray] >= retire_issue) begin
          assert (stepped_at[retire_ray] - retire_issue <= 32'(EXIT_BOUND) + retire_wait)
            else $error("ray %0d stepped %0d cycles after its retiring sample issued, %0d of them waiting for the bank",
+@@ -714,4 +714,28 @@
+     end
+   end
+ 
++`ifndef SYNTHESIS
++  // The early-exit figure: the longest interval, as the checks above measure
++  // it, of a ray whose retiring read met no bank conflict or fill write
++  // (Design Specification, section 4.4). At the end of a simulation each pipe
++  // merges its own into vtu_pkg::early_exit_worst and prints the merged
++  // figure, so the last line printed holds the largest over every pipe.
++  int exit_worst = -1;
++
++  always @(posedge clk) begin
++    if (checking && rst_n && retire_valid && retire_wait == 0 && stepped[retire_ray]
++        && stepped_at[retire_ray] >= retire_issue && int'(stepped_at[retire_ray] - retire_issue) > exit_worst)
++      exit_worst = int'(stepped_at[retire_ray] - retire_issue);
++    if (checking && rst_n && retired_step && retired_wait == 0 && int'(check_cycle - retired_issue) > exit_worst)
++      exit_worst = int'(check_cycle - retired_issue);
++  end
++
++  final begin
++    if (exit_worst > vtu_pkg::early_exit_worst)
++      vtu_pkg::early_exit_worst = exit_worst;
++    if (vtu_pkg::early_exit_worst >= 0)
++      $display("FIGURE early_exit_cycles %0d", vtu_pkg::early_exit_worst);
++  end
++`endif
++
+ endmodule
 --- a/design.json
 +++ b/design.json
 @@ -8,6 +8,7 @@
