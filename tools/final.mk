@@ -41,7 +41,10 @@ final-bench-identity: final-identity-cases $(SIM_CELLS)
 # Every run of the copy's design.json with the bench's probes bound into the
 # stepping pipes, the extinction tables and the lane ports. A run passes
 # when poppy exits 0 and the bench prints BENCH PASS, and at least one run
-# must print the early-exit figure.
+# must print the early-exit figure. The bench's probes print it first, and
+# the design's own check (the final blocks of the stepping pipes, the only
+# source of the figure in sign-off's runs) prints it after them: a run that
+# prints it must print both, and they must agree.
 FINAL_EXIT_LIMIT ?= 7
 
 .PHONY: final-early-exit
@@ -54,6 +57,13 @@ final-early-exit: final-sources $(SIM_CELLS)
 	        sim/fakeram_256x64.v sim/fakeram7_128x64.v $(SIM_CELLS) +define+VTU_EARLY_EXIT \
 	        $$(echo $$args | tr '~' ' ') +early_exit_limit=$(FINAL_EXIT_LIMIT) +period_ns=0.8333 > $$log 2>&1 \
 	        && grep -q '^BENCH PASS' $$log || { failed=$$((failed + 1)); echo "run $$run failed: $$(echo $$args | tr '~' ' ')"; }; \
+	    lines=$$(grep -c '^FIGURE early_exit_cycles' $$log); \
+	    probe=$$(grep -m1 '^FIGURE early_exit_cycles' $$log | awk '{print $$3}'); \
+	    design=$$(grep '^FIGURE early_exit_cycles' $$log | tail -1 | awk '{print $$3}'); \
+	    if [ $$lines -gt 0 ] && { [ $$lines -lt 2 ] || [ "$$probe" != "$$design" ]; }; then \
+	        failed=$$((failed + 1)); \
+	        echo "run $$run: the probes give $${probe:-none} cycles, the design's own check $${design:-none} ($$lines lines)"; \
+	    fi; \
 	done; \
 	worst=$$(grep -h '^FIGURE early_exit_cycles' $(FINAL_SIM)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
 	drain=$$(grep -h '^FIGURE drain_broadcast_cycles' $(FINAL_SIM)/early_exit/run_*.log | awk '{print $$3}' | sort -n | tail -1); \
