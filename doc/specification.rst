@@ -880,8 +880,11 @@ retiring sample's grant in the final revision.
 In the final revision the same check also keeps the longest interval of a
 ray whose retiring read met no bank conflict or fill write, and at the end
 of a simulation each pipe merges its own into one figure for the whole
-design and prints it as ``FIGURE early_exit_cycles``. This code is left out
-of synthesis (``ifndef SYNTHESIS``). The final revision's early-exit goal is
+design. A final assertion holds the merged figure to ``EXIT_BOUND`` and,
+when it holds, prints it as ``FIGURE early_exit_cycles``, so that the last
+line printed is the largest over every pipe. The figure's register drives
+nothing but that assertion, and synthesis removes it. The final revision's
+early-exit goal is
 judged on this figure, since sign-off's bench runs carry no probe into the
 design. In the runs of ``make final-early-exit`` the bench's probes print
 the figure first and the pipes print theirs after, and the target fails a

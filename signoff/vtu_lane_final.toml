@@ -78,9 +78,9 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- early exit
 # Design Specification, section 9.3: 5 cycles against the limit of 7. The
-# stepping pipes' own early-exit check prints the figure at the end of every
-# bench run that measures it (final revision RTL only, left out of
-# synthesis), and make final-early-exit holds it equal to the figure of the
+# stepping pipes' final assertion prints the figure at the end of every
+# bench run that measures it (final revision RTL only; synthesis removes its
+# register), and make final-early-exit holds it equal to the figure of the
 # bench's probes.
 
 [[goal]]

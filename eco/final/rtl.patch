@@ -620,16 +620,15 @@ diff -ruN a/rtl/vtu_pkg.sv b/rtl/vtu_pkg.sv
    typedef enum logic [1:0] {
      OUTCOME_PARK  = 2'd0,
      OUTCOME_READY = 2'd1,
-@@ -67,4 +80,11 @@
+@@ -67,4 +80,10 @@
    // ------------------------------------------------------------------ top reset
    localparam int          RESET_DRAIN      = 7;
  
-+`ifndef SYNTHESIS
++  // ------------------------------------------------------------------ checks
 +  // Largest early-exit interval without a bank conflict over every stepping
-+  // pipe of a simulation, in cycles, or -1 before the first. Each pipe merges
-+  // its own figure into it at the end of the simulation (vtu_step_pipe).
++  // pipe of a simulation, in cycles, or -1 before the first. Only the pipes'
++  // final assertions write and read it (vtu_step_pipe).
 +  int early_exit_worst = -1;
-+`endif
 +
  endpackage
 diff -ruN a/rtl/vtu_ray_setup.sv b/rtl/vtu_ray_setup.sv
@@ -960,33 +959,48 @@ diff -ruN a/rtl/vtu_step_pipe.sv b/rtl/vtu_step_pipe.sv
        if (stepped[retire_ray] && stepped_at[retire_ray] >= retire_issue) begin
          assert (stepped_at[retire_ray] - retire_issue <= 32'(EXIT_BOUND) + retire_wait)
            else $error("ray %0d stepped %0d cycles after its retiring sample issued, %0d of them waiting for the bank",
-@@ -714,4 +714,28 @@
+@@ -714,4 +714,43 @@
      end
    end
  
-+`ifndef SYNTHESIS
 +  // The early-exit figure: the longest interval, as the checks above measure
 +  // it, of a ray whose retiring read met no bank conflict or fill write
-+  // (Design Specification, section 4.4). At the end of a simulation each pipe
-+  // merges its own into vtu_pkg::early_exit_worst and prints the merged
-+  // figure, so the last line printed holds the largest over every pipe.
-+  int exit_worst = -1;
++  // (Design Specification, section 9.3), with a bit that says whether one
++  // was measured. It drives nothing but the final assertion below, so
++  // synthesis removes it. At the end of a simulation each pipe merges its
++  // figure into vtu_pkg::early_exit_worst, and the assertion prints the
++  // merged figure, so that the last line printed holds the largest over
++  // every pipe.
++  logic        clear_retire;
++  logic        clear_step;
++  logic [31:0] retire_interval;
++  logic [31:0] step_interval;
++  logic [32:0] exit_worst = '0;
 +
-+  always @(posedge clk) begin
-+    if (checking && rst_n && retire_valid && retire_wait == 0 && stepped[retire_ray]
-+        && stepped_at[retire_ray] >= retire_issue && int'(stepped_at[retire_ray] - retire_issue) > exit_worst)
-+      exit_worst = int'(stepped_at[retire_ray] - retire_issue);
-+    if (checking && rst_n && retired_step && retired_wait == 0 && int'(check_cycle - retired_issue) > exit_worst)
-+      exit_worst = int'(check_cycle - retired_issue);
++  assign clear_retire    = checking && rst_n && retire_valid && retire_wait == 0 && stepped[retire_ray]
++                           && stepped_at[retire_ray] >= retire_issue;
++  assign retire_interval = stepped_at[retire_ray] - retire_issue;
++  assign clear_step      = checking && rst_n && retired_step && retired_wait == 0;
++  assign step_interval   = check_cycle - retired_issue;
++
++  function automatic logic [32:0] longer(logic [32:0] held, logic measured, logic [31:0] interval);
++    return (measured && (!held[32] || interval > held[31:0])) ? {1'b1, interval} : held;
++  endfunction
++
++  always_ff @(posedge clk) begin
++    exit_worst <= longer(longer(exit_worst, clear_retire, retire_interval), clear_step, step_interval);
 +  end
 +
 +  final begin
-+    if (exit_worst > vtu_pkg::early_exit_worst)
-+      vtu_pkg::early_exit_worst = exit_worst;
++    if (exit_worst[32] && int'(exit_worst[31:0]) > vtu_pkg::early_exit_worst)
++      vtu_pkg::early_exit_worst = int'(exit_worst[31:0]);
 +    if (vtu_pkg::early_exit_worst >= 0)
-+      $display("FIGURE early_exit_cycles %0d", vtu_pkg::early_exit_worst);
++      assert (vtu_pkg::early_exit_worst <= EXIT_BOUND)
++        $display("FIGURE early_exit_cycles %0d", vtu_pkg::early_exit_worst);
++      else
++        $error("early exit of %0d cycles without a bank conflict, over the bound of %0d",
++               vtu_pkg::early_exit_worst, EXIT_BOUND);
 +  end
-+`endif
 +
  endmodule
 --- a/design.json
