@@ -101,6 +101,16 @@ H3   lane   repair      +25.33    0           +12.81     --        0    68,811, 
 H3   top    clock tree  -174.75   -227.90     +2.93      --        --   118,445, 79.6%     lane H3, chains by leaf
 H3   top    global rt.  -87.01    -985.20     -19.77     0         --   130,367, 80.0%
 H3   top    repair      +14.46    0           +12.18     --        0    131,773, 80.0%     19,653 hold buffers
+T33  top    clock tree  +8.20     0           +4.84      --        --   118,132, 79.6%     M5 straps at offset 9.9 um
+T33  top    global rt.  -6.13     -6.13       -47.94     0         --   128,973, 79.9%
+T33  top    repair      +15.50    0           +11.19     --        0    131,501, 80.0%     lane L12
+FT2  top    clock tree  -6.74     -6.74       -7.36      --        --   110,660, 79.4%     final revision, T33's grid
+FT2  top    global rt.  -52.70    -121.61     -2.56      0         --   122,709, 79.7%
+FT2  top    repair      +17.16    0           +12.06     --        0    125,503, 79.8%     final lane FL1
+T34  top    clock tree  -19.83    -145.24     -3.65      --        --   119,915, 79.6%     inputs' hold margin 50 ps
+T34  top    global rt.  -154.64   -6,127.17   -7.81      0         --   129,281, 79.9%     in every repair
+T34  top    repair      +5.22     0           +3.66      --        0    131,963, 80.0%
+T35  top    repair      +12.98    0           +2.21      --        0    133,611, 80.0%     margin in the routed repair
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
@@ -153,3 +163,17 @@ They are recorded in Final revision layout and Pin comparison. Their final
 stages gave +17.32 ps of setup and +10.22 ps of hold for the lane and
 +13.22 ps and +11.47 ps for the top, with no router violation and no pin
 moved.
+
+T33 is the top of commit 190c533, whose grid has its M5 straps at an offset
+of 9.9 um (Sign-off runs, section 6). The release clone R6 (commit 8e41761)
+built it again with ``make signoff`` at 8 threads, against the lane of L12,
+and gave the same DEF as the first build of T33 (the same MD5 sum for both
+routed DEFs of each level). FT2 is the final revision's top on the same
+grid, built with ``make route final-route`` at 8 threads in a clean clone
+of commit fa4d325 (RF2); its lane gave FL1's routed DEF and both final
+netlists equalled RF1's byte for byte.
+
+T34 and T35 were built in a working copy of commit fa4d325 with a hold
+margin of 50 ps at the top's inputs, read by the repairs only; T35's tree
+and global route stages equal T33's. Both are recorded in Sign-off runs,
+section 8, and neither change is in the flow.

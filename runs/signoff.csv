@@ -1,18 +1,18 @@
 name,figure,value
 vtu,bench_cycles,13236
 vtu,bench_steps_per_kcycle,12619
-vtu,cell_area_um2,18948.6
+vtu,cell_area_um2,18634
 vtu,core_area_um2,260705
 vtu,die_area_um2,263049
 vtu,excepted_endpoints,0
 vtu,exceptions,1
-vtu,hold_slack_ns,0.00942
+vtu,hold_slack_ns,0.010158
 vtu,period_ns,0.8333
-vtu,power_mw,475.736
-vtu,setup_slack_ns,0.015827
-vtu,synth_cells,76859
+vtu,power_mw,475.917
+vtu,setup_slack_ns,0.013999
+vtu,synth_cells,76815
 vtu,timed_endpoints,113624
-vtu,wire_length_um,1.66608e+06
+vtu,wire_length_um,1.6077e+06
 vtu_lane,bench_cycles,13236
 vtu_lane,bench_steps_per_kcycle,12619
 vtu_lane,cell_area_um2,11268.6

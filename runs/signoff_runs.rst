@@ -5,7 +5,8 @@ The runs of the sign-off command on routed layouts are listed below with
 their verdicts and the checks that failed. A whole run takes all checks of a
 level; the routed runs take the checks that CI takes on a routed level
 (placement, macros, grid, routing, constrained, sdc, exceptions and slack).
-The whole runs used 4 threads (3 for the top), the others 4.
+The whole runs used 4 threads (3 for the top) up to R5, and 8 for the lane and 10
+for the top in R6; the others used 3 or 4.
 
 ========  ============  ==============  =======================  ==============================================
 Run       Layout        Checks          Verdict                  Failed
@@ -44,6 +45,19 @@ top R5    T31, 7fba377  whole, stopped  stopped after about 3 h  ir; drc stopped
 lane H3   H3, c00ab6c   routed, clocks  PASS, 9 passed           none (setup +31.4 ps, hold +12.6 ps)
 top T33   T33, 24b8f40  slack, ir       slack PASS               ir not finished (setup +14.0, hold +10.2 ps)
 lane RF1  FL1, 076f687  whole           OPEN, 28 passed          goals (early-exit figure, pending as tool)
+top T33   T33, 24b8f40  power, ir       PASS, 2 passed           none (0.705% VDD, 0.548% VSS)
+lane R6   L12, fcecf4e  whole           PASS, 28 passed          none
+top R6    T33, fcecf4e  whole           PASS, 29 passed          none
+top T34   T34, fa4d325  slack, clocks,  FAIL, 2 passed           slack (setup -10.1 ps at func SS); clocks
+          and margin    electrical,                              not finished when recorded
+                        routing
+top T35   T35, fa4d325  slack,          FAIL, 1 passed           slack (setup -7.8 ps at func SS); routing
+          and margin    electrical,                              not finished when recorded
+                        routing
+lane RF2  FL1, fa4d325  release,        stopped at 12 minutes    design (first form of the figure's code)
+                        stopped
+lane RF2  FL1, 628734f  design, bench,  design and bench PASS    goals: early exit 5; die area not measured
+                        goals                                    in an ``--only`` run
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -439,9 +453,145 @@ the early-exit runs with probes (``make final-early-exit``, 5 cycles, limit
 7). The SLVT share, the IR sum and the hand-off views need the final top's
 run or were not run.
 
-8. Not run
-----------
+8. Release run R6
+-----------------
 
-No whole run of the top has finished on T29, T31 or T33, so the top is not
-signed off. The drc check at the top needs about seven hours at 4 jobs on
-T31's grid, where R3 needed 167 minutes on T28's.
+R6 is ``make signoff`` on a clean clone of commit 8e41761 at 8 threads, the
+first release run with the top's grid of T33 (M5 offset 9.9 um, commit
+190c533). While the lane's run went on, the clone was moved forward to
+commit fcecf4e, which changes only ``signoff/pending`` (the row ``vtu:ir``
+taken out, since T33's ``--only power,ir`` run passed it and a row under
+which nothing fails fails the run that judges it); the top's run read that
+file. The build rebuilt the lane of L12 and the top of T33 to the last
+digit, with routed DEFs equal by MD5 sum to those of the first builds. Both
+whole runs used the new thread counts of ``make signoff`` (8 for the lane,
+10 for the top), and the project's own checks ran beside them.
+
+The lane's run took 58 minutes and gave the figures of R5 to the last digit::
+
+    SIGNOFF PASS vtu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run took 2 h 45 min (drc 9,504 s of it, 541 windows at 10
+jobs) and gave::
+
+    PASS  ir           2 of 2 items passed, 3068 s
+            drop/VDD 0.70486 % (at most 1), 4.93 mV at u_lane_0 (85.182, 85.503)
+            drop/VSS 0.54786 % (at most 1), 3.83 mV at u_lane_4 (85.182, 290.493)
+    PASS  drc          3 of 3 items passed, 9504 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS vtu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +14.0 ps at func SS, hold +10.2 ps at func FF, power
+475.9 mW with the lanes at 462.12 mW (``[power] macro_mw``, 57.765 mW a
+lane, against the 57.44 mW of the lane's run), coverage 99.7% of lines and
+99.4% of branches, mutants 27 of 30 and 20 of 20, 24 of 24 gate-level runs,
+no router violation and no drc marker, die 263,049.2 um2 against the goal
+of 263,050 um2, and 517,640 synthesized cells over both levels. The worst
+drop no longer lies at the spine's east end but in lane 0's pin region.
+
+The own checks of R6, each a step of ``make signoff``, gave the results
+below. All ran on R6's layouts in the same clone.
+
+==================  ==============================================================================
+Step                Result
+==================  ==============================================================================
+check-routed        both levels: all targets met
+equiv-lane          equivalent in 34 s
+equiv-top           equivalent in 42 s
+flat-timing         FAIL: func FF and shift FF hold -7.84 ps, 88 endpoints (func SS +15.41 ps setup, +17.84 ps hold)
+clock-figures       top registers 309.34 to 405.33 ps at FF, lanes' clock pins 124.64 to 156.67 ps
+vt-share            SLVT within 32% at each level and over the block
+scan-shift-lane     4 chains, 4 pass
+scan-shift-top      36 chains, 36 pass
+fourstate           pass, and 8 random starts pass
+early-exit          12 runs, 3 cycles (15 with a bank conflict)
+ir-sum              VDD 1.320%, VSS 1.111% over both levels (limit 2.5%); lanes 462.12 mW
+handoff             both levels' views, limits, configuration and report in build/handoff
+==================  ==============================================================================
+
+The flat timing fails at the input port registers of ``u_ray_port`` and the
+fill channel (``fill_data_q``), whose paths from the ports meet hold in
+sign-off with some 44 ps. The flat SDC counts the ports' minimum delay of 0
+from the mean arrival over every register of the block, lanes included,
+which lies 52.1 ps before the top's own mean at func FF (300.62 against
+352.74 ps, the clock network delay of the two reports' port paths). In R5
+(T31) the same check passed with +6.42 ps. The first path::
+
+    Startpoint: ray_data[113] (input port clocked by clk)
+    Endpoint: u_ray_port.g_input_side.pin_data_q[114]$_DFF_P_
+                        300.62  300.62   clock network delay (propagated)
+                          0.00  300.62 v input external delay
+                                377.94   data arrival time
+                        372.17  372.17   clock network delay (propagated)
+                                385.78   data required time
+                                 -7.84   slack (VIOLATED)
+
+``make signoff`` therefore ended with::
+
+    make signoff: failed: flat-timing
+
+Two fixes were tried in a working copy of commit fa4d325, against R6's
+lane. Each keeps the SDC and gives the repairs a minimum delay of -50 ps
+at every input but the clock, from the same reference
+(``flow/common/port_hold.tcl`` and ``PORT_HOLD_MARGIN`` in that copy), so
+that they pad the inputs for the block's mean as well.
+
+====  ==============================  ==============  =================  ====================================
+Run   Margin read by                  Flow (ps)       Flat timing (ps)   Sign-off ``--only slack``
+====  ==============================  ==============  =================  ====================================
+T34   every repair after the tree     +5.22 / +3.66   SS +2.65, FF hold  FAIL: setup -10.1 ps at func SS,
+                                                      +10.92             ray_data[63] (4 endpoints)
+T35   the routed repair only          +12.98 / +2.21  SS +11.80, FF      FAIL: setup -7.8 ps at func SS,
+                                                      hold +11.19        fill_data[161] (1 endpoint)
+====  ==============================  ==============  =================  ====================================
+
+Both meet the flat check, and both pad the input paths at the slow corner
+too, where the flat check needs no margin (hold +17.84 ps in R6): T35's
+``fill_data[161]`` carries five hold buffers of 28 ps at SS, and T34's
+``ray_data[63]`` six, one of them 121 ps. The repairs have no corner
+option, so a margin held at the fast corner alone needs another route,
+such as buffers put in by script at the flat check's endpoints alone,
+with sign-off's setup checked at SS. Neither change is in the flow, and
+``flat_timing`` stands in ``signoff/pending``.
+
+9. Final revision, clone RF2
+----------------------------
+
+RF2 is a clean clone of commit fa4d325, in which the final revision's RTL
+patch first made each stepping pipe print the early-exit figure from code
+left out of synthesis by a tool switch. ``make route final-route`` at 8
+threads rebuilt the base and the final lane FL1 to the last digit, and both
+final netlists equalled RF1's byte for byte. The final top on T33's grid is
+FT2 (setup +17.16 ps, hold +12.06 ps, 125,503 cells, no router violation).
+
+An ``--only bench,goals`` run of ``signoff/vtu_lane_final.toml`` on the
+main working tree at that commit gave ``bench_early_exit_cycles`` = 5 from
+the bench's own runs, and the goal passed (its other goal item, the die
+area, has no figure in such a run). A ``--release`` run of the final lane
+in RF2 was stopped by hand after 12 minutes, because the machine's memory
+fell to 8 GB free with the base top's run beside it. By then its design
+check had failed on that first form of the code::
+
+    FAIL  design       12 of 14 items passed, 178 s
+            fail rtl/system_tasks: 1 system tasks outside assertions: .../rtl/vtu_step_pipe.sv:737 $display
+            fail rtl/tool_switches: 2 places where one tool reads other code than another, assertions aside: .../rtl/vtu_pkg.sv:83 `ifndef SYNTHESIS, .../rtl/vtu_step_pipe.sv:717 `ifndef SYNTHESIS
+
+Commit 628734f writes it without a tool switch, as a register that only a
+final assertion reads, and prints the figure in that assertion's pass
+action. On that form ``--only design,bench,goals`` passed design (14 of 14)
+and bench, with ``bench_early_exit_cycles`` = 5, and ``make
+final-early-exit`` passed 12 runs with the probes' figure and the design's
+equal (5 cycles). Synthesis of the final lane and top in RF2, moved
+forward to that commit, gave RF1's netlists byte for byte (MD5 sums), and
+the two rows that listed the goal as unreadable by sign-off were taken out
+of ``signoff/pending``. RF2's layout at that commit was stopped at the
+final top's placement, to leave the cores to the base top's drc. The final
+top had no whole run.
+
+10. Not run
+-----------
+
+No whole run was made of the final top, and no ``--release`` run has
+finished at any level. A fix of the input ports' hold against the block's
+mean clock arrival that keeps sign-off's setup has not been found
+(section 8).
