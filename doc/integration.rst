@@ -315,22 +315,22 @@ M9       1.8 um    6.0 um   straps over the die, supply pins
 The static IR-drop limit of 2.5% per rail is shared as 1.5% inside a lane
 and 1.0% at the top, because the drops add. Currents are taken at 0.70 V,
 to which the percentages refer, and the SRAMs are assumed to draw 3.5 mW
-(256x64) and 2.0 mW (128x64). The figures are listed below. Each row
-marked "until R4" is replaced by the figure of R4, which had not finished
-when this was written.
+(256x64) and 2.0 mW (128x64). The figures below are those of release run
+R6 (commit fcecf4e, layouts L12 and T33).
 
 ==========================  ========  ========  ======  ======  ================================
 Level                       Power     Current   VDD     VSS     Run
 ==========================  ========  ========  ======  ======  ================================
-lane, limit 1.5%            57.8 mW   82.5 mA   0.615%  0.563%  R3 (L10), until R4
-block with its eight lanes  475.7 mW  679.6 mA                  R3 (T28), until R4
-top, limit 1.0%                                 0.97%   2.04%   R3 (T28), failed
-top, limit 1.0%                                 0.705%  0.681%  T29, ``--only`` run, until R4
-sum of levels, limit 2.5%                       1.32%   1.24%   lane R3 and top T29, until R4
+lane, limit 1.5%            57.44 mW  82.1 mA   0.615%  0.563%  R6 (L12)
+block with its eight lanes  475.9 mW  679.9 mA                  R6 (T33)
+top, limit 1.0%                                 0.705%  0.548%  R6 (T33)
+sum of levels, limit 2.5%                       1.320%  1.111%  R6, ``make ir-sum``
 ==========================  ========  ========  ======  ======  ================================
 
-The top's own logic draws the difference, 13.6 mW (19.4 mA) in R3. The sum
-adds the two levels' figures, since the IR sum check has not run on T29.
+The top's run gives each lane 57.765 mW (``[power] macro_mw``, from an
+earlier lane run), 0.3 mW above R6's lane figure, so the block's figure
+counts the lanes slightly high. The top's own logic draws the rest,
+13.8 mW (19.7 mA).
 
 ==================================
 7  Configuration and the L1 side
@@ -397,24 +397,23 @@ transfer, and the block drives its own ready from a register.
 8  Open items
 ==================
 
-The block is not signed off as a whole. The open items are listed below,
-each with the run behind it.
+Sign-off passes at both levels of the base revision in release run R6
+(commit fcecf4e): ``SIGNOFF PASS vtu_lane`` with 28 checks and ``SIGNOFF
+PASS vtu`` with 29. The block is not signed off as a whole, because one of
+the project's own checks fails. The open items are listed below, each with
+the run behind it.
 
-* The top's whole run R3 (commit 73679cd, layout T28) failed ir (2.04% on
-  VSS at a lane) and clocks (port registers spread by 66.1 ps against
-  41.7 ps). Layout T29 passed both in ``--only`` runs, with slack, power
-  and the routed checks, but its drc check had not finished and it has had
-  no whole run (Sign-off runs, sections 4 and 5). R4 is that run.
-* The IR sum check, run after R3's top, failed on VSS (2.60%). It has not
-  been run on T29.
-* The flow of T29 does not hold the port registers' clock spread (31.5 ps
-  in T29). This revision's flow holds it with a trial global route at the
-  clock tree stage (T31 and T32), so views built from it differ from R4's
-  layout. T31 has had a sign-off run of the clocks check only, and a lane
-  built with that stage none (Top against the routed lane: stopped at global
-  route, section 9).
-* Sign-off lists no pending item at this revision, because R3's misses were
-  removed so that the whole run on T29's grid judges them again.
+* Flat timing, with the lanes' netlists in place of their views, misses
+  hold at the fast corner by up to 7.84 ps at 88 input port registers
+  (``u_ray_port`` and the fill channel) in R6. It counts the inputs'
+  minimum delay of 0 from the block's mean clock arrival, lanes included,
+  which lies 52.1 ps before the top's own mean that sign-off and the
+  timing views use. An integrator who drives the inputs from a clock that
+  arrives with the block's mean over all registers should allow 10 ps of
+  extra hold at those inputs until this is fixed.
+* The final revision's lane has had no whole run on the code that prints
+  the early-exit figure (RF1's run was open on that figure alone), and
+  its top no whole run. No ``--release`` run has finished at any level.
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the
@@ -422,7 +421,6 @@ each with the run behind it.
   levels and the early-exit figure, section 9).
 * Every timing figure through an SRAM is an estimate from its typical-only
   view, and the SRAMs have no layout.
-* The final revision has no layout, views, coverage, mutant or gate-level
-  runs, and no sign-off. Its top was synthesized only with the lanes as
-  boxes, and its lanes' power for the top's IR analysis was not produced
-  (Final revision bench, section 6).
+* The final revision's lane passed every check of a whole run but the
+  early-exit goal in RF1 (commit 076f687). Its hand-off views were not
+  written, since the final top has no whole run.
