@@ -413,7 +413,8 @@ the run behind it.
   extra hold at those inputs until this is fixed.
 * The final revision's lane has had no whole run on the code that prints
   the early-exit figure (RF1's run was open on that figure alone), and
-  its top no whole run. No ``--release`` run has finished at any level.
+  its top no whole run. Of the ``--release`` runs only the base lane's
+  has been made, and it passed (after R6).
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the

@@ -58,6 +58,8 @@ lane RF2  FL1, fa4d325  release,        stopped at 12 minutes    design (first f
                         stopped
 lane RF2  FL1, 628734f  design, bench,  design and bench PASS    goals: early exit 5; die area not measured
                         goals                                    in an ``--only`` run
+lane R6   L12, f53ec49  whole,          PASS, 29 passed          none
+                        ``--release``
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -591,7 +593,13 @@ top had no whole run.
 10. Not run
 -----------
 
-No whole run was made of the final top, and no ``--release`` run has
-finished at any level. A fix of the input ports' hold against the block's
+After R6, ``signoff run signoff/vtu_lane.toml --release`` in the same clone
+(moved forward to commit f53ec49, which holds R6's record; 8 jobs, beside
+a run of the final lane) gave, with the record check at 16 of 16::
+
+    SIGNOFF PASS vtu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No whole run was made of the final top, and no ``--release`` run of the
+base top or of either final level has finished. A fix of the input ports' hold against the block's
 mean clock arrival that keeps sign-off's setup has not been found
 (section 8).
