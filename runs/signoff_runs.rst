@@ -60,6 +60,8 @@ lane RF2  FL1, 628734f  design, bench,  design and bench PASS    goals: early ex
                         goals                                    in an ``--only`` run
 lane R6   L12, f53ec49  whole,          PASS, 29 passed          none
                         ``--release``
+lane RF2  FL1, f53ec49  whole,          FAIL, 29 passed          record (no recorded early-exit figure)
+                        ``--release``
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -599,7 +601,19 @@ a run of the final lane) gave, with the record check at 16 of 16::
 
     SIGNOFF PASS vtu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-No whole run was made of the final top, and no ``--release`` run of the
-base top or of either final level has finished. A fix of the input ports' hold against the block's
+At the same time ``signoff run signoff/vtu_lane_final.toml --release`` ran
+in RF2, moved forward to commit f53ec49 (6 jobs, 82 minutes). Every check
+passed, goals among them (early exit 5 cycles against 7, the die area
+against its goal), frozen, drc, ir, gatesim (24 of 24) and mutants, but the
+record::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_early_exit_cycles
+    SIGNOFF FAIL vtu_lane_final (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The record of the final lane was written by RF1's run, before the figure
+existed, so a ``--record`` run of the final lane must come before its
+release run. No whole run was made of the final top, and no ``--release``
+run of the base top. A fix of the input ports' hold against the block's
 mean clock arrival that keeps sign-off's setup has not been found
 (section 8).
