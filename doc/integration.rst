@@ -411,10 +411,9 @@ the run behind it.
   timing views use. An integrator who drives the inputs from a clock that
   arrives with the block's mean over all registers should allow 10 ps of
   extra hold at those inputs until this is fixed.
-* The final revision's lane has had no whole run on the code that prints
-  the early-exit figure (RF1's run was open on that figure alone), and
-  its top no whole run. Of the ``--release`` runs only the base lane's
-  has been made, and it passed (after R6).
+* The final revision's lane passed every check of a ``--release`` run but
+  the record, which holds no early-exit figure yet (RF2); its top has had
+  no whole run. The base lane's ``--release`` run passed (after R6).
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the
