@@ -43,6 +43,7 @@ PLACE_FLOW  = flow/common/scan_stitch.tcl
 CTS_FLOW    = flow/common/cts_pre.tcl flow/common/cts_post.tcl
 ROUTE_FLOW  = scripts/stage_figures.py flow/common/grt_pre.tcl flow/common/grt_post.tcl
 ECO_FLOW    = tools/hooks/route_eco.tcl
+PORT_HOLD_FLOW = tools/hooks/port_hold.tcl scripts/flat_timing.tcl
 
 # Global route passes on to detailed routing only with no overflow and a
 # slow-corner WNS no worse than this, in ps
@@ -80,25 +81,39 @@ TOP_PLACE_KEY := $(call key,$(PLACE_FLOW) flow/top/place.mk,$(TOP_FLOORPLAN_KEY)
 TOP_CTS_KEY   := $(call key,$(CTS_FLOW),$(TOP_PLACE_KEY))
 TOP_GRT_KEY   := $(call key,$(ROUTE_FLOW),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call key,$(ROUTE_FLOW),$(TOP_GRT_KEY) $(GRT_LIMITS))
-TOP_ECO_KEY   := $(call key,$(ECO_FLOW),$(TOP_ROUTE_KEY))
+TOP_HOLD_KEY  := $(call key,$(PORT_HOLD_FLOW),$(TOP_ROUTE_KEY))
+TOP_ECO_KEY   := $(call key,$(ECO_FLOW),$(TOP_HOLD_KEY))
 TOP_FINAL_KEY := $(call key,flow/top/final_rc.tcl,$(TOP_ECO_KEY))
 
 # ----------------------------------------------------------------------------
 # Repair of the routed design
 # ----------------------------------------------------------------------------
 
-# route_eco: flow call of the level, its log folder, log
+# route_eco: flow call of the level, its log folder, log, source design
 # Setup, hold, slew and load are repaired on extracted parasitics of the
 # routed design and the changed nets routed again. The hook reads the route
-# stage's own 5_3_fillcell.odb, so that the stage can run again on the same
-# input.
-route_eco = $(1) run RUN_SCRIPT=$(ROOT)/tools/hooks/route_eco.tcl ECO_SOURCE=5_3_fillcell \
+# stage's own 5_3_fillcell.odb, or the top's 5_3_port_hold.odb, so that the
+# stage can run again on the same input.
+route_eco = $(1) run RUN_SCRIPT=$(ROOT)/tools/hooks/route_eco.tcl ECO_SOURCE=$(or $(4),5_3_fillcell) \
     RUN_LOG_NAME_STEM=5_4_eco OR_ARGS='-metrics $(2)/5_4_eco.json' > $(3) 2>&1
 
 # eco_result: results folder
 # The final stage of the flow reads 5_route.odb and 5_route.sdc, so the
 # repaired design takes their place.
 eco_result = cp $(1)/5_4_eco.odb $(1)/5_route.odb && cp $(1)/5_4_eco.sdc $(1)/5_route.sdc
+
+# port_hold: flow call of the top, its log folder, log
+# The top's inputs are repaired for hold once more at the fast corner alone,
+# against the mean register arrival of the block timed flat with the routed
+# lanes, which lies earlier than the top's own (flow/README.rst, section 10).
+# The session loads the fast corner only, so that the slow corner's paths
+# get no padding for it. The repair of the routed design follows, with both
+# corners, and mends the slow corner's setup where the padding took it.
+port_hold = $(1) run RUN_SCRIPT=$(ROOT)/tools/hooks/port_hold.tcl PORT_HOLD_SOURCE=5_3_fillcell CORNERS=fast \
+    PORT_HOLD_FLAT_SCRIPT=$(ROOT)/scripts/flat_timing.tcl \
+    PORT_HOLD_LANE_NETLIST=$(LANE_RESULTS)/6_final.v PORT_HOLD_LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+    RUN_LOG_NAME_STEM=5_3_port_hold \
+    OR_ARGS='-metrics $(2)/5_3_port_hold.json' > $(3) 2>&1
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -255,7 +270,7 @@ TOP_PNR      = $(PNR) DESIGN_CONFIG=$(ROOT)/$(TOP_CONFIG) WORK_HOME=$(TOP) \
                SDC_FILE=$(ROOT)/$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-place top-outline
-.PHONY: top-cts top-grt top-route top-eco top-final
+.PHONY: top-cts top-grt top-route top-eco top-hold top-final
 top-synth:     $(TOP)/stamps/synth.$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP)/stamps/floorplan.$(TOP_FLOORPLAN_KEY)
 top-place:     $(TOP)/stamps/place.$(TOP_PLACE_KEY)
@@ -263,6 +278,7 @@ top-cts:       $(TOP)/stamps/cts.$(TOP_CTS_KEY)
 top-grt:       $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 top-route:     $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
 top-eco:       $(TOP)/stamps/eco.$(TOP_ECO_KEY)
+top-hold:      $(TOP)/stamps/hold.$(TOP_HOLD_KEY)
 top-final:     $(TOP)/stamps/final.$(TOP_FINAL_KEY)
 
 $(TOP)/stamps/synth.$(TOP_SYNTH_KEY): | $(TOP_LANE_STAMP)
@@ -315,9 +331,15 @@ $(TOP)/stamps/route.$(TOP_ROUTE_KEY): | $(TOP)/stamps/grt.$(TOP_GRT_KEY)
 	$(call figures,$(TOP),route,$(TOP_LOGS)/5_2_route.json,--routed vtu_router_drc)
 	touch $@
 
-$(TOP)/stamps/eco.$(TOP_ECO_KEY): | $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+$(TOP)/stamps/hold.$(TOP_HOLD_KEY): | $(TOP)/stamps/route.$(TOP_ROUTE_KEY)
+	rm -f $(TOP)/stamps/hold.*
+	$(call timed,$(TOP),hold,$(call port_hold,$(TOP_PNR),$(TOP_LOGS),$(TOP)/hold.log))
+	$(call figures,$(TOP),hold,$(TOP_LOGS)/5_3_port_hold.json,--routed vtu_router_drc)
+	touch $@
+
+$(TOP)/stamps/eco.$(TOP_ECO_KEY): | $(TOP)/stamps/hold.$(TOP_HOLD_KEY)
 	rm -f $(TOP)/stamps/eco.*
-	$(call timed,$(TOP),eco,$(call route_eco,$(TOP_PNR),$(TOP_LOGS),$(TOP)/eco.log))
+	$(call timed,$(TOP),eco,$(call route_eco,$(TOP_PNR),$(TOP_LOGS),$(TOP)/eco.log,5_3_port_hold))
 	$(call figures,$(TOP),eco,$(TOP_LOGS)/5_4_eco.json,--routed vtu_router_drc)
 	$(call eco_result,$(TOP_RESULTS))
 	touch $@

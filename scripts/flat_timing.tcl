@@ -153,6 +153,9 @@ if {$clocks eq "propagated"} {
 # later is timed wrongly until they are read again.
 read_parasitics
 
+# Mean register arrival, from which the port budgets count
+puts [format "note  mean register arrival %.2f ps" [mean_clock_arrival clk]]
+
 # Loaded nets without parasitics, by level. Dangling outputs, such as an
 # adder's unused carry, and tie cells' constant nets are never timed, and
 # the placement estimate leaves them out, so they are skipped.
