@@ -460,14 +460,16 @@ foreach inst [$block getInsts] {
 expect {$macros > 0 && $halos == $macros} "halo on every macro ($halos of $macros)"
 
 # Rows are cut around each macro
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
 set crowded 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
+    foreach box $macro_boxes {
         if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] &&
             [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
             incr crowded
