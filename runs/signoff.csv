@@ -1,18 +1,18 @@
 name,figure,value
 vtu,bench_cycles,13236
 vtu,bench_steps_per_kcycle,12619
-vtu,cell_area_um2,18634
+vtu,cell_area_um2,18724.8
 vtu,core_area_um2,260705
 vtu,die_area_um2,263049
 vtu,excepted_endpoints,0
 vtu,exceptions,1
-vtu,hold_slack_ns,0.010158
+vtu,hold_slack_ns,0.010478
 vtu,period_ns,0.8333
-vtu,power_mw,475.917
-vtu,setup_slack_ns,0.013999
+vtu,power_mw,475.978
+vtu,setup_slack_ns,0.014849
 vtu,synth_cells,76815
 vtu,timed_endpoints,113624
-vtu,wire_length_um,1.6077e+06
+vtu,wire_length_um,1.6087e+06
 vtu_lane,bench_cycles,13236
 vtu_lane,bench_steps_per_kcycle,12619
 vtu_lane,cell_area_um2,11268.6
@@ -28,6 +28,7 @@ vtu_lane,synth_cells,55543
 vtu_lane,timed_endpoints,56856
 vtu_lane,wire_length_um,558076
 vtu_lane_final,bench_cycles,18913
+vtu_lane_final,bench_early_exit_cycles,5
 vtu_lane_final,bench_steps_per_kcycle,12454
 vtu_lane_final,cell_area_um2,11540.7
 vtu_lane_final,core_area_um2,23036.9
