@@ -13,6 +13,21 @@ vtu,setup_slack_ns,0.014849
 vtu,synth_cells,76815
 vtu,timed_endpoints,113624
 vtu,wire_length_um,1.6087e+06
+vtu_final,bench_cycles,18913
+vtu_final,bench_early_exit_cycles,5
+vtu_final,bench_steps_per_kcycle,12454
+vtu_final,cell_area_um2,18256.9
+vtu_final,core_area_um2,260705
+vtu_final,die_area_um2,263049
+vtu_final,excepted_endpoints,0
+vtu_final,exceptions,1
+vtu_final,hold_slack_ns,0.011511
+vtu_final,period_ns,0.8333
+vtu_final,power_mw,480.892
+vtu_final,setup_slack_ns,0.009802
+vtu_final,synth_cells,77546
+vtu_final,timed_endpoints,114770
+vtu_final,wire_length_um,1.70422e+06
 vtu_lane,bench_cycles,13236
 vtu_lane,bench_steps_per_kcycle,12619
 vtu_lane,cell_area_um2,11268.6
