@@ -316,21 +316,25 @@ The static IR-drop limit of 2.5% per rail is shared as 1.5% inside a lane
 and 1.0% at the top, because the drops add. Currents are taken at 0.70 V,
 to which the percentages refer, and the SRAMs are assumed to draw 3.5 mW
 (256x64) and 2.0 mW (128x64). The figures below are those of release run
-R6 (commit fcecf4e, layouts L12 and T33).
+R7 (commit 1b5d569, layouts L12 and T36).
 
 ==========================  ========  ========  ======  ======  ================================
 Level                       Power     Current   VDD     VSS     Run
 ==========================  ========  ========  ======  ======  ================================
-lane, limit 1.5%            57.44 mW  82.1 mA   0.615%  0.563%  R6 (L12)
-block with its eight lanes  475.9 mW  679.9 mA                  R6 (T33)
-top, limit 1.0%                                 0.705%  0.548%  R6 (T33)
-sum of levels, limit 2.5%                       1.320%  1.111%  R6, ``make ir-sum``
+lane, limit 1.5%            57.44 mW  82.1 mA   0.615%  0.563%  R7 (L12)
+block with its eight lanes  476.0 mW  680.0 mA                  R7 (T36)
+top, limit 1.0%                                 0.705%  0.548%  R7 (T36)
+sum of levels, limit 2.5%                       1.320%  1.111%  R7, ``make ir-sum``
+final lane                  58.36 mW  83.4 mA   0.615%  0.563%  FL1
+final block                 480.9 mW  687.0 mA                  FT3
+final top                                       0.743%  0.808%  FT3
+final sum of levels                             1.358%  1.372%  FT3, ``make final-flow-ir-sum``
 ==========================  ========  ========  ======  ======  ================================
 
 The top's run gives each lane 57.765 mW (``[power] macro_mw``, from an
-earlier lane run), 0.3 mW above R6's lane figure, so the block's figure
+earlier lane run), 0.3 mW above R7's lane figure, so the block's figure
 counts the lanes slightly high. The top's own logic draws the rest,
-13.8 mW (19.7 mA).
+13.9 mW (19.8 mA).
 
 ==================================
 7  Configuration and the L1 side
@@ -397,23 +401,18 @@ transfer, and the block drives its own ready from a register.
 8  Open items
 ==================
 
-Sign-off passes at both levels of the base revision in release run R6
-(commit fcecf4e): ``SIGNOFF PASS vtu_lane`` with 28 checks and ``SIGNOFF
-PASS vtu`` with 29. The block is not signed off as a whole, because one of
-the project's own checks fails. The open items are listed below, each with
-the run behind it.
+The base revision is signed off by release run R7 (commit 1b5d569):
+``SIGNOFF PASS vtu_lane`` with 28 checks, ``SIGNOFF PASS vtu`` with 29, and
+every own check of ``make signoff`` passed, flat timing among them. The
+open items are listed below, each with the run behind it.
 
-* Flat timing, with the lanes' netlists in place of their views, misses
-  hold at the fast corner by up to 7.84 ps at 88 input port registers
-  (``u_ray_port`` and the fill channel) in R6. It counts the inputs'
-  minimum delay of 0 from the block's mean clock arrival, lanes included,
-  which lies 52.1 ps before the top's own mean that sign-off and the
-  timing views use. An integrator who drives the inputs from a clock that
-  arrives with the block's mean over all registers should allow 10 ps of
-  extra hold at those inputs until this is fixed.
-* The final revision's lane passed every check of a ``--release`` run but
-  the record, which holds no early-exit figure yet (RF2); its top has had
-  no whole run. The base lane's ``--release`` run passed (after R6).
+* The final revision passed a whole sign-off run at both levels (final
+  lane FL1, 29 checks; final top FT3, 30 checks; commit 1b5d569) and the
+  own checks, and its hand-off views were written, but not in one clean
+  ``make signoff-final``. Its figures are in the README's table.
+* No ``--release`` run was made of the base top or of the final revision
+  after their records were written. The base lane's ``--release`` run
+  passed after R6, on the layout that R7 rebuilt.
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the
@@ -421,6 +420,3 @@ the run behind it.
   levels and the early-exit figure, section 9).
 * Every timing figure through an SRAM is an estimate from its typical-only
   view, and the SRAMs have no layout.
-* The final revision's lane passed every check of a whole run but the
-  early-exit goal in RF1 (commit 076f687). Its hand-off views were not
-  written, since the final top has no whole run.

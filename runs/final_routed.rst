@@ -206,3 +206,66 @@ top    +13.22 ps, +11.47 ps, 128,401   +13.22 ps, +11.47 ps, 128,401
   every instance, which took most of an hour on the routed top.
 * The lanes' power from the final workload, which the top's IR analysis
   needs, was not produced.
+
+8  Runs at commit 1b5d569
+-------------------------
+
+The items of section 7 were those of FL1 and FT1 at commit 240d602. The
+base's port hold stage (Physical flow, section 10) runs on the final top
+too, so ``make final-route`` at commit 1b5d569 rebuilt FL1 to the last
+digit and laid out the top again as FT3, on FL1's routed views. In FT3 the
+top's and the block's mean register arrivals at FF are 296.79 and 287.80 ps,
+and the port hold stage, with its margin of 18.99 ps, added 858 buffers
+(123,567 cells). FT3 ends at 125,640 cells, with setup +15.28 ps and hold +11.93 ps in the flow, no router
+violation and no global route overflow. The pin comparison P2 found 0 pins
+moved at both levels (lane 794 and top 828 signal pins), and ``make
+final-frozen-check`` found ``flow/final`` equal to the base T36's routed
+layouts.
+
+The own checks ran on FL1 and FT3 as ``make final-flow-...`` targets at 3
+threads, beside the base's release run R7, and all passed, as listed below.
+
+==========================  =================================================================
+Target                      Result
+==========================  =================================================================
+final-flow-check            both levels met; lane utilization 61.9% open
+                            (``final_lane_utilization``)
+final-flow-check-routed     both levels: all targets met
+final-flow-equiv-lane       equivalent in 21 s
+final-flow-equiv-top        equivalent in 25 s
+final-flow-flat-timing      func SS setup +5.10 ps, hold +19.85 ps; func FF hold +10.22 ps;
+                            shift met
+final-flow-clock-figures    written for both levels and corners
+final-flow-scan-shift-lane  4 chains, 4 pass
+final-flow-scan-shift-top   36 chains, 36 pass
+final-flow-fourstate        pass, and 8 random starts pass
+final-early-exit            12 runs, 5 cycles (limit 7); drains at L + 5 at the latest
+==========================  =================================================================
+
+The whole ``--record`` run of the final lane (``make signoff-final-lane``,
+6 jobs, 38 minutes) gave::
+
+    SIGNOFF PASS vtu_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +22.7 ps, hold +10.1 ps, 58.36 mW, IR drop 0.615%, mutants
+29 of 30 and 18 of 20, coverage 99.5% of lines and 98.9% of branches, and
+``bench_early_exit_cycles`` = 5, which ``runs/signoff.csv`` now records. An
+earlier start of that run, beside R7's lane run, was ended by the machine's
+memory guard in its power check.
+
+The whole ``--record`` run of the final top (``make signoff-final-top``,
+10 jobs, 67 minutes, 4,000 s of them in drc) followed on FT3 and gave::
+
+    SIGNOFF PASS vtu_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +9.8 ps at func SS, hold +11.5 ps at func FF, the port
+registers within 26.7 ps of the mean, IR drop 0.743% on VDD and 0.808% on
+VSS with the lanes at 8 x 58.363 mW (466.91 mW), 480.89 mW in all,
+mutants 27 of 30 and 20 of 20, coverage 99.7% and 99.4%, frozen passed
+against T36, no drc marker judged and no router violation. After it ``make
+final-flow-vt-share`` (lane 5.4%, top 7.3%, block 5.7% SLVT), ``make
+final-flow-ir-sum`` (1.358% VDD, 1.372% VSS) and ``make
+final-flow-handoff`` passed. Neither final level has had a ``--release``
+run since its record was written: the final lane's first start was ended by
+the memory guard three minutes in, while the final top's run built its
+benches.

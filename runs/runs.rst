@@ -111,6 +111,10 @@ T34  top    clock tree  -19.83    -145.24     -3.65      --        --   119,915,
 T34  top    global rt.  -154.64   -6,127.17   -7.81      0         --   129,281, 79.9%     in every repair
 T34  top    repair      +5.22     0           +3.66      --        0    131,963, 80.0%
 T35  top    repair      +12.98    0           +2.21      --        0    133,611, 80.0%     margin in the routed repair
+T36  top    port hold   +179.15   0           +4.02      --        0    130,606, 79.9%     FF only, 1,633 buffers, 1b5d569
+T36  top    repair      +16.99    0           +11.19     --        0    132,771, 80.0%     flat timing passes
+FT3  top    port hold   +184.49   0           +7.51      --        0    123,567, 79.8%     final revision, as T36
+FT3  top    repair      +15.28    0           +11.93     --        0    125,640, 79.8%     final lane FL1
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization

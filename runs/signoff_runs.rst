@@ -6,7 +6,8 @@ their verdicts and the checks that failed. A whole run takes all checks of a
 level; the routed runs take the checks that CI takes on a routed level
 (placement, macros, grid, routing, constrained, sdc, exceptions and slack).
 The whole runs used 4 threads (3 for the top) up to R5, and 8 for the lane and 10
-for the top in R6; the others used 3 or 4.
+for the top in R6 and R7; the others used 3 or 4, and 6 for the final lane's
+runs.
 
 ========  ============  ==============  =======================  ==============================================
 Run       Layout        Checks          Verdict                  Failed
@@ -61,6 +62,17 @@ lane RF2  FL1, 628734f  design, bench,  design and bench PASS    goals: early ex
 lane R6   L12, f53ec49  whole,          PASS, 29 passed          none
                         ``--release``
 lane RF2  FL1, f53ec49  whole,          FAIL, 29 passed          record (no recorded early-exit figure)
+                        ``--release``
+top T36   T36, 0aa82f9  slack,          PASS, 2 passed           none (clocks stopped unfinished)
+          working copy  electrical,
+                        clocks
+lane R7   L12, 1b5d569  whole           PASS, 28 passed          none
+top R7    T36, 1b5d569  whole           PASS, 29 passed          none
+lane FL1  FL1, 1b5d569  whole,          PASS, 29 passed          none (early exit 5 cycles recorded)
+                        ``--record``
+top FT3   FT3, 1b5d569  whole,          PASS, 30 passed          none
+                        ``--record``
+lane FL1  FL1, 891c3c1  whole,          stopped at 3 minutes     ended by the memory guard
                         ``--release``
 ========  ============  ==============  =======================  ==============================================
 
@@ -592,8 +604,127 @@ of ``signoff/pending``. RF2's layout at that commit was stopped at the
 final top's placement, to leave the cores to the base top's drc. The final
 top had no whole run.
 
-10. Not run
------------
+10. Flat timing, third fix (T36)
+--------------------------------
+
+The third fix reads the cause where the flat check reads it. The input
+paths fail there because the port budgets count from the mean register
+arrival, and timed flat the mean is taken over the lanes' registers too.
+The flow measures both means and repairs the difference alone, at the
+fast corner alone.
+
+A new stage of the top, ``top-hold`` (``tools/hooks/port_hold.tcl``), runs
+between detailed routing and the repair of the routed design, in a session
+that loads only the fast corner's libraries and the lane's fast view. It
+extracts the routed top, writes its netlist and parasitics, and times them
+flat with the routed lane's by ``scripts/flat_timing.tcl``, which now
+prints the mean register arrival. Every input but the clock and
+``scan_en`` then gets a minimum delay lowered by the difference of the two
+means plus ``HOLD_SLACK_MARGIN`` (10 ps), and hold is repaired to zero with
+every existing cell held (dont-touch), so that only buffers are added. The
+repair of the routed design follows with both corners and mends the slow
+corner's setup. The runs that led there, each on the base's layout of
+T33 (commit 0aa82f9 and its working copy), are listed below.
+
+=====================================================  ==============  ======================  ========================
+Stage as tried                                         Flow (ps)       Flat timing (ps)        Sign-off ``--only``
+=====================================================  ==============  ======================  ========================
+after the routed repair, fixed margin 50 ps            -90.16 / +11.19 SS setup -81.90         setup -86.7 ps
+after the routed repair, margin of the two means       -39.81 / +11.19 SS -39.81, FF +11.19    setup -28.8 ps
+(23.57 ps), hold margin 10 ps
+as above, repair aimed at 0 with the margin added      -39.80 / +11.19 not run                 not run
+as above, cells held (dont-touch)                      -13.54 / +11.19 not run                 not run
+before the routed repair (T36, commit 1b5d569)         +16.99 / +11.19 SS +11.37, FF +11.19,   slack and electrical
+                                                                       shift pass              PASS
+=====================================================  ==============  ======================  ========================
+
+The fixed margin of T34 and T35 (50 ps) is far more than the flat view
+needs: measured in the fast corner's own session the two means are 350.24
+and 326.68 ps apart by 23.56 ps, not the 52.1 ps between the reports'
+reference pins of R6, and the padding then cost 105 ps of setup at SS.
+Without held cells the hold repair also sized down a buffer that a slow
+path between registers shares with an input path (``rebuffer7935``, BUFx5
+SLVT to BUFx2 LVT), and the slow corner lost 55 ps on
+``u_dispatch.g_column[3].column_q[87]``. With the cells held it still
+padded a few paths between registers, since the repair buffers a shared
+net, and the routed repair that now follows mends those. T36 added 1,633
+buffers in the stage (130,606 cells) and ends at 132,771 cells, 1,270 more
+than T33. The four flat sessions of ``make flat-timing`` on T36::
+
+    == func slow (35 s)
+    note  mean register arrival 523.21 ps
+    slack  setup  worst     11.37 ps  total        0.00 ps       0 endpoints failing
+    slack  hold   worst     23.03 ps  total        0.00 ps       0 endpoints failing
+    == func fast (36 s)
+    note  mean register arrival 326.68 ps
+    slack  setup  worst    165.81 ps  total        0.00 ps       0 endpoints failing
+    slack  hold   worst     11.19 ps  total        0.00 ps       0 endpoints failing
+
+The shift mode passed at both corners as well (hold +23.03 and +11.19 ps).
+``signoff run signoff/vtu.toml --only slack,clocks,electrical`` on T36 passed
+slack (36 of 36 items) and electrical (13 of 13); its clocks check was
+stopped unfinished after 35 minutes to free the cores for release run R7,
+which judges it.
+
+11. Release run R7
+------------------
+
+R7 is ``make signoff`` on a clean clone of commit 1b5d569 at 8 threads,
+the first release run with the port hold stage. It rebuilt the lane of L12
+and the top of T36, with routed DEFs equal by MD5 sum to those of the
+working tree's builds (lane 6a3ab18e..., top 1fd11d4a...), and gave::
+
+    SIGNOFF PASS vtu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vtu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: every step passed
+
+The lane's run took 31 minutes at 8 jobs, and its figures equal R6's
+(setup +30.8 ps, hold +11.4 ps, 57.44 mW). The top's run took 75 minutes at
+10 jobs, 4,604 s of them in drc (541 windows), and the whole of ``make
+signoff`` 1 hour 59 minutes from the clean clone, layout included. The
+top's figures against R6's are listed below.
+
+==========================  ==============  ==============
+Figure                      R6 (T33)        R7 (T36)
+==========================  ==============  ==============
+setup, func SS              +14.0 ps        +14.85 ps
+hold, func FF               +10.2 ps        +10.48 ps
+port registers' spread      --              31.7 ps (limit 41.7)
+IR drop VDD, VSS            0.705%, 0.548%  0.705%, 0.548%
+power, lanes included       475.92 mW       475.98 mW
+cell area                   18,634 um2      18,725 um2
+placed cells                --              125,562
+coverage, lines, branches   99.7%, 99.4%    99.7%, 99.4%
+mutants, all, control       27/30, 20/20    27/30, 20/20
+router violations, drc      0, 0            0, 0
+==========================  ==============  ==============
+
+The port hold stage added 1,270 cells to the top and cost no figure that
+sign-off judges. ``runs/signoff.csv`` now holds R7's record of both levels.
+
+The own checks of R7, each a step of ``make signoff``, gave the results
+below. All ran on R7's layouts in the same clone.
+
+==================  ==============================================================================
+Step                Result
+==================  ==============================================================================
+check-routed        both levels: all targets met
+equiv-lane          equivalent in 18 s
+equiv-top           equivalent in 22 s
+flat-timing         all met: func SS setup +11.37 ps, hold +23.03 ps; func FF hold +11.19 ps; shift
+                    likewise
+clock-figures       top registers 309.34 to 405.61 ps at FF, lanes' clock pins 124.64 to 156.67 ps
+vt-share            SLVT lane 5.4%, top 6.2%, block 5.5% (limit 32%)
+scan-shift-lane     4 chains, 4 pass
+scan-shift-top      36 chains, 36 pass
+fourstate           pass, and 8 random starts pass
+early-exit          12 runs, 3 cycles (15 with a bank conflict)
+ir-sum              VDD 1.320%, VSS 1.111% over both levels (limit 2.5%); lanes 462.12 mW
+handoff             both levels' views, limits, configuration and report in build/handoff
+==================  ==============================================================================
+
+12. Release runs
+----------------
 
 After R6, ``signoff run signoff/vtu_lane.toml --release`` in the same clone
 (moved forward to commit f53ec49, which holds R6's record; 8 jobs, beside
@@ -612,8 +743,14 @@ record::
     SIGNOFF FAIL vtu_lane_final (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 The record of the final lane was written by RF1's run, before the figure
-existed, so a ``--record`` run of the final lane must come before its
-release run. No whole run was made of the final top, and no ``--release``
-run of the base top. A fix of the input ports' hold against the block's
-mean clock arrival that keeps sign-off's setup has not been found
-(section 8).
+existed, so a ``--record`` run of the final lane had to come before its
+release run. That run was made at commit 1b5d569, and the final top's first
+whole run followed (Final revision layout, section 8)::
+
+    SIGNOFF PASS vtu_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vtu_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Both records are in ``runs/signoff.csv`` since commit afd6136. The final
+lane's ``--release`` run after them was ended by the machine's memory guard
+three minutes in, while the final top's run built its benches, and was not
+started again. The base top has had no ``--release`` run since R7's record.
