@@ -410,9 +410,9 @@ open items are listed below, each with the run behind it.
   lane FL1, 29 checks; final top FT3, 30 checks; commit 1b5d569) and the
   own checks, and its hand-off views were written, but not in one clean
   ``make signoff-final``. Its figures are in the README's table.
-* No ``--release`` run was made of the base top or of the final revision
-  after their records were written. The base lane's ``--release`` run
-  passed after R6, on the layout that R7 rebuilt.
+* The final top has had no ``--release`` run since its record was written.
+  The base lane, the base top and the final lane passed theirs (after R6,
+  commit 160336a, commit 4a9a517).
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the

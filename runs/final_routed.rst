@@ -265,7 +265,8 @@ mutants 27 of 30 and 20 of 20, coverage 99.7% and 99.4%, frozen passed
 against T36, no drc marker judged and no router violation. After it ``make
 final-flow-vt-share`` (lane 5.4%, top 7.3%, block 5.7% SLVT), ``make
 final-flow-ir-sum`` (1.358% VDD, 1.372% VSS) and ``make
-final-flow-handoff`` passed. Neither final level has had a ``--release``
-run since its record was written: the final lane's first start was ended by
-the memory guard three minutes in, while the final top's run built its
-benches.
+final-flow-handoff`` passed. The final lane's ``--release`` run then
+passed (``SIGNOFF PASS vtu_lane_final``, 30 checks, record 17 of 17, at
+commit 4a9a517), after a first start had been ended by the memory guard
+while the final top's run built its benches. The final top has had no
+``--release`` run.

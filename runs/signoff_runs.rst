@@ -74,6 +74,10 @@ top FT3   FT3, 1b5d569  whole,          PASS, 30 passed          none
                         ``--record``
 lane FL1  FL1, 891c3c1  whole,          stopped at 3 minutes     ended by the memory guard
                         ``--release``
+lane FL1  FL1, 4a9a517  whole,          PASS, 30 passed          none
+                        ``--release``
+top R7    T36, 160336a  whole,          PASS, 30 passed          none (record 16 of 16)
+                        ``--release``
 ========  ============  ==============  =======================  ==============================================
 
 1. Lane
@@ -751,6 +755,20 @@ whole run followed (Final revision layout, section 8)::
     SIGNOFF PASS vtu_final: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Both records are in ``runs/signoff.csv`` since commit afd6136. The final
-lane's ``--release`` run after them was ended by the machine's memory guard
-three minutes in, while the final top's run built its benches, and was not
-started again. The base top has had no ``--release`` run since R7's record.
+lane's first ``--release`` run after them was ended by the machine's memory
+guard three minutes in, while the final top's run built its benches. Started
+again at commit 4a9a517 (6 jobs, 37 minutes, beside the base top's
+``--release`` run), it passed with the record check at 17 of 17::
+
+    SIGNOFF PASS vtu_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base top's ``--release`` run on R7's layout, in R7's clone moved
+forward to commit 160336a (which holds R7's record; 10 jobs, 71 minutes),
+passed with the record check at 16 of 16::
+
+    SIGNOFF PASS vtu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The base lane's ``--release`` run after R6 stands for the lane, whose
+layout R7 rebuilt to the last digit and whose record R7 left unchanged. The
+final top has had no ``--release`` run.
+ The base top has had no ``--release`` run since R7's record.
