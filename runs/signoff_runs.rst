@@ -630,17 +630,17 @@ repair of the routed design follows with both corners and mends the slow
 corner's setup. The runs that led there, each on the base's layout of
 T33 (commit 0aa82f9 and its working copy), are listed below.
 
-=====================================================  ==============  ======================  ========================
-Stage as tried                                         Flow (ps)       Flat timing (ps)        Sign-off ``--only``
-=====================================================  ==============  ======================  ========================
-after the routed repair, fixed margin 50 ps            -90.16 / +11.19 SS setup -81.90         setup -86.7 ps
-after the routed repair, margin of the two means       -39.81 / +11.19 SS -39.81, FF +11.19    setup -28.8 ps
+=================================================  ================  ======================  ====================
+Stage as tried                                     Flow (ps)         Flat timing (ps)        Sign-off ``--only``
+=================================================  ================  ======================  ====================
+after the routed repair, fixed margin 50 ps        -90.16 / +11.19   SS setup -81.90         setup -86.7 ps
+after the routed repair, margin of the two means   -39.81 / +11.19   SS -39.81, FF +11.19    setup -28.8 ps
 (23.57 ps), hold margin 10 ps
-as above, repair aimed at 0 with the margin added      -39.80 / +11.19 not run                 not run
-as above, cells held (dont-touch)                      -13.54 / +11.19 not run                 not run
-before the routed repair (T36, commit 1b5d569)         +16.99 / +11.19 SS +11.37, FF +11.19,   slack and electrical
-                                                                       shift pass              PASS
-=====================================================  ==============  ======================  ========================
+as above, repair aimed at 0 with the margin added  -39.80 / +11.19   not run                 not run
+as above, cells held (dont-touch)                  -13.54 / +11.19   not run                 not run
+before the routed repair (T36, commit 1b5d569)     +16.99 / +11.19   SS +11.37, FF +11.19,   slack and electrical
+                                                                     shift pass              PASS
+=================================================  ================  ======================  ====================
 
 The fixed margin of T34 and T35 (50 ps) is far more than the flat view
 needs: measured in the fast corner's own session the two means are 350.24
@@ -771,4 +771,3 @@ passed with the record check at 16 of 16::
 The base lane's ``--release`` run after R6 stands for the lane, whose
 layout R7 rebuilt to the last digit and whose record R7 left unchanged. The
 final top has had no ``--release`` run.
- The base top has had no ``--release`` run since R7's record.
