@@ -222,10 +222,10 @@ named in the last column exists yet.
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | ID    | Failing case                                 | Severity | Fix                                          | Covered by                                               |
 +=======+==============================================+==========+==============================================+==========================================================+
-| F1    | A host sends 32 walked rays, then a kind 1   | medium   | Accepted. The Interface Specification states | Final bench, to be written with the final revision's     |
+| F1    | A host sends 40 walked rays, then a kind 1   | medium   | Accepted. The Interface Specification states | Final bench, to be written with the final revision's     |
 |       | packet, then more rays, and holds            |          | that the drain needs results to be taken,    | bench: a kind 1 packet behind 32 walked rays with        |
 |       | result_ready low until its batch is sent. At |          | that ray_ready can stay low for as long as   | result_ready held low. It checks that ray_ready stays    |
-|       | most 27 results can reach the merge stage,   |          | result_ready is low, and that result_ready   | low, that the drain ends once result_ready rises, and    |
+|       | most 33 results can be counted down,         |          | result_ready is low, and that result_ready   | low, that the drain ends once result_ready rises, and    |
 |       | so the drain never ends and ray_ready stays  |          | must never wait for ray_ready. No design     | every result against its own table.                      |
 |       | low. A host that waits for ray_ready before  |          | change can remove the wait without new lane  |                                                          |
 |       | it takes results deadlocks.                  |          | pins, because the top sees a ray's end only  |                                                          |

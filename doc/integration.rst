@@ -35,8 +35,9 @@ final     16-entry extinction table in every stepping pipe,         ``eco/final`
 ========  ========================================================  =========================
 
 The final revision changes no port name or width (Final revision RTL and
-model, section 1). It has been synthesized and simulated but not laid out,
-so only the base has views.
+model, section 1). It has been laid out inside the base's outlines (runs
+FL1 and FT3), and ``make signoff-final`` writes its views into
+``build/final/handoff`` as ``make handoff`` does for the base.
 
 1.2  Hand-off views
 -------------------
@@ -232,8 +233,8 @@ behave in reset as listed below.
 Ports                              Behaviour
 =================================  ===============================================
 ``ray_ready``, ``req_valid``,      low from the edge after the first that samples
-``result_valid``, ``fill_credit``  ``rst_n`` low, and for at least six cycles after
-                                   the first edge that samples it high
+``result_valid``, ``fill_credit``  ``rst_n`` low until the ports open after the
+                                   release (Interface Specification, section 7.2)
 ``fill_credit``                    then 8 pulses in 8 consecutive cycles
 ``scan_out``                       last flop of each chain, reached by no reset
 =================================  ===============================================
@@ -366,11 +367,11 @@ and the L1's fill latency. ``ray_ready`` stayed low for up to 3,134 cycles
 in the final revision's bench (Final revision bench, section 4.1), so tables
 are meant to be loaded between frames.
 
-The drain ends only while results are taken. The environment must keep
-``result_ready`` taking results while a kind 1 packet is in the block, and
-must never make ``result_ready`` wait for ``ray_ready``. With
-``result_ready`` low at most 27 results enter the result path, so a drain
-behind more walked rays stops until results are taken.
+The drain ends only while results are taken. ``result_ready`` may be held
+low for a finite time while a kind 1 packet is in the block, and must never
+wait for ``ray_ready``. With ``result_ready`` low at most 33 results enter
+the result path, so a drain behind more walked rays stops until results are
+taken.
 
 7.2  L1 side
 ------------

@@ -126,7 +126,9 @@ Bits        Field             Format
 Kind 1 (bits [271:16]) carries the extinction table of the final revision
 (section 2.9). In the base revision a kind 1 packet is accepted and
 discarded. Packets of kinds 2 to 255 are accepted and discarded in both
-revisions. A discarded packet changes no register.
+revisions. A discarded packet changes no register. A kind 0 packet right
+behind another waits until the first has passed setup, so back-to-back kind 0
+packets lower ``ray_ready`` for nearly the depth of setup.
 
 2.4  Brick request
 ------------------
@@ -160,7 +162,8 @@ return in any order, and a fill may have gaps between its beats.
 
 The fill channel has no ready. Once the reset has drained (section 7) the block
 pulses ``fill_credit`` in 8 consecutive cycles, which gives the L1 8 beats of
-credit. Afterwards it pulses ``fill_credit`` once for every beat received. The
+credit. Afterwards it pulses ``fill_credit`` once for every beat received, at
+the third rising edge after the one that takes the beat. The
 L1 sends a beat only while it holds a credit, so it never holds more than 8.
 A beat whose tag names a slot with no pending fill is dropped by its lane, and
 its credit is still returned.
@@ -186,6 +189,10 @@ the four x rows with {z[2:1], y[2:1]} = k, one 64-bit word each. Word j (bits
 64j + 63 to 64j) is the row with {z[0], y[0]} = j, and it holds voxel x in
 byte x. This order puts the four words of one beat in the four density banks.
 A voxel whose occupancy bit is 0 is never sampled, whatever its density byte.
+
+A volume's bricks may be rewritten in memory only while no ray that reads them
+is in flight. Rays after the next kind 0 packet or reset use the new
+contents, because both leave no brick lookup-valid.
 
 2.7  Result
 -----------
@@ -261,12 +268,13 @@ The wait also needs ``result_ready``. The block sees the end of a walked ray
 only as its result, and the result path inside the block holds just a few
 results per lane. While ``result_ready`` is low the drain can therefore stop
 short, and ``ray_ready`` then stays low for as long as ``result_ready``
-does. For example, with 32 walked rays ahead of the packet and
-``result_ready`` held low, at most 27 of their results can enter the result
+does. For example, with 40 walked rays ahead of the packet and
+``result_ready`` held low, at most 33 of their results can enter the result
 path, so the packet stays in setup until results are taken. The environment
-must keep taking results while a kind 1 packet is in the block, and must
-never make ``result_ready`` wait for ``ray_ready``. In the base revision the
-same dependency arises only once every lane holds eight rays.
+may hold ``result_ready`` low for a finite time while a kind 1 packet is in
+the block, and must never make ``result_ready`` wait for ``ray_ready``. In
+the base revision the same dependency arises only once every lane holds
+eight rays.
 
 =================
 3  Lane ports
@@ -308,8 +316,10 @@ It changes no port.
 -------------
 
 Every cycle with ``disp_valid`` high is one transfer, and the lane always takes
-it. The top never sends a ray to a lane that holds eight rays. A configuration
-broadcast goes to all eight lanes in the same cycle, in order with the rays.
+it. The top never sends a ray to a lane that holds eight rays. A lane holds a
+ray until its result is on ``res_valid``, and takes a new ray, or a kind 1
+broadcast once it holds none, from the next cycle. A configuration broadcast
+goes to all eight lanes in the same cycle, in order with the rays.
 
 ==========  ========  ============================================
 Bits        Field     Value
@@ -838,8 +848,9 @@ any order.
 |                                    | table. ray_ready falls once the port buffer is full and rises after    |
 |                                    | the packet has left setup. NaN and empty rays ahead are not waited     |
 |                                    | for. The drain ends only while results are taken at result_*, so       |
-|                                    | ray_ready can stay low for as long as result_ready is low, and         |
-|                                    | result_ready must never wait for ray_ready (section 2.9).              |
+|                                    | ray_ready can stay low for as long as result_ready is low.             |
+|                                    | result_ready may be held low for a finite time meanwhile, and must     |
+|                                    | never wait for ray_ready (section 2.9).                                |
 +------------------------------------+------------------------------------------------------------------------+
 | A kind 0 packet and a kind 1       | Each applies to the rays after it. A kind 0 ahead of a kind 1 is       |
 | packet back to back (final         | broadcast with no wait. A kind 0 behind a kind 1 leaves setup after    |
@@ -914,11 +925,11 @@ never read, because no slot is lookup-valid after reset.
 No port accepts a transfer while the logic behind it is in reset or the reset
 is draining. ``ray_ready``, ``req_valid``, ``result_valid`` and
 ``fill_credit`` are low from the rising edge after the first one that samples
-``rst_n`` low. They stay low for at least six cycles after the first rising
-edge that samples ``rst_n`` high, because the port registers hold the ports
-closed for seven cycles after the south reset register releases, and the lanes
-leave reset within that time. The
-8 fill credit pulses then follow (section 2.5). A ray offered in the first
+``rst_n`` low. ``ray_ready`` rises, and the first of the 8 fill credit
+pulses of section 2.5 comes, at the ninth rising edge after the first that
+samples ``rst_n`` high, because the port registers hold the ports closed for
+seven cycles after the south reset register releases, and the lanes leave
+reset within that time. A ray offered in the first
 cycle after ``rst_n`` rises waits until ``ray_ready`` is high. Inside the
 block, no ray, fill beat or ready pulse reaches a lane while it is in reset.
 

@@ -60,7 +60,13 @@ occupancy copy and one accumulator.
 Each pipe advances one cell per cycle, alternating between its two rays, so
 the block steps at most 16 cells per cycle at ``PIPES`` = 2 and 8 at
 ``PIPES`` = 1. The sustained workload must reach 12,000 steps per 1,000 cycles,
-with steps counted as in the Interface Specification, section 5.10.
+with steps counted as in the Interface Specification, section 5.10. It is 768
+rays along x (three in four in +x), with random y and z and small slopes,
+through a volume of 8 x 1 x 1 bricks whose cells hold densities 1 to 3 and in
+which 6 of each brick's 64 coarse sub-bricks are empty. Every brick is
+resident in every lane beforehand, from a first phase of 16 rays that is not
+measured, the exit threshold ends no ray early, and ``result_*`` and
+``req_*`` are never stalled.
 
 1.1  Measured unit sizes
 ------------------------
@@ -236,7 +242,9 @@ is therefore an estimate, and the constraints derate them by 10%.
 4.1  Ray setup and dispatch
 ---------------------------
 
-Setup accepts one packet per cycle from the ray channel. For a ray it decodes
+Setup accepts one packet per cycle from the ray channel, except that a kind 0
+packet right behind another kind 0 packet waits in setup's first stage until
+the one ahead has left setup. For a ray it decodes
 the FP32 fields, classifies NaN and empty rays, scales the direction, forms
 the three reciprocals from the seed table and one Newton step, converts the
 origin and the interval to fixed point, clips the interval to the volume box
@@ -760,8 +768,8 @@ does not advance, and the ray port's ready falls once its buffer is full.
 The counts fall only as lane results reach the merge stage, so the drain
 needs the result channel to keep taking results. While ``result_ready`` is
 low, each lane can send three results against its credits, and the collector
-can free three more queue entries against the result port's credits, so at
-most 27 results are counted down. A drain behind more walked rays stops
+can take nine more, six into its stages and three into the result port, so
+at most 33 results are counted down. A drain behind more walked rays stops
 until results are taken, and ``ray_ready`` stays low meanwhile. No change
 inside the block can remove this, because the top sees a ray's end only as
 its result. The Interface Specification, section 2.9, therefore forbids an
