@@ -495,8 +495,8 @@ ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
 ci: ci-function check ci-early ci-routed
 
 ci-function:
-	$(SIGNOFF) run signoff/vtu_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lane_function
-	$(SIGNOFF) run signoff/vtu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/vtu_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/lane_function
+	$(SIGNOFF) run signoff/vtu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/top_function
 	$(PYTHON) model/check_walk.py
 	$(MAKE) --no-print-directory early-exit
 

@@ -100,11 +100,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ---------------------------------------------------------------- coverage
 
 [[coverage.exclude]]
-module = "vtu_ray_table"
-text   = ["default: life[i] <= LIFE_DONE;"]
-reason = "the entry unit gives a lookup outcome of done only for a cell outside the ray's volume, and no ray reaches a lookup there because the pipes and the entry jump end a ray at the volume face first"
-
-[[coverage.exclude]]
 module = "vtu_step_pipe"
 text   = ["return sum[TIME_W] ? TIME_NEVER : sum[TIME_W-1:0];"]
 reason = "no boundary time sum reaches 2^28: t_exit is at most 2^21 (512 cells at a major-axis delta of at most 2^12), a live axis starts below 2^25 and moves only while the ray is before t_exit, each delta is below 2^25, and a dead axis adds 0"
