@@ -402,10 +402,17 @@ transfer, and the block drives its own ready from a register.
 8  Open items
 ==================
 
-The base revision is signed off by release run R7 (commit 1b5d569):
+The base revision passed sign-off in release run R7 (commit 1b5d569):
 ``SIGNOFF PASS vtu_lane`` with 28 checks, ``SIGNOFF PASS vtu`` with 29, and
 every own check of ``make signoff`` passed, flat timing among them. The
 open items are listed below, each with the run behind it.
+
+* In both revisions the four port controls of the reset table in section 4
+  can still be high in the cycle after the first rising edge that samples
+  ``rst_n`` low, so one transfer can complete at the next edge. Not yet
+  mended.
+* The hand-off SDC of section 1.2 sources the sign-off tool's helper by an
+  absolute path. Not yet mended.
 
 * The final revision passed a whole sign-off run at both levels (final
   lane FL1, 29 checks; final top FT3, 30 checks; commit 1b5d569) and the
