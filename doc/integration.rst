@@ -200,8 +200,10 @@ An input may reach its pin up to the budget after the clock edge at the
 block's registers. For an output, the budget is the time that the path
 outside takes from the pin to the next such edge. Every input goes to a
 register in the south strip with at most its handshake's enable before it,
-and every output comes straight from a register. Each lane port takes half
-the period outside the lane, and the top takes the other half.
+and every output comes straight from a register. ``rst_n`` also reaches
+the reset of the ports' ready, valid and credit registers through one gate.
+Each lane port takes half the period outside the lane, and the top takes
+the other half.
 
 Before the clock tree is built the budgets count from the ideal clock edge.
 After it the SDC is read again with ``clock_tree_built`` set to 1, and
@@ -232,9 +234,9 @@ behave in reset as listed below.
 =================================  ===============================================
 Ports                              Behaviour
 =================================  ===============================================
-``ray_ready``, ``req_valid``,      low from the edge after the first that samples
-``result_valid``, ``fill_credit``  ``rst_n`` low until the ports open after the
-                                   release (Interface Specification, section 7.2)
+``ray_ready``, ``req_valid``,      low in the cycle after the first edge that
+``result_valid``, ``fill_credit``  samples ``rst_n`` low, until the ports open after
+                                   the release (Interface Specification, section 7.2)
 ``fill_credit``                    then 8 pulses in 8 consecutive cycles
 ``scan_out``                       last flop of each chain, reached by no reset
 =================================  ===============================================
@@ -243,7 +245,7 @@ No port takes a transfer while the logic behind it is in reset or the
 reset drains. A reset empties every queue, ray context and slot, and rays in
 flight give no result. In the final revision every table returns to the
 identity, and a kind 1 packet that a reset meets is lost. The four-state
-runs of the RTL and the netlists held the four controls at 0 from the second
+runs of the RTL and the netlists held the four controls at 0 from the first
 edge of a reset of 16 cycles until six cycles after it (Scan shift and
 four-state simulation, section 4).
 

@@ -924,14 +924,17 @@ never read, because no slot is lookup-valid after reset.
 
 No port accepts a transfer while the logic behind it is in reset or the reset
 is draining. ``ray_ready``, ``req_valid``, ``result_valid`` and
-``fill_credit`` are low from the rising edge after the first one that samples
-``rst_n`` low. ``ray_ready`` rises, and the first of the 8 fill credit
-pulses of section 2.5 comes, at the ninth rising edge after the first that
-samples ``rst_n`` high, because the port registers hold the ports closed for
-seven cycles after the south reset register releases, and the lanes leave
-reset within that time. A ray offered in the first
-cycle after ``rst_n`` rises waits until ``ray_ready`` is high. Inside the
-block, no ray, fill beat or ready pulse reaches a lane while it is in reset.
+``fill_credit`` are low in the cycle after the first rising edge that samples
+``rst_n`` low, and stay low until the ports open after the release. A
+transfer at that first edge is the last of normal operation, and what it
+carries is lost with the rays in flight. ``ray_ready`` rises, and the first
+of the 8 fill credit pulses of section 2.5 comes, at the ninth rising edge
+after the first that samples ``rst_n`` high, because the port registers
+hold the ports closed for seven cycles after the south reset register
+releases, and the lanes leave reset within that time. A ray offered in the
+first cycle after ``rst_n`` rises waits until ``ray_ready`` is high. Inside
+the block, no ray, fill beat or ready pulse reaches a lane while it is in
+reset.
 
 7.3  L1 side
 ------------

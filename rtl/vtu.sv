@@ -37,10 +37,11 @@ module vtu
 
   // The port register sits at the south edge, then one stage in the trunk,
   // one at the spine centre and one per side before the lanes. The port
-  // registers reset from the south stage, so the ports close on the second
-  // edge of a reset, and stay closed for RESET_DRAIN cycles after it, which
-  // covers the spine stages and the lanes' own reset register. The rest of
-  // the top's logic resets from the trunk stage.
+  // registers reset from the south stage, and their ready, valid and credit
+  // registers from rst_n as well, so the ports close at the first edge that
+  // samples rst_n low. They stay closed for RESET_DRAIN cycles after the
+  // release, which covers the spine stages and the lanes' own reset
+  // register. The rest of the top's logic resets from the trunk stage.
   logic rst_port_q;
   logic rst_trunk_q;
   logic rst_centre_q;
@@ -90,8 +91,9 @@ module vtu
     end
   end
 
-  // The credit register sees the south reset stage directly, so that no
-  // credit leaves in the second cycle of a reset.
+  // The credit register sees the south reset stage directly, and the pin
+  // inside the fetch unit, so that no credit leaves in the cycle after the
+  // first edge of a reset.
   logic credits_open;
 
   assign credits_open = drained && rst_port_q;
@@ -111,6 +113,7 @@ module vtu
   ) u_ray_port (
     .clk       (clk),
     .rst_n     (rst_port_q),
+    .pin_rst_n (rst_n),
     .scan_en   (scan_en),
     .enable    (drained),
     .in_valid  (ray_valid),
@@ -130,6 +133,7 @@ module vtu
   ) u_req_port (
     .clk       (clk),
     .rst_n     (rst_port_q),
+    .pin_rst_n (rst_n),
     .scan_en   (scan_en),
     .enable    (drained),
     .in_valid  (fetch_valid),
@@ -149,6 +153,7 @@ module vtu
   ) u_result_port (
     .clk       (clk),
     .rst_n     (rst_port_q),
+    .pin_rst_n (rst_n),
     .scan_en   (scan_en),
     .enable    (drained),
     .in_valid  (collect_valid),
@@ -246,6 +251,7 @@ module vtu
   vtu_brick_fetch u_fetch (
     .clk              (clk),
     .rst_n            (rst_trunk_q),
+    .pin_rst_n        (rst_n),
     .scan_en          (scan_en),
     .drained          (credits_open),
     .lane_req_valid   (lane_req_valid),

@@ -7,6 +7,7 @@ module vtu_brick_fetch
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           pin_rst_n,
   input  logic                           scan_en,
   input  logic                           drained,
 
@@ -196,13 +197,15 @@ module vtu_brick_fetch
 
   assign pay = drained && (owed != '0);
 
+  // The reset pin holds the credit back from the first edge of a reset. The
+  // count it leaves owed is reset two edges later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed     <= 4'(FILL_CREDITS);
       credit_q <= 1'b0;
     end else begin
       owed     <= owed - 4'(pay) + 4'(fill_valid);
-      credit_q <= pay;
+      credit_q <= pay && pin_rst_n;
     end
   end
 

@@ -8,6 +8,7 @@ module vtu_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pin_rst_n,
   input  logic             scan_en,
   input  logic             enable,
 
@@ -76,15 +77,23 @@ module vtu_skid_buffer #(
     assign count_next = count + 2'(taken) - 2'(out_take);
     assign read_next  = !out_take ? read_ptr : (read_ptr == 2'd2) ? 2'd0 : read_ptr + 2'd1;
 
+    // The ready register also resets from the reset pin, one edge ahead of
+    // rst_n, so that no transfer completes after the first edge of a reset.
+    always_ff @(posedge clk) begin
+      if (!rst_n || !pin_rst_n) begin
+        in_ready_q <= 1'b0;
+      end else begin
+        in_ready_q <= enable && (3'(count_next) + 3'(in_ready_q) <= 3'd2);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        in_ready_q <= 1'b0;
         pin_open_q <= 1'b0;
         count      <= '0;
         write_ptr  <= '0;
         read_ptr   <= '0;
       end else begin
-        in_ready_q <= enable && (3'(count_next) + 3'(in_ready_q) <= 3'd2);
         pin_open_q <= in_ready_q;
         count      <= count_next;
         read_ptr   <= read_next;
@@ -207,15 +216,23 @@ module vtu_skid_buffer #(
     assign read_stalled    = read_ptr ^ load_stalled;
     assign out_hold        = out_valid_q && !out_ready;
 
+    // The valid register also resets from the reset pin, as the input
+    // side's ready does.
+    always_ff @(posedge clk) begin
+      if (!rst_n || !pin_rst_n) begin
+        out_valid_q <= 1'b0;
+      end else begin
+        out_valid_q <= out_ready ? load_ready : valid_stalled;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        out_valid_q <= 1'b0;
         freed_q     <= 1'b0;
         waiting     <= '0;
         write_ptr   <= 1'b0;
         read_ptr    <= 1'b0;
       end else begin
-        out_valid_q <= out_ready ? load_ready : valid_stalled;
         freed_q     <= out_ready && out_valid_q;
         waiting     <= out_ready ? waiting_ready : waiting_stalled;
         if (in_take) begin

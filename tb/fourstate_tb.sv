@@ -13,7 +13,7 @@ module fourstate_tb;
   localparam int      LIMIT       = 4000;
   localparam int      BEATS       = 18;
   localparam int      CREDITS     = 8;
-  localparam int      FIRST_CLOSE = 2;
+  localparam int      FIRST_CLOSE = 1;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -258,7 +258,7 @@ module fourstate_tb;
   // Checks
   // ==========================================================================
 
-  // From the second edge of the reset until six cycles after it ends, the
+  // From the first edge of the reset until six cycles after it ends, the
   // four port controls are low. After the reset every control output is 0
   // or 1 in every cycle.
   int closed_errors;

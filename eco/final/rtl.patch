@@ -1,7 +1,7 @@
 diff -ruN a/rtl/vtu.sv b/rtl/vtu.sv
 --- a/rtl/vtu.sv
 +++ b/rtl/vtu.sv
-@@ -186,31 +186,35 @@
+@@ -191,31 +191,35 @@
    // The collector's retire queue, whose entries setup counts
    localparam int RETIRE_DEPTH = 4;
  
@@ -58,7 +58,7 @@ diff -ruN a/rtl/vtu.sv b/rtl/vtu.sv
    );
  
    logic [LANES-1:0]               lane_disp_valid;
-@@ -220,15 +224,17 @@
+@@ -225,15 +229,17 @@
    logic [LANES-1:0]               lane_res_ready;
  
    vtu_dispatch u_dispatch (
