@@ -1,5 +1,5 @@
 # ============================================================================
-# timing.mk: flat timing and clock figures, run by laypnr
+# timing.mk: flat timing, clock figures, hand-off SDC, by laypnr
 # ============================================================================
 
 # Both targets only read layouts that the flow has made and never start a
@@ -86,3 +86,31 @@ clock-figures:
 	        { status=1; echo "FAIL  stopped, end of $$log:"; tail -3 $$log; }; \
 	done;) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off SDC
+# ----------------------------------------------------------------------------
+
+# handoff_sdc_check: SDC, netlist, level, corner, folder of the lane's views
+# The SDC is read alone with the level's netlist and the corner's Liberty.
+handoff_sdc_check = HANDOFF_SDC=$(1) HANDOFF_NETLIST=$(2) HANDOFF_LEVEL=$(3) HANDOFF_CORNER=$(4) \
+    HANDOFF_VIEWS=$(5) FLOW_HOME=$(FLOW_HOME) $(CHECK_LAYPNR) -exit $(ROOT)/scripts/check_handoff_sdc.tcl
+
+# Bad input
+# A copy of the top's SDC whose reference pin names no register must fail
+# the check. Any other end fails this target.
+HANDOFF_SDC_BAD := $(CHECKS)/handoff_sdc_bad
+
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad:
+	rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	sed 's|-reference_pin \[get_pins {\([^}]*\)/CLK}\]|-reference_pin [get_pins {\1_missing/CLK}]|' \
+	    $(HANDOFF)/vtu/vtu_func_slow.sdc > $(HANDOFF_SDC_BAD)/vtu_func_slow.sdc
+	! cmp -s $(HANDOFF)/vtu/vtu_func_slow.sdc $(HANDOFF_SDC_BAD)/vtu_func_slow.sdc \
+	    || { echo "handoff sdc: the bad copy equals the good one"; exit 1; }
+	$(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/vtu_func_slow.sdc,$(HANDOFF)/vtu/vtu.v,vtu,slow,$(HANDOFF)/vtu_lane) \
+	    > $(HANDOFF_SDC_BAD)/check.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|handoff)' $(HANDOFF_SDC_BAD)/check.log; \
+	test $$status -eq 1 && grep -q '^FAIL  reference pin .* is not in the netlist' $(HANDOFF_SDC_BAD)/check.log \
+	    || { echo "handoff sdc: a missing reference pin was not caught"; exit 1; }
+	echo "handoff sdc: the missing reference pin was caught"
