@@ -372,16 +372,29 @@ SIGNOFF_NAME_LANE ?= vtu_lane
 SIGNOFF_NAME_TOP  ?= vtu
 HANDOFF_MODES      = func shift
 
+HANDOFF_CORNERS    = slow typical fast
+HANDOFF_CHECKS    := $(BUILD)/checks/handoff_sdc
+
 # handoff_level: level folder, sign-off name, limits, SDC
-# The SDC reads its mode from SIGNOFF_MODE, so each mode's copy sets it first.
+# Each mode and corner gets an SDC of its own, whose port budgets count from
+# the register clock pin that sign-off took as the mean arrival there. Each
+# is read back alone with the level's netlist, and the lane's views at the
+# top, so the lane goes first.
 define handoff_level
-	for mode in $(HANDOFF_MODES); do \
-	    { echo "# $(notdir $(4)) in mode $$mode, written by make handoff"; echo "set SIGNOFF_MODE $$mode"; \
-	      cat $(ROOT)/$(4); } > $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
-	done
-	cp $(ROOT)/signoff/$(3) $(ROOT)/signoff/$(2).toml $(HANDOFF)/$(1)/
 	test -f $(SIGNOFF_REPORTS)/$(2)/report.json \
 	    || { echo "handoff: no sign-off report $(SIGNOFF_REPORTS)/$(2)/report.json"; exit 1; }
+	mkdir -p $(HANDOFF_CHECKS)
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        sdc=$(HANDOFF)/$(1)/$(1)_$${mode}_$${corner}.sdc; \
+	        log=$(HANDOFF_CHECKS)/$(1)_$${mode}_$${corner}.log; \
+	        cd $(ROOT) && $(PYTHON) scripts/handoff_sdc.py --sdc $(4) --signoff $(SIGNOFF_REPORTS)/$(2) \
+	            --mode $$mode --corner $$corner --out $$sdc || exit 1; \
+	        $(call handoff_sdc_check,$$sdc,$(HANDOFF)/$(1)/$(1).v,$(1),$$corner,$(HANDOFF)/vtu_lane) > $$log 2>&1 \
+	            || { grep '^FAIL' $$log; echo "handoff: $$sdc fails its check, see $$log"; exit 1; }; \
+	    done; \
+	done
+	cp $(ROOT)/signoff/$(3) $(ROOT)/signoff/$(2).toml $(HANDOFF)/$(1)/
 	cp $(SIGNOFF_REPORTS)/$(2)/report.json $(HANDOFF)/$(1)/$(2)_report.json
 endef
 
@@ -402,7 +415,6 @@ handoff: | $(if $(filter 6_final,$(LANE_ABSTRACT)),$(TOP)/stamps/final.$(TOP_FIN
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/vtu/vtu.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/vtu/vtu.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/vtu/vtu.spef
-	$(call handoff_level,vtu,$(SIGNOFF_NAME_TOP),vtu.limits.toml,$(TOP_SDC))
 	cp $(LANE_FINAL_VIEWS)/vtu_lane.lef $(LANE_FINAL_VIEWS)/vtu_lane.gds $(HANDOFF)/vtu_lane/
 	for corner in slow typical fast; do \
 	    sed 's/^library (vtu_lane)/library (vtu_lane_'$$corner')/' $(LANE_FINAL_VIEWS)/vtu_lane_$$corner.lib \
@@ -411,6 +423,7 @@ handoff: | $(if $(filter 6_final,$(LANE_ABSTRACT)),$(TOP)/stamps/final.$(TOP_FIN
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vtu_lane/vtu_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vtu_lane/vtu_lane.spef
 	$(call handoff_level,vtu_lane,$(SIGNOFF_NAME_LANE),vtu_lane.limits.toml,$(LANE_SDC))
+	$(call handoff_level,vtu,$(SIGNOFF_NAME_TOP),vtu.limits.toml,$(TOP_SDC))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # Pictures of the routed levels for the documents, reduced in width

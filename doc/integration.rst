@@ -55,7 +55,7 @@ Files (top, lane alike)             View                    Note
 ``vtu_slow.lib`` and so on          Liberty, SS, TT, FF     libraries ``vtu_slow`` and so on
 ``vtu.v``                           routed netlist          scan chains stitched
 ``vtu.spef``                        extracted parasitics    one extraction for all corners
-``vtu.sdc``                         constraints             both modes in one file
+``vtu_func_slow.sdc`` and so on     constraints             one for each mode and corner
 ==================================  ======================  ==================================
 
 The lane's files and libraries are named ``vtu_lane.gds``,
@@ -64,10 +64,14 @@ database with a propagated clock, so its arcs run from the ``clk`` pin and
 hold the level's own clock tree. The top's SPEF holds the lanes as blocks,
 so flat timing reads it with eight instances of the lane's.
 
-An SDC takes its mode from the Tcl or environment variable
-``SIGNOFF_MODE`` (``func`` by default, or ``shift``). It sources
-``at_mean_arrival`` (section 3.2) from the sign-off command's installation,
-so a timer that reads it needs that file as well.
+Each SDC holds one mode (``func`` or ``shift``) at one corner and reads no
+other file. Its port budgets count from the clock arrival at one register's
+clock pin, the one that sign-off took as the mean register arrival at that
+corner on the routed layout (section 3.2), so they are the budgets that
+sign-off checked. ``make handoff`` reads every file back alone with the
+level's netlist and the corner's Liberty, and fails if a file sources
+another, names a pin that the netlist lacks or leaves an endpoint
+unconstrained.
 
 The 48 SRAM macros (``fakeram_256x64`` and ``fakeram7_128x64``) have no
 layout in the kit. They stand in the GDS as empty cells, and their timing
