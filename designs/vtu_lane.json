@@ -55,9 +55,9 @@
       "+case=dr3,slots +seed=5 +fill_latency=200 +stray=20",
       "+case=dr4,dr7,limits,ties +seed=6",
       "+case=dr5,sizes,lanes,dr6 +stall=0 +probe=336,368,212,370,lanes:1x4,lanes:2x4,lanes:3x4,lanes:4x4,lanes:3x8",
-      "+case=dr6 +seed=7 +reset_beats=18",
+      "+case=dr6 +seed=7 +reset_beats=18 +reset_entry=2",
       "+case=dr6 +seed=8 +reset_at=3000",
-      "+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000",
+      "+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000 +reset_entry=2",
       "+case=dr10,leaks +seed=10 +fill_latency=40",
       "+case=evict,workload +stall=0"
     ],

@@ -48,22 +48,49 @@ Run  Plusargs                                                             Stalls
 ===  ===================================================================  ======  ==================================
 1    ``+case=random +seed=1``                                             25%
 2    ``+case=random +seed=2``                                             25%
-3    ``+case=config +seed=3``                                             25%
+3    ``+case=config,carries +seed=3``                                     25%
 4    ``+case=dr2,dr9,pending +seed=4 +fill_latency=100``                  25%
 5    ``+case=dr3,slots +seed=5 +fill_latency=200 +stray=20``              25%     stray fill beats between fills
 6    ``+case=dr4,dr7,limits,ties +seed=6``                                25%
 7    ``+case=dr5,sizes,lanes,dr6 +stall=0``                               none    back-to-back fills, probe rays
      ``+probe=336,368,212,370,lanes:1x4,lanes:2x4,lanes:3x4,``                    and rounds of lane probes
      ``lanes:4x4,lanes:3x8``
-8    ``+case=dr6 +seed=7 +reset_beats=18``                                25%     a reset after each of the 18
-                                                                                  beats of a fill, in turn
+8    ``+case=dr6 +seed=7 +reset_beats=18 +reset_entry=2``                 25%     a reset after each of the 18
+                                                                                  beats of a fill, in turn, then
+                                                                                  three reset entries
 9    ``+case=dr6 +seed=8 +reset_at=3000``                                 25%     a reset in mid-traffic
-10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000``                     25%     a gap after every fill beat,
-                                                                                  and a reset
+10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000 +reset_entry=2``      25%     a gap after every fill beat, a
+                                                                                  reset, then three reset entries
 11   ``+case=dr10,leaks +seed=10 +fill_latency=40``                       25%
 12   ``+case=evict,workload +stall=0``                                    none    eviction pressure in lane 0,
                                                                                   then the sustained workload
 ===  ===================================================================  ======  ==================================
+
+A reset entry tests the ports at the first edge of a reset, as the Interface
+Specification, section 7.2, gives it. With ``+reset_entry=N`` the bench
+applies N entries in traffic once the run's other resets are done, and one
+more with the block idle at the end of the last case. For an entry in traffic
+it holds req_ready and result_ready low until the ray port is open, a request
+and a result wait at their ports and a fill beat was taken two edges before
+the first edge of the reset, so that a credit pulse is owed in the cycle after
+that edge. It then drives rst_n low. In the cycle after the first edge that
+samples rst_n low, ray_ready, req_valid, result_valid and fill_credit must be
+low, and a NaN ray is offered from that cycle on. The ray must not be taken
+before the ninth edge after the first that samples rst_n high, must be taken
+at that edge, and must return its result. In every reset of every run the four
+controls must be low from the cycle after the first edge until six cycles
+after the release.
+
+Sign-off's design and bench checks (``--only design,bench``) were run at
+commit 6b6d762 with the reset entries and the runs above in place. Both
+passed at the top and for the lane's configuration, with 15 of 15 bench items
+each and 31.3 s and 31.7 s of simulation for the twelve runs. Runs 8 and 10
+applied all four entries in traffic and both entries with the block idle.
+The same bench on the RTL of commit 5103a39, whose port registers took the
+reset one edge later, failed 10 of the 12 runs at both levels, and only runs
+1 and 2 passed. In both entries in traffic of run 10 all four controls were
+high in the cycle after the first edge, and the ray offered in that cycle was
+taken at the next edge.
 
 The findings are listed below.
 

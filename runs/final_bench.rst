@@ -127,10 +127,10 @@ Run  Plusargs
 5    ``+case=dr3,slots,drain1 +seed=5 +fill_latency=200 +stray=20 +drain_exact=1``
 6    ``+case=dr4,dr7,limits,ties +seed=6``
 7    ``+case=dr5,sizes,lanes,kload,dr6 +stall=0 +probe=...`` (the base's probes)
-8    ``+case=dr6 +seed=7 +reset_beats=18``
+8    ``+case=dr6 +seed=7 +reset_beats=18 +reset_entry=2``
 9    ``+case=dr6,kreset +seed=8 +reset_at=3000 +reset_kind1=60,1,3,8,20,25,26,27,28,29,30,31
      +identity_rays=1:16``
-10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000``
+10   ``+case=dr8 +seed=9 +fill_gap=1 +reset_at=3000 +reset_entry=2``
 11   ``+case=dr10,leaks,f2occ +seed=10 +fill_latency=40 +occupancy_holds=1``
 12   ``+case=evict,workload,kwork +stall=0``
 ===  ============================================================================================
@@ -174,6 +174,9 @@ Run  Cycles  Early exit  Drains  Tables in     Tables after    Occupancy
 11   24,794  5           12      192           48              6
 12   18,913  none        0       0             48              0
 ===  ======  ==========  ======  ============  ==============  ==============
+
+Runs 8 and 10 were run in B1 to B3 without ``+reset_entry=2``, which they
+carry since (section 4.6).
 
 Every timed drain put the broadcast at the lanes in L + 5 and the new
 entries in every table in L + 7, unchanged through L + 6. The early-exit
@@ -257,6 +260,44 @@ ray held in S2 by an occupancy write, and on the base RTL (bench built with
 ``VTU_BASE_REVISION``, ``+retire_delay=4``) 1 did. No ray moved after its
 retire in either, and both passed.
 
+4.6  Reset entries
+.................
+
+Runs 8 and 10 carry the base bench's reset entries (Design Review Table,
+section 1), which the patch keeps. In a reset entry in traffic the bench
+holds req_ready and result_ready low until the ray port is open, a request
+and a result wait at their ports and a fill credit is owed, and then drives
+rst_n low. In the cycle after the first edge that samples rst_n low the four
+port controls must be low, and a NaN ray offered from that cycle on must be
+taken at the ninth edge after the first that samples rst_n high. The runs
+below were made at commit 6b6d762 with the reset entries and this patch in
+place, on copies written by ``make final-sources`` (copy key
+516e42c48e413be1 with the RTL of commit 6b6d762). Runs B4 and B5 are
+sign-off's design and bench checks, ``signoff run signoff/vtu_final.toml
+--only design,bench`` and the same with ``signoff/vtu_lane_final.toml``.
+Runs B6 and B7 are the same checks on a copy of commit 5103a39, whose port
+registers took the reset one edge later, with the same bench and patches.
+Runs B8 and B9 are ``make final-bench THREADS=4`` and ``make
+final-early-exit THREADS=4`` on the copy of B4.
+
+===  ================================================  ==============================================
+Run  What                                              Result
+===  ================================================  ==============================================
+B4   twelve runs, top, Verilator                       15 of 15 items pass, runs took 42.7 s
+B5   twelve runs, lane configuration, Verilator        15 of 15 items pass, runs took 42.0 s
+B6   B4 on the RTL of commit 5103a39                   4 of 15 items pass, runs 2 to 12 fail, FAIL
+B7   B5 on the RTL of commit 5103a39                   4 of 15 items pass, runs 2 to 12 fail, FAIL
+B8   twelve runs, simulator                            12 of 12 pass
+B9   twelve runs, probes, simulator                    12 of 12 pass, early exit 5 (limit 7)
+===  ================================================  ==============================================
+
+In B4 and B5 runs 8 and 10 applied two entries in traffic each and one with
+the block idle, and each entry ray was taken at the ninth edge and returned
+its result. In B6 and B7 every failing run met a reset whose cycle after the
+first edge showed ray_ready or another control high. In both entries in
+traffic of run 10 all four controls were high in that cycle, and the ray
+offered in it was taken at the next edge.
+
 5  Checks on bad inputs
 -----------------------
 
@@ -312,6 +353,12 @@ The following was not done, not checked or is weak.
   and the count depends on the seed. Only run 11 asks for one.
 * The twelve runs took 47 s in Verilator against the 40 s that sign-off
   asks for, which slows its gate-level and mutant runs. The base took 40 s.
+  They took 42.7 s in B4. The same check at commit 6b6d762 without the
+  reset entries took 39.4 s, and the base's runs took 31.3 s with them and
+  29.3 s without. The entries add 1,759 of the final runs' 211,137 cycles,
+  and the rest of the difference is the spread between runs on a loaded
+  machine. Run 1, the same in both, took 3.3 s in one and 4.3 s in the
+  other.
 * No bench drives the lane alone. The lane is tested in the top's bench,
   where the top sends a kind 1 broadcast only to empty lanes, and the lane
   monitor checks that.

@@ -25,6 +25,7 @@ module vtu_l1_model (
   input  int           newest_epoch,
   input  logic         order_known,
   input  int           order_restarts,
+  input  logic         hold_requests,
 
   output int           outstanding,
   output int           credit,
@@ -165,8 +166,9 @@ module vtu_l1_model (
   logic [7:0]   fill_tag_q;
   logic [255:0] fill_data_q;
 
-  // Nothing crosses either channel while the block is in reset.
-  assign req_ready  = req_ready_q & rst_n;
+  // Nothing crosses either channel while the block is in reset. The bench
+  // may also hold req_ready low, which leaves the random draws unchanged.
+  assign req_ready  = req_ready_q & rst_n & !hold_requests;
   assign fill_valid = fill_valid_q & rst_n;
   assign fill_tag   = fill_tag_q;
   assign fill_data  = fill_data_q;

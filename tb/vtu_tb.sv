@@ -226,11 +226,22 @@ module vtu_tb;
   localparam int STEP_FLOOR   = 12000;
   localparam int PROBE_SPREAD = 4;
 
-  // The port registers see rst_n through the south-edge flop, so the outputs
-  // can still show traffic in the first two cycles of a reset. They stay
-  // quiet for six more cycles after the release while the reset drains.
-  localparam int RESET_SETTLE = 2;
+  // A transfer at the first edge that samples rst_n low is still one of
+  // normal operation. From the cycle after that edge every port must be
+  // closed, and stays so for six more cycles after the release while the
+  // reset drains.
+  localparam int RESET_SETTLE = 1;
   localparam int RESET_DRAIN  = 6;
+
+  // Reset entries
+  // A hold of the request and result ports gives up after ENTRY_PATIENCE
+  // cycles. ENTRY_OPEN counts edges from the first that samples rst_n high
+  // to the first at which the ray port may take a transfer.
+  localparam int           ENTRY_PATIENCE = 256;
+  localparam int           ENTRY_OPEN     = 9;
+  localparam logic [255:0] ENTRY_RAY      = {32'h3f80_0000, 32'h0, 32'h0, 32'h0, 32'h3f80_0000,
+                                             32'h0, 32'h0, 32'h7fc0_0000};
+  localparam logic [95:0]  ENTRY_RESULT   = {32'h7fc0_0000, 32'h7f80_0000, 32'h3f80_0000};
 
   localparam logic [291:0] STIM_UNSET   = '1;
   localparam logic [127:0] EXPECT_UNSET = {4{32'hdead_0bad}};
@@ -299,6 +310,7 @@ module vtu_tb;
   int          l1_strays;
   int          order_restarts = 0;
   logic        order_known;
+  logic        request_hold = 1'b0;
 
   vtu_l1_model l1 (
     .clk            (clk),
@@ -318,6 +330,7 @@ module vtu_tb;
     .newest_epoch   (epoch_now),
     .order_known    (order_known),
     .order_restarts (order_restarts),
+    .hold_requests  (request_hold),
     .outstanding    (l1_outstanding),
     .credit         (l1_credit),
     .requests_total (l1_requests),
@@ -361,6 +374,7 @@ module vtu_tb;
   int     reset_at;
   int     reset_beats;
   int     resets_applied = 0;
+  int     reset_entry;
   int     fill_latency;
   int     stray;
   int     max_errors;
@@ -398,6 +412,7 @@ module vtu_tb;
   bit     reset_at_due = 0;
   bit     reset_beat_due = 0;
   bit     traffic_started = 0;
+  bit     fill_valid_before = 0;
   int     reset_count = 0;
   int     release_count = 0;
   longint last_progress = 0;
@@ -407,6 +422,19 @@ module vtu_tb;
   longint result_cycle [bit [31:0]];
   logic [31:0] random_driver;
   logic [31:0] random_monitor;
+
+  // reset entries
+  bit          entry_window     = 0;
+  bit          entry_holding    = 0;
+  bit          entry_due        = 0;
+  bit          entry_idle       = 0;
+  bit          entry_idle_done  = 0;
+  bit          result_hold      = 0;
+  int          entries_applied  = 0;
+  int          entry_holds_lost = 0;
+  longint      entry_hold_start = 0;
+  logic [31:0] entry_id;
+  string       entry_label;
 
   // allocation order
   bit     order_tracked = 0;
@@ -641,6 +669,7 @@ module vtu_tb;
   // a signal before the design has sampled it, so driving at the edge races.
   task automatic tick();
     @(posedge clk);
+    fill_valid_before = fill_valid_seen;
     ray_ready_seen  = ray_ready;
     fill_valid_seen = fill_valid;
     fill_beat_seen  = l1_beat;
@@ -651,7 +680,41 @@ module vtu_tb;
       reset_at_due = 1;
     if (resets_applied < reset_beats && fill_valid_seen && fill_beat_seen == resets_applied % FILL_BEATS)
       reset_beat_due = 1;
-    reset_due = reset_at_due || reset_beat_due;
+    watch_entry();
+    reset_due = reset_at_due || reset_beat_due || entry_due;
+  endtask
+
+  // A reset entry in traffic waits until the other resets of the run are
+  // applied. It holds req_ready and result_ready low from a fill beat on,
+  // and is due once the ray port is open, a request and a result wait at
+  // their ports and a beat was taken at the edge before the last. A credit
+  // pulse is then owed in the cycle after the first edge of the reset, for
+  // that beat or for an older one.
+  task automatic watch_entry();
+    if (!entry_window || !rst_n || entry_due || entries_applied >= reset_entry)
+      return;
+    if ((reset_at >= 0 && !reset_done) || resets_applied < reset_beats)
+      return;
+
+    if (!entry_holding) begin
+      if (fill_valid_seen && in_flight.size() != 0) begin
+        entry_holding    = 1;
+        entry_hold_start = cycle_seen;
+        request_hold     = 1'b1;
+        result_hold      = 1'b1;
+      end
+    end else if (ray_ready === 1'b1 && req_valid === 1'b1 && result_valid === 1'b1 && fill_valid_before) begin
+      entry_due = 1;
+    end else if (cycle_seen - entry_hold_start >= ENTRY_PATIENCE) begin
+      entry_holds_lost++;
+      release_holds();
+    end
+  endtask
+
+  task automatic release_holds();
+    entry_holding = 0;
+    request_hold  = 1'b0;
+    result_hold   = 1'b0;
   endtask
 
   task automatic drive_packet(int index);
@@ -884,13 +947,15 @@ module vtu_tb;
     end
 
     // packets and results
-    requests = l1_requests;
+    requests     = l1_requests;
+    entry_window = 1;
     send_packets(first, last, after_reset, interrupted, first_accept);
     if (interrupted)
       return;
     wait_results(interrupted);
     if (interrupted)
       return;
+    entry_window = 0;
 
     $display("cycle %0d: phase %0d done, %0d packets, %0d results, %0d cycles",
              cycle, phase, phase_packets[phase], phase_results[phase],
@@ -921,21 +986,80 @@ module vtu_tb;
   endtask
 
   task automatic hold_reset();
+    bit entry;
+
+    entry        = entry_due || entry_idle;
+    entry_label  = entry_idle ? "reset entry with the block idle" : $sformatf("reset entry %0d", entries_applied + 1);
+    entry_window = 0;
+    release_holds();
     rst_n = 1'b0;
     drive_idle();
     tick();
+    if (entry)
+      offer_entry();
     clear_tracking();
     if (reset_at_due)
       reset_done = 1;
     if (reset_beat_due)
       resets_applied++;
+    if (entry_due)
+      entries_applied++;
     reset_at_due   = 0;
     reset_beat_due = 0;
+    entry_due      = 0;
     reset_due      = 0;
     restart_order(1);
-    repeat (RESET_CYCLES - 1)
+    for (int k = 1; k < RESET_CYCLES; k++) begin
       tick();
+      if (entry && ray_ready_seen === 1'b1)
+        fail($sformatf("%s: the ray offered in the cycle after the first reset edge was taken at reset edge %0d",
+                       entry_label, k));
+    end
     rst_n = 1'b1;
+    if (entry)
+      take_entry();
+  endtask
+
+  // In the cycle after the first edge that samples rst_n low every port
+  // must be closed. A NaN ray is offered from that cycle on, because its
+  // result does not rest on the configuration that the reset clears.
+  task automatic offer_entry();
+    if (ray_ready !== 1'b0 || req_valid !== 1'b0 || result_valid !== 1'b0 || fill_credit !== 1'b0)
+      fail($sformatf("%s: ray_ready %b req_valid %b result_valid %b fill_credit %b in the cycle after the first edge that samples rst_n low, not all 0",
+                     entry_label, ray_ready, req_valid, result_valid, fill_credit));
+    entry_id           = fresh_id();
+    expected[entry_id] = {ENTRY_RESULT, entry_id};
+    ray_valid          = 1'b1;
+    ray_config         = 1'b0;
+    ray_data           = {entry_id, ENTRY_RAY};
+  endtask
+
+  // The ray stays offered until it is taken, which must be at the edge
+  // where ray_ready rises after the release, and its result must come back
+  // before the run goes on.
+  task automatic take_entry();
+    int edges;
+
+    edges = -1;
+    do begin
+      tick();
+      edges++;
+    end while (ray_ready_seen !== 1'b1);
+    if (edges < ENTRY_OPEN)
+      fail($sformatf("%s: ray taken %0d edges after the first that samples rst_n high, before the ports open %0d edges after it",
+                     entry_label, edges, ENTRY_OPEN));
+    else if (edges > ENTRY_OPEN)
+      fail($sformatf("%s: ray taken %0d edges after the first that samples rst_n high, not %0d edges after it when ray_ready rises",
+                     entry_label, edges, ENTRY_OPEN));
+    last_progress = cycle_seen;
+    note_ray(entry_id);
+    advance_oldest();
+    drive_idle();
+
+    while (in_flight.size() != 0)
+      tick();
+    $display("cycle %0d: %s, ray %h taken %0d edges after the release edge, result received",
+             cycle_seen, entry_label, entry_id, edges);
   endtask
 
   // ------------------------------------------------------------------ lane probe
@@ -1114,6 +1238,9 @@ module vtu_tb;
       if (interrupted) begin
         $display("cycle %0d: reset in phase %0d%s, %0d rays in flight dropped", cycle_seen, phase,
                  reset_beat_due ? $sformatf(" after fill beat %0d", fill_beat_seen) : "", in_flight.size());
+        if (entry_due)
+          $display("cycle %0d: reset entry %0d with the ray port open, a request and a result held at their ports and a fill credit due",
+                   cycle_seen, entries_applied + 1);
         hold_reset();
         after_reset = 1;
         if (phase + 1 < phases)
@@ -1128,6 +1255,17 @@ module vtu_tb;
         $display("cycle %0d: reset with the block idle", cycle_seen);
         hold_reset();
         after_reset = 1;
+      end else if (last_case && reset_entry > 0 && !entry_idle_done) begin
+        // reset entry with the block idle
+        if (ray_ready !== 1'b1)
+          fail($sformatf("reset entry with the block idle: ray_ready %b before the reset, not 1", ray_ready));
+        $display("cycle %0d: reset entry with the block idle", cycle_seen);
+        entry_idle      = 1;
+        entry_idle_done = 1;
+        hold_reset();
+        entry_idle = 0;
+        drain("reset entry with the block idle", interrupted);
+        return;
       end else begin
         return;
       end
@@ -1160,6 +1298,8 @@ module vtu_tb;
       reset_at = -1;
     if (!$value$plusargs("reset_beats=%d", reset_beats))
       reset_beats = 0;
+    if (!$value$plusargs("reset_entry=%d", reset_entry))
+      reset_entry = 0;
     if (!$value$plusargs("fill_latency=%d", fill_latency))
       fill_latency = 0;
     if (!$value$plusargs("stray=%d", stray))
@@ -1260,13 +1400,21 @@ module vtu_tb;
       fail($sformatf("reset at cycle %0d was never applied", reset_at));
     if (resets_applied < reset_beats)
       fail($sformatf("only %0d of %0d resets inside a fill were applied", resets_applied, reset_beats));
+    if (reset_entry > 0) begin
+      $display("%0d of %0d reset entries in traffic applied, %0d holds given up", entries_applied, reset_entry,
+               entry_holds_lost);
+      if (entries_applied < reset_entry)
+        fail($sformatf("only %0d of %0d reset entries in traffic were applied", entries_applied, reset_entry));
+      if (!entry_idle_done)
+        fail("the reset entry with the block idle was never applied");
+    end
     finish_run();
   end
 
   // ------------------------------------------------------------------ result monitor
   logic result_ready_q = 1'b0;
 
-  assign result_ready = result_ready_q & rst_n;
+  assign result_ready = result_ready_q & rst_n & !result_hold;
 
   task automatic check_result(logic [127:0] word);
     logic [31:0] id;
