@@ -373,6 +373,123 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts "cts: $balanced port register clock pins put behind a buffer"
 
+# Late gated clocks
+# A clock gate can feed port registers in two groups far apart, such as
+# pin registers split between the south strip and the spine. Its subtree
+# then crosses the trunk, where the trial route reads it up to 57 ps slower
+# than the tree's estimate, and every register behind it is late. A gate
+# with a port register beyond the limit and none early by more than half of
+# it is moved up the tree, across one buffer a round, while that brings its
+# port registers closer to the mean. A move that does not is undone.
+proc clock_gate_of {name} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return ""
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+proc gate_spread {names} {
+    set worst 0
+    foreach corner $::env(CORNERS) {
+        dict for {name offset} [port_offsets $names $corner] {
+            set worst [expr {max($worst, abs($offset))}]
+        }
+    }
+    return $worst
+}
+
+set gated_ports [dict create]
+foreach name $port_names {
+    set gate [clock_gate_of $name]
+    if {$gate ne ""} {
+        dict lappend gated_ports [$gate getName] $name
+    }
+}
+
+set moved_gates 0
+for {set round 1} {$round <= 3} {incr round} {
+    set moves {}
+    dict for {gate names} $gated_ports {
+        set lowest inf
+        set highest -inf
+        foreach corner $::env(CORNERS) {
+            dict for {name offset} [port_offsets $names $corner] {
+                set lowest  [expr {min($lowest, $offset)}]
+                set highest [expr {max($highest, $offset)}]
+            }
+        }
+        if {$highest <= $port_limit || $lowest <= -$port_limit / 2} {
+            continue
+        }
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        set tap [$clock_pin getNet]
+        set driver NULL
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set upper [$iterm getNet]
+            }
+        }
+        lappend moves [list $gate $names $tap $upper [expr {max(-$lowest, $highest)}]]
+    }
+    if {[llength $moves] == 0} {
+        break
+    }
+    foreach move $moves {
+        lassign $move gate names tap upper before
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        global_route -start_incremental
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set after [gate_spread $names]
+        if {$after < $before} {
+            incr moved_gates
+            puts [format "cts: round %d, clock gate %s moved from %s to %s, %d port registers within %.1f ps of the mean, %.1f before" \
+                $round $gate [$tap getName] [$upper getName] [llength $names] $after $before]
+        } else {
+            global_route -start_incremental
+            $clock_pin disconnect
+            $clock_pin connect $tap
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+            puts [format "cts: round %d, clock gate %s left on %s, %.1f ps from the mean on %s" \
+                $round $gate [$tap getName] $after [$upper getName]]
+            dict unset gated_ports $gate
+        }
+    }
+}
+puts "cts: $moved_gates clock gate moves up the tree"
+
 # Port register check
 # Judged on the trial global route, before the repairs, which leave the
 # tree alone.
