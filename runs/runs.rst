@@ -115,6 +115,16 @@ T36  top    port hold   +179.15   0           +4.02      --        0    130,606,
 T36  top    repair      +16.99    0           +11.19     --        0    132,771, 80.0%     flat timing passes
 FT3  top    port hold   +184.49   0           +7.51      --        0    123,567, 79.8%     final revision, as T36
 FT3  top    repair      +15.28    0           +11.93     --        0    125,640, 79.8%     final lane FL1
+T37  top    clock tree  stopped   --          --         --        --   --                 port mend: gate 59.6 ps late
+T37  top    clock tree  -74.38    -10,578.30  -33.80     --        --   121,768, 79.7%     gate moved up the tree
+T37  top    global rt.  -106.09   -1,415.94   -7.97      0         --   131,942, 80.1%
+T37  top    port hold   +157.42   0           +0.47      --        0    133,550, 80.1%     FF only
+T37  top    repair      +17.73    0           +10.10     --        0    135,847, 80.2%     e68c300, lane L12
+T38  top    clock tree  stopped   --          --         --        --   --                 port registers in the strip
+FT4  top    clock tree  -15.34    -15.34      +5.66      --        --   112,686, 79.4%     final revision, port mend
+FT4  top    global rt.  -85.03    -499.33     -11.87     0         --   122,498, 79.7%
+FT4  top    port hold   +165.32   0           +7.61      --        0    123,019, 79.8%
+FT4  top    repair      +12.61    0           +11.99     --        0    125,427, 79.8%     e68c300, final lane FL1
 ===  =====  ==========  ========  ==========  =========  ========  ===  =================  ================================
 
 Cells are the placed instances without taps and fill. The top's utilization
@@ -181,3 +191,12 @@ T34 and T35 were built in a working copy of commit fa4d325 with a hold
 margin of 50 ps at the top's inputs, read by the repairs only; T35's tree
 and global route stages equal T33's. Both are recorded in Sign-off runs,
 section 8, and neither change is in the flow.
+
+T37 and FT4 are the tops of both revisions after the port mend of commit
+a08bc4c, built with ``make route final-route`` at 8 threads against the
+lanes of L12 and FL1, which were built again and gave the same figures at
+every stage. T37's first tree stage stopped at its port register check, and
+the stage that moves a late clock gate up the tree (commit e68c300) let it
+pass; T38 tried a placement region for the port registers instead and
+stopped at the tree stage's trial route. Both are recorded in Top against
+the routed lane, section 10.

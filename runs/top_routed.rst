@@ -293,9 +293,76 @@ R4, the release run of this revision, was started on T29's tree before the
 trial route was written, and its layout is T29's. T31 has had a sign-off
 run of the clocks check only (section 10).
 
-10. Not done
+10. Late gated branch after the port mend (T37, T38)
+----------------------------------------------------
+
+The port mend of commit a08bc4c resets the ports' ready, valid and credit
+registers from ``rst_n`` as well, which moved the top's placement. T37's
+tree stage then stopped at its port register check::
+
+    cts: slow  port registers  767  from mean  -11.3 (fill_data_q\[131\]$_DFF_P_) to  +59.1 (u_ray_port.g_input_side.pin_data_q\[163\]$_DFF_P_) ps, limit +-36.7 ps
+    cts: fast  port registers  767  from mean  -11.7 (u_result_port.g_output_side.out_data_q\[95\]$_DFFE_PP_) to  +59.6 (u_ray_port.g_input_side.pin_data_q\[76\]$_DFF_P_) ps, limit +-36.7 ps
+
+A scratch script read the offsets of the port registers on the tree's
+estimate and on the trial route. All 289 ray pin registers, which one clock
+gate drives, lay +2.8 to +9.5 ps from the mean on the estimate and +39.8 to
++66.9 ps on the trial route. The placer had put 144 of them in the south
+strip at their pins and 143 in the spine, and the gate at (345.1, 84.5) um
+in the trunk between the two groups. The gate's subtree branched at its
+root into both groups, and the branch to the spine ran 139 um through the
+trunk before the buffers that spread it west along the spine. Its first
+stage took 93.7 ps on the trial route. The final revision's top FT4 has
+the same split (163 and 122), but its gate lies in the spine, and its port
+registers read -11.7 to +14.2 ps.
+
+Three mends were tried on T37's placement:
+
+* The tree builder's own copying of clock gates left the gate as it was,
+  with the same figures.
+* T38 held the 759 port registers in a placement region over the south
+  strip, as the plan draws them. The trial route at the tree stage then
+  overflowed (GRT-0116), as T20 had shown for registers under their pins
+  (section 5).
+* The tree stage now moves a clock gate with a port register beyond the
+  limit, and none early by more than half of it, up the tree across one
+  buffer a round, while that brings its port registers nearer the mean,
+  and undoes a move that does not (commit e68c300). On T37 it moved the ray
+  port's gate from ``clknet_leaf_4_clk`` to ``clknet_5_0__f_clk`` and then
+  to ``clknet_4_0__f_clk``, and the worst port register came to 43.3 and
+  then 33.6 ps from the mean.
+
+With the third mend the tree stage gave::
+
+    cts: slow  port registers  767  from mean  -29.2 (fill_data_q\[131\]$_DFF_P_) to  +30.6 (fill_data_q\[36\]$_DFF_P_) ps, limit +-36.7 ps
+    cts: fast  port registers  767  from mean  -26.9 (u_result_port.g_output_side.out_data_q\[95\]$_DFFE_PP_) to  +33.6 (u_ray_port.g_input_side.pin_data_q\[76\]$_DFF_P_) ps, limit +-36.7 ps
+
+The step moved nothing in the lanes or in FT4, whose lanes were built again
+with the same figures at every stage. T37 routed with no router violation
+and ended at +17.73 ps setup and +10.10 ps hold, with 135,847 cells against
+T36's 132,771; the global route's repairs added 10,174 cells, against
+9,812 in FT4.
+
+Sign-off's whole run of T37 (Sign-off runs, section 13) passed, with the
+port registers within 36.8 ps of the mean at SS (limit 41.7 ps)::
+
+    port_skew/func/SS/clk: 0.036773 ns (at most 0.041665), u_ray_port.g_input_side.pin_data_q[209]$_DFF_P_/CLK at 0.5668, mean 0.6036; 0 of 767 port registers over
+
+The moved gate's registers came out earlier than the tree stage judged
+them. The stage read each move on an incremental global route. The same
+scratch script, run on the stage's database after its repairs with a fresh
+trial route, reads the gate's 289 registers at -37.7 to -10.6 ps at SS and
+-15.6 to +19.6 ps at FF. Its check (36.7 ps) would have refused
+``pin_data_q[209]`` at -37.7 ps, and sign-off's extraction reads it at
+-36.8 ps. The
+ray port's input paths pay for it in setup: sign-off's worst setup path at
+func SS runs from ``ray_data[160]`` through the port hold stage's six
+buffers into ``pin_data_q[161]`` at +4.03 ps, against +14.85 ps on T36.
+
+11. Not done
 ------------
 
 Shift-mode timing of the scan ports was not reported in the flow. The hold
 buffers that the global route's clock estimate calls for were not removed
-after routing. T31 and T32 have had no whole sign-off run.
+after routing. T31 and T32 have had no whole sign-off run. The tree stage
+still judges a moved clock gate on an incremental global route, which read
+T37's moved registers about 8 ps later than a fresh route.
