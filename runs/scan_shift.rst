@@ -117,14 +117,23 @@ with 18 beats within the credits it holds, and takes results three cycles
 in four. It fails if ``ray_ready``, ``req_valid``, ``fill_credit``,
 ``result_valid`` or ``scan_out`` is X or Z after any edge from the first
 that samples ``rst_n`` high, if one of the first four is not 0 from the
-second edge of the reset until six cycles after it, if the L1 side holds
+first edge of the reset until six cycles after it, if the L1 side holds
 more than 8 credits, or if fewer than four results arrive. In the netlist
 ``scan_out`` shows the last flop of each chain, which no reset reaches, so
-it is left out there. All four controls were X after the first edge, which
-shows that the start was X.
+it is left out there. Before the port mend of commit a08bc4c the four
+controls were X after the first edge, and the bench then asked for 0 only
+from the second. Since the mend the registers that drive them reset from
+``rst_n`` at the first edge, and all four read 0 after it in every run
+below. The same bench fails on the RTL of commit 5103a39 with the controls
+X after the first edge.
 
 The runs below passed. Each gave the same four results, rays 0x65 to 0x68
-with transmittance 0x379ED73B and first hit and exit at 0x3F7FF000.
+with transmittance 0x379ED73B and first hit and exit at 0x3F7FF000. The
+first five rows were run again at commit e68c300 on the layouts of L12 and
+T37, and passed in 1.6, 1.5, 5, 4.7 and 5.1 s with the results unchanged.
+The random start of the netlists was not run again. The final revision's
+copy passed ``fourstate``, ``fourstate-random`` and ``fourstate-netlist``
+on FL1 and FT4 as well.
 
 ========================  ============  =========  =====================  ========
 Design                    Start         Idle data  Target                 Time (s)
