@@ -270,3 +270,39 @@ passed (``SIGNOFF PASS vtu_lane_final``, 30 checks, record 17 of 17, at
 commit 4a9a517), after a first start had been ended by the memory guard
 while the final top's run built its benches. The final top has had no
 ``--release`` run.
+
+9  Runs after the port mend (FT4)
+---------------------------------
+
+The port mend of commit a08bc4c reaches the final revision through its RTL
+patch, whose line numbers alone moved. ``make final-route`` at 8 threads,
+in the working tree at commit e68c300, built the final lane again with
+FL1's figures at every stage and the top as FT4: +12.61 ps setup and
++11.99 ps hold at the end of the flow, 125,427 cells, no router violation,
+and the port registers within -11.7 to +14.2 ps of the mean at the tree
+stage, which moved no clock gate. ``make final-frozen-check`` found
+``flow/final`` equal to the pins and macros of T37, and the pin comparison
+P3 found no pin moved against T37.
+
+The whole ``--record`` runs (Sign-off runs, section 13) gave::
+
+    SIGNOFF PASS vtu_lane_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vtu_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The final top's run took 77 minutes at 10 jobs and read setup +15.06 ps
+at func SS, hold +11.53 ps at func FF, the port registers within 13.1 ps
+of the mean, IR drop 0.712% on VDD and 0.554% on VSS, and 481.51 mW with
+the lanes, against FT3's +9.8 ps, +11.5 ps, 26.7 ps, 0.743%, 0.808% and
+480.89 mW.
+
+The own checks of ``make signoff-final`` passed on FL1 and FT4: the routed
+floorplan checks (the lane's utilization open at 61.9%), equivalence of the
+lane in 20 s and of the top in 28 s, flat timing (func SS setup +14.11 ps
+and hold +26.31 ps, func FF hold +10.22 ps, shift likewise), the clock
+figures, the SLVT share (lane 5.4%, top 8.3%, block 5.9%), scan shift (4
+and 36 chains), the four-state runs of the RTL, of 8 random starts and of
+the netlists, and ``make final-early-exit`` (12 runs, 5 cycles, limit 7).
+After the top's run ``make final-flow-ir-sum`` gave 1.327% on VDD and
+1.117% on VSS over both levels, and ``make final-flow-handoff`` wrote the
+views of both final levels with one SDC for each mode and corner, each
+read back alone and passed. The final top has had no ``--release`` run.

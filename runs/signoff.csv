@@ -1,33 +1,33 @@
 name,figure,value
 vtu,bench_cycles,13236
 vtu,bench_steps_per_kcycle,12619
-vtu,cell_area_um2,18724.8
+vtu,cell_area_um2,19194.3
 vtu,core_area_um2,260705
 vtu,die_area_um2,263049
 vtu,excepted_endpoints,0
 vtu,exceptions,1
-vtu,hold_slack_ns,0.010478
+vtu,hold_slack_ns,0.008406
 vtu,period_ns,0.8333
-vtu,power_mw,475.978
-vtu,setup_slack_ns,0.014849
-vtu,synth_cells,76815
+vtu,power_mw,476.53
+vtu,setup_slack_ns,0.004026
+vtu,synth_cells,77067
 vtu,timed_endpoints,113624
-vtu,wire_length_um,1.6087e+06
+vtu,wire_length_um,1.64807e+06
 vtu_final,bench_cycles,18913
 vtu_final,bench_early_exit_cycles,5
 vtu_final,bench_steps_per_kcycle,12454
-vtu_final,cell_area_um2,18256.9
+vtu_final,cell_area_um2,18303.1
 vtu_final,core_area_um2,260705
 vtu_final,die_area_um2,263049
 vtu_final,excepted_endpoints,0
 vtu_final,exceptions,1
-vtu_final,hold_slack_ns,0.011511
+vtu_final,hold_slack_ns,0.011527
 vtu_final,period_ns,0.8333
-vtu_final,power_mw,480.892
-vtu_final,setup_slack_ns,0.009802
-vtu_final,synth_cells,77546
+vtu_final,power_mw,481.508
+vtu_final,setup_slack_ns,0.015056
+vtu_final,synth_cells,77403
 vtu_final,timed_endpoints,114770
-vtu_final,wire_length_um,1.70422e+06
+vtu_final,wire_length_um,1.73178e+06
 vtu_lane,bench_cycles,13236
 vtu_lane,bench_steps_per_kcycle,12619
 vtu_lane,cell_area_um2,11268.6
