@@ -36,7 +36,7 @@ final     16-entry extinction table in every stepping pipe,         ``eco/final`
 
 The final revision changes no port name or width (Final revision RTL and
 model, section 1). It has been laid out inside the base's outlines (runs
-FL1 and FT3), and ``make signoff-final`` writes its views into
+FL1 and FT4), and ``make signoff-final`` writes its views into
 ``build/final/handoff`` as ``make handoff`` does for the base.
 
 1.2  Hand-off views
@@ -68,7 +68,10 @@ Each SDC holds one mode (``func`` or ``shift``) at one corner and reads no
 other file. Its port budgets count from the clock arrival at one register's
 clock pin, the one that sign-off took as the mean register arrival at that
 corner on the routed layout (section 3.2), so they are the budgets that
-sign-off checked. ``make handoff`` reads every file back alone with the
+sign-off checked. They hold with the level's SPEF and a propagated clock,
+which the SDC does not set, as sign-off timed them. With an ideal clock the
+reference pin's arrival is zero and the budgets count from the clock edge
+at the pin. ``make handoff`` reads every file back alone with the
 level's netlist and the corner's Liberty, and fails if a file sources
 another, names a pin that the netlist lacks or leaves an endpoint
 unconstrained.
@@ -322,26 +325,26 @@ M9       1.8 um    6.0 um   straps over the die, supply pins
 The static IR-drop limit of 2.5% per rail is shared as 1.5% inside a lane
 and 1.0% at the top, because the drops add. Currents are taken at 0.70 V,
 to which the percentages refer, and the SRAMs are assumed to draw 3.5 mW
-(256x64) and 2.0 mW (128x64). The figures below are those of release run
-R7 (commit 1b5d569, layouts L12 and T36).
+(256x64) and 2.0 mW (128x64). The figures below are those of the whole
+runs at commit e68c300 (layouts L12, T37, FL1 and FT4).
 
 ==========================  ========  ========  ======  ======  ================================
 Level                       Power     Current   VDD     VSS     Run
 ==========================  ========  ========  ======  ======  ================================
-lane, limit 1.5%            57.44 mW  82.1 mA   0.615%  0.563%  R7 (L12)
-block with its eight lanes  476.0 mW  680.0 mA                  R7 (T36)
-top, limit 1.0%                                 0.705%  0.548%  R7 (T36)
-sum of levels, limit 2.5%                       1.320%  1.111%  R7, ``make ir-sum``
+lane, limit 1.5%            57.44 mW  82.1 mA   0.615%  0.563%  L12
+block with its eight lanes  476.5 mW  680.7 mA                  T37
+top, limit 1.0%                                 0.705%  0.671%  T37
+sum of levels, limit 2.5%                       1.320%  1.234%  T37, ``make ir-sum``
 final lane                  58.36 mW  83.4 mA   0.615%  0.563%  FL1
-final block                 480.9 mW  687.0 mA                  FT3
-final top                                       0.743%  0.808%  FT3
-final sum of levels                             1.358%  1.372%  FT3, ``make final-flow-ir-sum``
+final block                 481.5 mW  687.9 mA                  FT4
+final top                                       0.712%  0.554%  FT4
+final sum of levels                             1.327%  1.117%  FT4, ``make final-flow-ir-sum``
 ==========================  ========  ========  ======  ======  ================================
 
 The top's run gives each lane 57.765 mW (``[power] macro_mw``, from an
-earlier lane run), 0.3 mW above R7's lane figure, so the block's figure
+earlier lane run), 0.3 mW above L12's lane figure, so the block's figure
 counts the lanes slightly high. The top's own logic draws the rest,
-13.9 mW (19.8 mA).
+14.4 mW (20.6 mA) in T37.
 
 ==================================
 7  Configuration and the L1 side
@@ -408,25 +411,21 @@ transfer, and the block drives its own ready from a register.
 8  Open items
 ==================
 
-The base revision passed sign-off in release run R7 (commit 1b5d569):
-``SIGNOFF PASS vtu_lane`` with 28 checks, ``SIGNOFF PASS vtu`` with 29, and
-every own check of ``make signoff`` passed, flat timing among them. The
-open items are listed below, each with the run behind it.
+Both revisions passed sign-off after the port mend of section 4, in whole
+runs at commit e68c300: ``SIGNOFF PASS vtu_lane`` with 28 checks,
+``SIGNOFF PASS vtu`` with 29, ``SIGNOFF PASS vtu_lane_final`` with 29 and
+``SIGNOFF PASS vtu_final`` with 30, and every own check passed. The open items are listed
+below, each with the run behind it.
 
-* In both revisions the four port controls of the reset table in section 4
-  can still be high in the cycle after the first rising edge that samples
-  ``rst_n`` low, so one transfer can complete at the next edge. Not yet
-  mended.
-* The hand-off SDC of section 1.2 sources the sign-off tool's helper by an
-  absolute path. Not yet mended.
-
-* The final revision passed a whole sign-off run at both levels (final
-  lane FL1, 29 checks; final top FT3, 30 checks; commit 1b5d569) and the
-  own checks, and its hand-off views were written, but not in one clean
-  ``make signoff-final``. Its figures are in the README's table.
-* The final top has had no ``--release`` run since its record was written.
-  The base lane, the base top and the final lane passed theirs (after R6,
-  commit 160336a, commit 4a9a517).
+* The runs after the mend were made in a working tree, not in one clean
+  ``make signoff`` and ``make signoff-final``. The last clean-clone run,
+  R7 at commit 1b5d569, came before the mend.
+* The top's port registers lie within 36.8 ps of the mean arrival at SS
+  (limit 41.7 ps) and the ray inputs' setup slack is +4.03 ps, both on the
+  base top T37, so a change of the top's placement or tree can break them.
+* No level has had a ``--release`` run since the mend. The base lane, the
+  base top and the final lane passed theirs before it (after R6, commit
+  160336a, commit 4a9a517).
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the
