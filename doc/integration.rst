@@ -423,9 +423,10 @@ below, each with the run behind it.
 * The top's port registers lie within 36.8 ps of the mean arrival at SS
   (limit 41.7 ps) and the ray inputs' setup slack is +4.03 ps, both on the
   base top T37, so a change of the top's placement or tree can break them.
-* No level has had a ``--release`` run since the mend. The base lane, the
-  base top and the final lane passed theirs before it (after R6, commit
-  160336a, commit 4a9a517).
+* The base top has had no ``--release`` run since the mend. The base lane,
+  the final lane and the final top passed theirs after it (commits c64a3d4
+  and c89b829), and the base top passed its own on T36 before the mend
+  (commit 160336a).
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the

@@ -261,7 +261,7 @@ ray held in S2 by an occupancy write, and on the base RTL (bench built with
 retire in either, and both passed.
 
 4.6  Reset entries
-.................
+..................
 
 Runs 8 and 10 carry the base bench's reset entries (Design Review Table,
 section 1), which the patch keeps. In a reset entry in traffic the bench

@@ -305,4 +305,11 @@ the netlists, and ``make final-early-exit`` (12 runs, 5 cycles, limit 7).
 After the top's run ``make final-flow-ir-sum`` gave 1.327% on VDD and
 1.117% on VSS over both levels, and ``make final-flow-handoff`` wrote the
 views of both final levels with one SDC for each mode and corner, each
-read back alone and passed. The final top has had no ``--release`` run.
+read back alone and passed. With FT4's record in ``runs/signoff.csv``,
+the final top's first ``--release`` run (10 jobs, 72 minutes) and the
+final lane's (6 jobs, 45 minutes, written to a folder of its own so that
+the top's run could still read the lane's report) passed at commit
+c89b829, each with the record check at 17 of 17::
+
+    SIGNOFF PASS vtu_final: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vtu_lane_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
