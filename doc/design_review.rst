@@ -243,30 +243,31 @@ findings, with the severities that it gave. A finding is rated low when it
 gives no wrong result but leaves timing, size or verification short.
 
 Each accepted fix is part of the Design Specification and the Interface
-Specification. The final revision's bench has not been written, so no test
-named in the last column exists yet.
+Specification. The last column names the runs of the final revision's
+bench, numbered as its design file lists them, and the final revision's
+layouts and sign-off runs.
 
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 | ID    | Failing case                                 | Severity | Fix                                          | Covered by                                               |
 +=======+==============================================+==========+==============================================+==========================================================+
-| F1    | A host sends 40 walked rays, then a kind 1   | medium   | Accepted. The Interface Specification states | Final bench, to be written with the final revision's     |
-|       | packet, then more rays, and holds            |          | that the drain needs results to be taken,    | bench: a kind 1 packet behind 32 walked rays with        |
-|       | result_ready low until its batch is sent. At |          | that ray_ready can stay low for as long as   | result_ready held low. It checks that ray_ready stays    |
-|       | most 33 results can be counted down,         |          | result_ready is low, and that result_ready   | low, that the drain ends once result_ready rises, and    |
-|       | so the drain never ends and ray_ready stays  |          | must never wait for ray_ready. No design     | every result against its own table.                      |
-|       | low. A host that waits for ray_ready before  |          | change can remove the wait without new lane  |                                                          |
-|       | it takes results deadlocks.                  |          | pins, because the top sees a ray's end only  |                                                          |
-|       |                                              |          | as its result. In the base revision the same |                                                          |
-|       |                                              |          | dependency arises only once every lane holds |                                                          |
+| F1    | A host sends 40 walked rays, then a kind 1   | medium   | Accepted. The Interface Specification states | Final bench, run 4, case hold. A kind 1 packet follows   |
+|       | packet, then more rays, and holds            |          | that the drain needs results to be taken,    | 40 walked rays, five a lane, with result_ready low from  |
+|       | result_ready low until its batch is sent. At |          | that ray_ready can stay low for as long as   | the start of the case until 2,000 cycles after the       |
+|       | most 33 results can be counted down,         |          | result_ready is low, and that result_ready   | packet. The bench requires ray_ready low from 64 cycles  |
+|       | so the drain never ends and ray_ready stays  |          | must never wait for ray_ready. No design     | after the packet to the release, a packet still offered  |
+|       | low. A host that waits for ray_ready before  |          | change can remove the wait without new lane  | at the release and more than 33 walked rays ahead of the |
+|       | it takes results deadlocks.                  |          | pins, because the top sees a ray's end only  | packet. After the release the drain must end and every   |
+|       |                                              |          | as its result. In the base revision the same | result must match its own table. The same bench fails on |
+|       |                                              |          | dependency arises only once every lane holds | a case with only 32 walked rays ahead.                   |
 |       |                                              |          | eight rays.                                  |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| F2    | With no density-bank conflict, a fill writes | medium   | Accepted. A retire removes the ray from S1   | Final bench, to be written with the final revision's     |
-|       | its eight occupancy words, one a cycle, from |          | or S2, so a held move is never committed.    | bench: a fill's eight occupancy-word writes in cycles 3  |
-|       | cycle 5 after a retiring sample's grant. The |          | The frozen base RTL already does so. The     | to 12 after a retiring sample's grant, on both           |
-|       | stall holds the ray in S2 when the retire    |          | step pipe's retire compare against S2        | revisions, with no move after the retire. No base run    |
-|       | arrives in cycle 6. The plan cancelled only  |          | (cancel2) blocks the S2 commit in a moving   | was built for this case. The final revision's assertion  |
-|       | the ray's next S1, so the held move could    |          | cycle and clears the S2 valid in a stalled   | on S2 moves is to be seen to fail once on a copy of the  |
-|       | commit in cycle 13 against the bound of 7,   |          | one, so the base has no such fault, and its  | RTL without the S2 cancel.                               |
+| F2    | With no density-bank conflict, a fill writes | medium   | Accepted. A retire removes the ray from S1   | Final bench, run 11, case f2occ, on both revisions. A    |
+|       | its eight occupancy words, one a cycle, from |          | or S2, so a held move is never committed.    | fill's eight occupancy-word writes fall in cycles 3 to   |
+|       | cycle 5 after a retiring sample's grant. The |          | The frozen base RTL already does so. The     | 12 after the grant of a retiring sample. The final RTL   |
+|       | stall holds the ray in S2 when the retire    |          | step pipe's retire compare against S2        | had 5 retires that found their ray held in S2 and the    |
+|       | arrives in cycle 6. The plan cancelled only  |          | (cancel2) blocks the S2 commit in a moving   | base RTL 1, and no ray moved after its retire. With the  |
+|       | the ray's next S1, so the held move could    |          | cycle and clears the S2 valid in a stalled   | S2 cancel removed, the final revision's assertion on S2  |
+|       | commit in cycle 13 against the bound of 7,   |          | one, so the base has no such fault, and its  | moves fails, and so does the bench.                      |
 |       | and the assertion on S1 steps would not see  |          | bound holds under occupancy-write stalls     |                                                          |
 |       | it. The base has the same case with the      |          | without reading them as bank conflicts. The  |                                                          |
 |       | retire in cycle 4.                           |          | final revision keeps that logic and adds no  |                                                          |
@@ -279,22 +280,22 @@ named in the last column exists yet.
 |       |                                              |          | This is listed as a weakness of the base     |                                                          |
 |       |                                              |          | (low).                                       |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| F3    | Cycle 4 keeps the 8:1 read of step_b2 by ray | low      | Accepted. step_b2 is read by index in cycle  | Timing of the final revision's synthesis and layout, and |
-|       | index in front of a multiplier that grows    |          | 3 and registered (16 flops a pipe, about 12  | its early-exit figure. Neither exists yet.               |
-|       | from 8 x 16 to 16 x 16. The byte select that |          | um2 a lane), so both multiplier operands     |                                                          |
-|       | it drops ran in parallel, so the path grows. |          | come from flops. Depth is still read in      |                                                          |
-|       | The plan gave a fallback for cycle 3 only    |          | cycle 4. A product split over cycles 4 and   |                                                          |
+| F3    | Cycle 4 keeps the 8:1 read of step_b2 by ray | low      | Accepted. step_b2 is read by index in cycle  | The final revision's layout and sign-off. The whole      |
+|       | index in front of a multiplier that grows    |          | 3 and registered (16 flops a pipe, about 12  | sign-off run of FT4 gives setup +15.06 ps at SS, and the |
+|       | from 8 x 16 to 16 x 16. The byte select that |          | um2 a lane), so both multiplier operands     | final bench with its probes gives an early-exit figure   |
+|       | it drops ran in parallel, so the path grows. |          | come from flops. Depth is still read in      | of 5 cycles (limit 7) in every run that retires a ray    |
+|       | The plan gave a fallback for cycle 3 only    |          | cycle 4. A product split over cycles 4 and   | without a bank conflict.                                 |
 |       | and said that no stage was free.             |          | 5, with the accumulation in cycle 6, is the  |                                                          |
 |       |                                              |          | last fallback. The retire then finds the ray |                                                          |
 |       |                                              |          | in S2 and stops its move, so the last move   |                                                          |
 |       |                                              |          | stays in cycle 5.                            |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| F4    | The 256-bit payload copied in setup's stage  | low      | Accepted. Stage 1 holds a kind 1 packet for  | A count of the nets that cross the trunk on the final    |
-|       | 1 reaches dispatch at the spine centre, so   |          | four cycles and sends the payload in 64-bit  | revision's placed top, and its global route. Neither     |
-|       | 256 more wires climb the trunk, frozen at    |          | quarters to a holding register beside        | exists yet, and the base's trunk was not counted on a    |
-|       | 36.018 um. By the rule of the Design         |          | dispatch. The trunk then carries 895 wires   | placed top either. The top's margin of about 160 cells   |
-|       | Specification, section 5.2, the trunk then   |          | on 68% of its tracks. The rule used at       | is to be checked by the final revision's first           |
-|       | carries 1,083 wires on 82% of its tracks     |          | freeze, which also counts M3, would fit the  | synthesis.                                               |
+| F4    | The 256-bit payload copied in setup's stage  | low      | Accepted. Stage 1 holds a kind 1 packet for  | The final revision's first synthesis gave the top's own  |
+|       | 1 reaches dispatch at the spine centre, so   |          | four cycles and sends the payload in 64-bit  | logic 77,546 cells against the limit of 78,000 (run      |
+|       | 256 more wires climb the trunk, frozen at    |          | quarters to a holding register beside        | FT1), and the global route of FT4 has no overflow. The   |
+|       | 36.018 um. By the rule of the Design         |          | dispatch. The trunk then carries 895 wires   | nets that cross the trunk were not counted on the final  |
+|       | Specification, section 5.2, the trunk then   |          | on 68% of its tracks. The rule used at       | revision's placed top.                                   |
+|       | carries 1,083 wires on 82% of its tracks     |          | freeze, which also counts M3, would fit the  |                                                          |
 |       | against 70%. The top's estimate had no       |          | whole bus, but neither rule counts setup's   |                                                          |
 |       | allowance for buffers or repeaters.          |          | own stages, so the stricter one is kept.     |                                                          |
 |       |                                              |          | Routing the whole bus on M7 over the lanes   |                                                          |
@@ -307,23 +308,23 @@ named in the last column exists yet.
 |       |                                              |          | now carries repeaters and 10% for buffers,   |                                                          |
 |       |                                              |          | near 77,840 cells against 78,000.            |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| F5    | The drain table needs each lane's res_valid  | low      | Accepted. The base count already takes its   | Final bench, to be written with the final revision's     |
-|       | to reach a zero test over eight counts in    |          | decrement straight from res_valid. The zero  | bench: one last walked ray ahead of a kind 1 packet,     |
-|       | the same cycle, from up to 342.8 um along    |          | test is now formed from the registered       | with the packet taken in L + 2 and the tables in place   |
-|       | the spine, within the 50% of the period      |          | counts and registered, so it adds nothing to | in L + 7. The assertion that dispatch takes a kind 1     |
-|       | outside the lane.                            |          | that path, at one cycle a drain. The test    | only with every count at zero is to be seen to fail once |
-|       |                                              |          | also takes the ray that dispatch sends in    | on broken RTL.                                           |
-|       |                                              |          | the same cycle, so that a ray taken just     |                                                          |
-|       |                                              |          | ahead of the packet is not missed. The drain |                                                          |
+| F5    | The drain table needs each lane's res_valid  | low      | Accepted. The base count already takes its   | Final bench, run 5, case drain1 with +drain_exact=1. In  |
+|       | to reach a zero test over eight counts in    |          | decrement straight from res_valid. The zero  | each of its three drains the broadcast reaches the lanes |
+|       | the same cycle, from up to 342.8 um along    |          | test is now formed from the registered       | in L + 5, which is dispatch's take in L + 2 followed by  |
+|       | the spine, within the 50% of the period      |          | counts and registered, so it adds nothing to | the three spine stages, and every table holds the new    |
+|       | outside the lane.                            |          | that path, at one cycle a drain. The test    | entries in L + 7. A copy whose dispatch takes a kind 1   |
+|       |                                              |          | also takes the ray that dispatch sends in    | packet with no drain fails dispatch's and the ray        |
+|       |                                              |          | the same cycle, so that a ray taken just     | table's assertions, and one whose zero test is a cycle   |
+|       |                                              |          | ahead of the packet is not missed. The drain | late fails the bench.                                    |
 |       |                                              |          | table now gives the packet taken in L + 2    |                                                          |
 |       |                                              |          | and the tables in place in L + 7.            |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
-| F6    | The final revision accumulates every sample  | low      | Accepted. The final revision's verification  | Final bench, to be written with the final revision's     |
-|       | two cycles later, which delays a ray's ENTRY |          | runs the sustained workload with no kind 1   | bench: the sustained workload on the final revision. The |
-|       | after it leaves its brick and every result.  |          | packet in its measured window. It reports    | base gave 12,619 steps per 1,000 cycles in R3.           |
-|       | Its verification had no sustained-workload   |          | the step rate and gives the lane activity to |                                                          |
-|       | run, so the 12,000 steps per 1,000 cycles    |          | the top's IR analysis.                       |                                                          |
-|       | and the lane activity for the top's IR       |          |                                              |                                                          |
+| F6    | The final revision accumulates every sample  | low      | Accepted. The final revision's verification  | Final bench, run 12, case kwork, the sustained workload  |
+|       | two cycles later, which delays a ray's ENTRY |          | runs the sustained workload with no kind 1   | with no kind 1 packet in its measured phase. It gave     |
+|       | after it leaves its brick and every result.  |          | packet in its measured window. It reports    | 12,452 steps per 1,000 cycles, against 12,000 and the    |
+|       | Its verification had no sustained-workload   |          | the step rate and gives the lane activity to | base's 12,619 (R3). The final lane's whole sign-off run  |
+|       | run, so the 12,000 steps per 1,000 cycles    |          | the top's IR analysis.                       | takes its activity from run 12, and the final top's IR   |
+|       | and the lane activity for the top's IR       |          |                                              | analysis takes each lane's power from that run.          |
 |       | analysis were not shown.                     |          |                                              |                                                          |
 +-------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------------------+
 

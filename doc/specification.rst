@@ -970,7 +970,7 @@ reference model extended by the Interface Specification, section 5.12.
 * With one last walked ray ahead of a kind 1 packet, whose result is on its
   lane's ``res_valid`` in cycle L, dispatch takes the packet in L + 2 and
   every pipe holds the new entries in L + 7.
-* A kind 1 packet follows 32 walked rays while ``result_ready`` is held low.
+* A kind 1 packet follows 40 walked rays while ``result_ready`` is held low.
   ``ray_ready`` must stay low, and once ``result_ready`` rises the drain
   must end and every ray's result must match its own table.
 * Packet sequences cover kind 0 then kind 1, kind 1 then kind 0, two kind 1

@@ -50,7 +50,7 @@ kseq        112    kind 1 first after the reset, kind 0 then kind 1, kind 1 then
                    between, kinds 2, 0x81 and 0xFF carrying a table, a kind 1 with kind 0 fields
 kreset      40     phase 0: 16 walked rays, kind 1, 8 rays. Phase 1, behind a reset: kind 0, kind 1
                    with no walked ray ahead, 16 rays
-hold        64     32 walked rays, kind 1, 32 rays
+hold        72     40 walked rays, kind 1, 32 rays
 drain1      27     three times: one walked ray across six bricks, kind 1, eight short rays
 f2occ       768    12 bursts of 64 rays closed by a kind 1 of the identity. Lane 0 gets rays that
                    retire in bricks only it fetches, lanes 1 to 7 walk resident bricks
@@ -83,7 +83,7 @@ ray_ready after kind 1            no     reported per packet (longest low stretc
 ``+hold_results=N``               no     result_ready low from the phase start to N cycles after the
                                          kind 1. ray_ready must be low from 64 cycles after the packet
                                          to the release, a packet must still be offered then, and more
-                                         than 27 walked rays must be ahead of it
+                                         than 33 walked rays must be ahead of it
 ``+reset_kind1=o1,o2,...``        no     a reset o cycles after each kind 1 taken, then copies of the
                                          rays of ``+identity_rays=FIRST:COUNT`` with their identity
                                          results. A phase with a kind 1 must be left through a reset,
@@ -197,9 +197,10 @@ run 12 and the phase 1 packets of run 9, it was 3 cycles.
 ...............................
 
 In run 4 result_ready was held low from the start of case hold until 2,000
-cycles after its kind 1 packet. The 32 walked rays ahead were all still
-counted at the release, ray_ready was low for the last 1,973 cycles of the
-hold, and after the release the drain ended and every result matched.
+cycles after its kind 1 packet. The 40 walked rays ahead were all still
+counted at the release, ray_ready was low for the last 1,971 cycles of the
+hold, and after the release the drain ended and every result matched (run
+B10, section 4.7).
 
 4.3  Reset at a kind 1 packet
 .............................
@@ -298,6 +299,31 @@ first edge showed ray_ready or another control high. In both entries in
 traffic of run 10 all four controls were high in that cycle, and the ray
 offered in it was taken at the next edge.
 
+4.7  Hold case behind 40 walked rays
+....................................
+
+With result_ready low, at most 33 results are counted down (Design
+Specification, section 9.2), so a kind 1 packet behind 33 or fewer walked
+rays can leave setup under the hold and ray_ready can rise again. Case hold
+had 32 walked rays ahead of its packet, and the bench required only more than
+27 at the release. The case now has 40 walked rays, five a lane, and the
+bench requires more than 33. The runs below were made on the copy written by
+``make final-sources`` with this patch (copy key 19c96bad5f44ee64, RTL of
+commit 3718ab2). Runs B11 and B12 are sign-off's design and bench checks
+(``make final-signoff-function THREADS=4``), beside a whole sign-off run of
+the base top.
+
+===  ================================================  ==============================================
+Run  What                                              Result
+===  ================================================  ==============================================
+B10  twelve runs, probes, simulator                    12 of 12 pass, early exit 5 (limit 7)
+B11  twelve runs, top, Verilator                       15 of 15 items pass, runs took 36.8 s
+B12  twelve runs, lane configuration, Verilator        15 of 15 items pass, runs took 41.1 s
+===  ================================================  ==============================================
+
+In B10 run 4 took 7,944 cycles. At the release 40 walked rays were ahead of
+the packet and ray_ready had been low for 1,971 cycles.
+
 5  Checks on bad inputs
 -----------------------
 
@@ -331,8 +357,13 @@ base RTL, which does not drain          hold, base                  ray_ready hi
 ``+reset_kind1=5`` on a case with no    dr9                         0 of 1 resets applied, FAIL
 kind 1
 ``+reset_kind1=100000``                 kreset                      phase 1 entered without a reset, FAIL
+case hold with 32 walked rays, as       hold, run 4's plusargs      only 32 walked rays ahead of the kind 1 packet
+before section 4.7                                                  under the hold, FAIL
 kwork with phase 0 marked measured      kwork                       measured phase carries a kind 1, case error
 ======================================  ==========================  ================================================
+
+The hold row was run on the copy of section 4.7 with the case files of
+case hold from before it, and its RTL was not broken.
 
 The S2 cancel was also removed from the base RTL, where an earlier version
 of case f2occ failed in the same way. The burst rule's allowance of 3 cycles for a kind 1 packet was
@@ -353,8 +384,8 @@ The following was not done, not checked or is weak.
   and the count depends on the seed. Only run 11 asks for one.
 * The twelve runs took 47 s in Verilator against the 40 s that sign-off
   asks for, which slows its gate-level and mutant runs. The base took 40 s.
-  They took 42.7 s in B4. The same check at commit 6b6d762 without the
-  reset entries took 39.4 s, and the base's runs took 31.3 s with them and
+  They took 42.7 s in B4 and 36.8 s in B11. The same check at commit
+  6b6d762 without the reset entries took 39.4 s, and the base's runs took 31.3 s with them and
   29.3 s without. The entries add 1,759 of the final runs' 211,137 cycles,
   and the rest of the difference is the spread between runs on a loaded
   machine. Run 1, the same in both, took 3.3 s in one and 4.3 s in the
@@ -362,9 +393,8 @@ The following was not done, not checked or is weak.
 * No bench drives the lane alone. The lane is tested in the top's bench,
   where the top sends a kind 1 broadcast only to empty lanes, and the lane
   monitor checks that.
-* Coverage, mutants and gate-level runs were not made on the final
-  revision.
-* The lanes' power for the top's IR analysis from the final workload was
-  not produced.
+* Coverage, mutants and gate-level runs of the final revision were made in
+  the whole sign-off runs FL1 and FT4, with case hold at 32 walked rays. They
+  were not run again after section 4.7.
 * The eight cases were generated by ``model.patch``'s model and must be
   written again, with the patch, when that model changes.
