@@ -414,19 +414,20 @@ transfer, and the block drives its own ready from a register.
 Both revisions passed sign-off after the port mend of section 4, in whole
 runs at commit e68c300: ``SIGNOFF PASS vtu_lane`` with 28 checks,
 ``SIGNOFF PASS vtu`` with 29, ``SIGNOFF PASS vtu_lane_final`` with 29 and
-``SIGNOFF PASS vtu_final`` with 30, and every own check passed. The open items are listed
-below, each with the run behind it.
+``SIGNOFF PASS vtu_final`` with 30, and every own check passed. The
+clean-clone run R8 at commit edd977a rebuilt the same four layouts and
+passed again at every level, and every own check passed (Sign-off runs,
+section 14).
+Every level has passed a ``--release`` run on its present layout, the base
+top's on T37 at commit 3718ab2. The open items are listed below, each with
+the run behind it.
 
-* The runs after the mend were made in a working tree, not in one clean
-  ``make signoff`` and ``make signoff-final``. The last clean-clone run,
-  R7 at commit 1b5d569, came before the mend.
+* R8 was made in pieces rather than as one ``make signoff`` and ``make
+  signoff-final``, and outside the work folder, so its lock check was not
+  applicable (Sign-off runs, section 14).
 * The top's port registers lie within 36.8 ps of the mean arrival at SS
   (limit 41.7 ps) and the ray inputs' setup slack is +4.03 ps, both on the
   base top T37, so a change of the top's placement or tree can break them.
-* The base top has had no ``--release`` run since the mend. The base lane,
-  the final lane and the final top passed theirs after it (commits c64a3d4
-  and c89b829), and the base top passed its own on T36 before the mend
-  (commit 160336a).
 * Three of the top's drawn mutants and four of the lane's survive
   sign-off's check. ``make proofs`` proves by k-induction that none changes
   a port under traffic that the Interface Specification allows, and the
