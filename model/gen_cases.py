@@ -608,6 +608,15 @@ def case_dr7():
     case.ray([4.5, 5.5, 6.5], [1.0, 0.5, 0.25], 3.0, 3.0)
     case.ray([4.5, 5.5, 6.5], [1.0, 0.5, 0.25], 5.0, 2.0)
     case.ray([4.5, 5.5, 6.5], [1.0, 0.5, 0.25], -10.0, -2.0)
+
+    # Setup compares tau_enter with tau_exit in halves split at bit 20. These
+    # intervals end below zero with both ends in one upper half, so the
+    # sign bits are equal and the lower half decides.
+    case.ray([4.5, 5.5, 6.5], [1.0, 0.5, 0.25], -2.0, -2.0)
+    case.ray([4.5, 5.5, 6.5], [1.0, 0.5, 0.25], -2.0, -3.5)
+    case.ray([4.5, 5.5, 6.5], [1.0, 0.5, 0.25], -3.5, -2.0)
+    case.ray([20.0, 5.5, 6.5], [1.0, 0.0, 0.0], -3.0, INF)
+    case.ray([-4.0, 5.5, 6.5], [-1.0, 0.0, 0.0], -3.0, INF)
     case.ray([4.5, 5.5, 6.5], [0.0, -0.0, 0.0])
     case.ray([4.5, 5.5, 6.5], [Bits(0x00000001), Bits(0x80000002), Bits(0x007FFFFF)])
     case.ray([4.5, 5.5, 6.5], [1.0, Bits(0x00000001), Bits(0x80000001)])

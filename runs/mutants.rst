@@ -654,3 +654,76 @@ assumption of mutant 96 is stated at the brick store and was not proved from
 the top's ports. Mutants 2, 14, 96 and 109 are proved on one module, which
 covers every instance of it. The copies repeat the written descriptions of
 the mutants, not sign-off's own netlists.
+
+10. A fault in setup's empty test
+---------------------------------
+
+Setup takes an interval as empty when tau_enter >= tau_exit, a signed
+compare of 40 bits that stage 16 of ``vtu_ray_setup`` splits at bit 20. It
+compares the upper halves (bits 39 to 20) for less-than and for equality and
+the lower halves for at-least, and stage 17 joins the three. A one-line fault
+that compares the upper half of tau_enter with bits 38 to 20 of tau_exit
+(``rtl/vtu_ray_setup.sv`` line 1514) passed every bench run at commit
+1163e79. The narrowed operand gets a zero at bit 39, so the equality fails
+whenever tau_enter is negative. An empty interval whose ends both lie below
+zero within one upper half is then taken as not empty, and the lanes walk it
+from tau_enter. One upper half spans 2^20 units of tau, which is 256 voxel
+units for a direction whose largest component has a magnitude of 1 to 2.
+
+No case held such an interval. The model's setup, run over the 21 cases of
+1163e79, gave 164 empty rays, 38 of them with tau_exit below zero and none
+with both ends below zero in one upper half. Case dr7 now has five more rays
+in its group of intervals, listed below with their ends in tau units from
+the model. Four are empty. The fifth has its ends in the same upper half the
+other way round, so it is walked, and it checks the lower half's compare in
+the other direction.
+
+==========  ===============  ===============  =====  =====  =========  ========  ======
+Ray         Origin           Direction        t_min  t_max  tau_enter  tau_exit  Model
+==========  ===============  ===============  =====  =====  =========  ========  ======
+0x000800aa  (4.5, 5.5, 6.5)  (1, 0.5, 0.25)   -2     -2     -8,192     -8,192    empty
+0x000800ab  (4.5, 5.5, 6.5)  (1, 0.5, 0.25)   -2     -3.5   -8,192     -14,336   empty
+0x000800ac  (4.5, 5.5, 6.5)  (1, 0.5, 0.25)   -3.5   -2     -14,336    -8,192    walked
+0x000800ad  (20, 5.5, 6.5)   (1, 0, 0)        -3     +inf   -12,288    -16,380   empty
+0x000800ae  (-4, 5.5, 6.5)   (-1, 0, 0)       -3     +inf   -12,288    -16,380   empty
+==========  ===============  ===============  =====  =====  =========  ========  ======
+
+The runs below were made on commit 1163e79 with the new case, each RTL copy
+in a folder of its own outside the repository. K1 to K6 are bench run 6
+(``+case=dr4,dr7,limits,ties +seed=6``) in the simulator, K7 and K8 are
+sign-off's bench at each level.
+
+=====  ===============================================  ===================================================
+Run    Input                                            Result
+=====  ===============================================  ===================================================
+K1     base RTL                                         BENCH PASS
+K2     the fault, with dr7 as at 1163e79                BENCH PASS
+K3     the fault                                        ``BENCH FAIL: 4 errors``, rays 0x000800aa, ab, ad
+                                                        and ae
+K4     the other operand narrowed (bits 38 to 20 of     ``BENCH FAIL: 4 errors``, the same rays
+       tau_enter against bits 39 to 20 of tau_exit)
+K5     final revision's copy                            BENCH PASS
+K6     final revision's copy with the fault             ``BENCH FAIL: 4 errors``, the same rays
+K7     ``signoff run ... --only lock,design,bench``,    bench 15 of 15 at both levels (104 s and 97 s)
+       ``vtu`` and ``vtu_lane``
+K8     ``make final-signoff-function``                  bench 15 of 15 at both final levels (83 s and 90 s)
+=====  ===============================================  ===================================================
+
+Under the fault the bench reports the results below against the model's
+transmittance 1, first hit +inf and exit +inf. Ray 0x000800aa has a zero
+interval and returns at once with exit -2. The others get the wrapped
+length of a negative interval, about 2^20 voxel units, and run to the
+volume's far face.
+
+==========  =============  ==============  ===============
+Ray         Transmittance  First hit       Exit
+==========  =============  ==============  ===============
+0x000800aa  1              +inf            -2
+0x000800ab  0.000764487    -1.50024414     1,048,572.5
+0x000800ad  1              +inf            1,048,572
+0x000800ae  1              +inf            1,048,572
+==========  =============  ==============  ===============
+
+The other cases gave the same files when the generator was run again, and
+``make final-cases-patch`` wrote ``eco/final/cases.patch`` unchanged, since
+dr7 carries no kind 1 packet. ``vtu_model.py check`` passed on all 21 cases.
