@@ -417,14 +417,16 @@ runs at commit e68c300: ``SIGNOFF PASS vtu_lane`` with 28 checks,
 ``SIGNOFF PASS vtu_final`` with 30, and every own check passed. The
 clean-clone run R8 at commit edd977a rebuilt the same four layouts and
 passed again at every level, and every own check passed (Sign-off runs,
-section 14).
-Every level has passed a ``--release`` run on its present layout, the base
-top's on T37 at commit 3718ab2. The open items are listed below, each with
-the run behind it.
+section 14). Run R9 at commit 8d2ab20, whose case dr7 has five more rays,
+rebuilt the same four layouts again and passed at every level in one
+unbroken ``make signoff`` and ``make signoff-final`` (Sign-off runs, section
+15). Every level has passed a ``--release`` run on its present layout, the
+base top's on T37 at commit 3718ab2. The open items are listed below, each
+with the run behind it.
 
-* R8 was made in pieces rather than as one ``make signoff`` and ``make
-  signoff-final``, and outside the work folder, so its lock check was not
-  applicable (Sign-off runs, section 14).
+* No ``--release`` run was made at commit 8d2ab20. The last release runs
+  (L12 at c64a3d4, T37 at 3718ab2, FL1 at edd977a and FT4 at c89b829) came
+  before the new rays of case dr7, which R9's whole runs cover.
 * The top's port registers lie within 36.8 ps of the mean arrival at SS
   (limit 41.7 ps) and the ray inputs' setup slack is +4.03 ps, both on the
   base top T37, so a change of the top's placement or tree can break them.

@@ -727,3 +727,9 @@ Ray         Transmittance  First hit       Exit
 The other cases gave the same files when the generator was run again, and
 ``make final-cases-patch`` wrote ``eco/final/cases.patch`` unchanged, since
 dr7 carries no kind 1 packet. ``vtu_model.py check`` passed on all 21 cases.
+
+The fault is not among the mutants that sign-off draws, so its mutants
+counts cannot show it. Run R9 (Sign-off runs, section 15) ran the new case
+in the whole sign-off runs of all four levels, on RTL and netlists, with
+coverage and mutants. The counts were unchanged: lane 28 of 30 and 18 of
+20, top 27 of 30 and 20 of 20.
